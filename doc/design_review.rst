@@ -1,0 +1,143 @@
+Design review
+=============
+
+Before design work began, the plan was reviewed by engineers who had no part in it and were
+given only the requirements and the plan. Each finding below has a failing case, the fix now
+in the plan, and the test or run that covers it. Bench runs are named by their ``+test``
+argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 14 38 7 24 20
+
+   * - no.
+     - finding
+     - failing case
+     - severity
+     - fix in the plan
+     - covered by
+   * - 1
+     - Too few completion credits
+     - All credits are backed by a 4-entry merge FIFO, and a credit is held from S1 (cycle 6)
+       until the record leaves ``cpl_*`` (cycle 18). Four credits over 13 cycles give at most
+       0.31 updates a cycle against 1.0, and one line gets an update every 13 cycles, not 4.
+     - high
+     - Each slice has a 4-place done queue and starts an update at S1 only with a free place.
+       The top merges one record a cycle into a 2-entry output stage. A parked update gives
+       its place back.
+     - ``+test=workload`` (spread and same-line figures), ``+test=backpressure``
+       (``cpl_ready`` low for 200 cycles in mid-traffic)
+   * - 2
+     - The in-order buffer head limits throughput
+     - The XOR fold sends lines 7 and 8 to slice 2, and the head waits three cycles while three
+       feeders idle. A cycle model gave 0.714 updates a cycle on consecutive lines and 0.477 on
+       random lines.
+     - high
+     - The oldest entry whose feeder is free is dispatched, with order kept within a slice only.
+       Flush and commit are barriers. The spread workload is consecutive lines, and the random
+       figure is reported.
+     - ``+test=workload`` (consecutive lines, 1.0 required), ``+test=random`` (random-line
+       figure printed)
+   * - 3
+     - Park bank overflow
+     - A hot line whose fill takes 600 cycles parks an update every four cycles. The 65th parked
+       line in the bank finds no slot, and since the slice cannot stall, an update is lost or
+       overwrites another.
+     - high
+     - A new update is launched only with a reserved park slot and a table entry it could
+       allocate, and S1 releases what it does not use. One park stream writes a bank at a time.
+     - ``+test=park`` (full park bank, two slices parking), ``+test=table`` (full line table)
+   * - 4
+     - A fill error leaves the entry with no correct next state
+     - A fill gets an error response. Making the line resident applies the parked updates to
+       junk and reports success, while leaving it filling blocks the entry's park list for
+       good, and then the ingress.
+     - high
+     - A failed state, in which parked and new updates complete in order with an error status
+       without touching the line, and the entry is freed without a write-back. A write-back
+       error posts a host write error record with the line address.
+     - ``+test=errors`` (fill error with parked updates behind it, write-back error), Murphi
+       message model
+   * - 5
+     - A flush completes ahead of earlier parked updates
+     - U1 misses and parks. A flush behind it finds no dirty line and completes at cycle 25,
+       and U1 replays at cycle 430, after the host has read the line.
+     - high
+     - Flush and commit are barriers. They wait for every earlier update to complete, write
+       back every dirty line, wait for the responses of those writes, and then post their
+       record.
+     - ``+test=barriers`` (flush behind parked updates and under traffic), Murphi message model
+   * - 6
+     - A second write-back lets the first response free the entry early
+     - W1 is outstanding and an update makes the line dirty, so W2 is issued. W1's response
+       frees the entry, a refill overtakes W2, and the update is lost.
+     - high
+     - A write-pending bit kept apart from the state. No second write-back starts while it is
+       set, and an entry is freed only with it clear.
+     - Murphi message model, ``+test=backpressure`` (slow B channel with a hit on a line being
+       written back)
+   * - 7
+     - A reset of the engine alone breaks both link protocols
+     - Reads outstanding at reset return after it and are taken as fills of new misses. The
+       sender keeps its old credits and receives 8 more.
+     - high
+     - ``rst_n`` is shared with the receive pipeline's credit counter and the host interface.
+       The interface note states this contract, and the bench resets its sender and host
+       model with the engine.
+     - ``+test=reset`` (``rst_n`` in mid-traffic, an access in the first cycle after reset),
+       four-state simulation (tests/fourstate)
+   * - 8
+     - A commit changes the AXI attributes of resident lines
+     - A line fetched under set A is written back under set B, perhaps outside B's window, so
+       the host can reject the write of an update that was reported done.
+     - medium
+     - A commit is a barrier that writes back every dirty line before the sets are swapped.
+     - ``+test=barriers`` (commit with dirty lines, attributes checked on every AXI write),
+       ``+test=config`` (window)
+   * - 9
+     - The top outline cannot hold the top's registers at 52%
+     - In a 295 x 210 um core the slices and macros take 47.7%, and the 9,026 named flops bring
+       it to 53.0% before any logic.
+     - medium
+     - The top's own logic is planned at about 22,000 cells and 5,400 um2, in an outline near
+       307 x 219 um, and both are corrected from the first synthesis.
+     - first synthesis and placement, runs/ (cell count and utilization)
+   * - 10
+     - ``LANES`` = 1 misses the 20-cycle latency
+     - Rows 1 to 3 trail row 0 by 7 cycles instead of 3, which gives 22 cycles.
+     - medium
+     - ``LANES`` = 1 is stated as a fallback for size that misses the latency, and 2 is built.
+     - ``+test=workload`` (resident latency), first synthesis and placement, runs/ (the
+       ``LANES`` choice)
+   * - 11
+     - Repeater registers use up the latency margin
+     - One register from the west-band feed registers to the feeder mux and one on the bottom
+       row's ``done_*`` give 20 cycles, with no margin left.
+     - medium
+     - The wire cost is restated as about 56 ps per 100 um, so about 400 um a cycle. The feeder
+       muxes and ``done_*`` pins are placed so that at most one register is needed.
+     - ``+test=workload`` (resident latency on RTL), first synthesis and placement, runs/
+       (placed timing)
+   * - 12
+     - Clock gates hide the synchronous reset
+     - A register behind a gate whose enable is low during reset keeps an unknown value after
+       reset.
+     - medium
+     - A gate whose registers take the reset has reset in its enable.
+     - four-state simulation (tests/fourstate), ``+test=reset``
+
+The review also left these suspected items to the designers, each with the run that will
+show whether it is real.
+
+- Track use in the north band near 60% where the row buses cross, shown by the global-route
+  congestion map of the first synthesis and placement (runs/).
+- The FP64 adder's C1 and C4 stages near 1,000 ps in serial form at LVT, so that parallel
+  structures or SLVT cells are needed within the 32% SLVT limit, shown by the placed timing and
+  the cell usage of the first synthesis and placement (runs/).
+- Write-back reads of a line that was just updated, shown by the Murphi pipeline model.
+- The park macros' supply pins on M4, shown by the power-grid check of the top floorplan in the
+  first synthesis and placement (runs/).
+- The top's IR drop depending on how the bumps are modelled, shown by the top's static IR-drop
+  run, with its supply sources stated in its run record.
+
+Work that later changes the architecture is reviewed in the same way before it is designed.
