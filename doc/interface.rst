@@ -302,8 +302,9 @@ Order and outcome where requests meet
   every dirty line, waits for the responses of those writes, and posts its record. Every
   earlier update's record comes out before it. Packets after it wait in the ingress buffer
   until its record is posted.
-- A commit is the same barrier, and copies the shadow registers to the active set just before
-  its record is posted. No line is fetched under one set and written back under another.
+- A commit is the same barrier. It also drops every resident line once written back, and copies
+  the shadow registers to the active set just before its record is posted. No line is fetched
+  under one set and written back under another.
 - Configuration writes take effect on the shadow set in arrival order, and never overtake an
   earlier commit.
 - Between barriers, updates to different slices are served in any order. The engine never
@@ -315,10 +316,13 @@ Reset
 
 ``rst_n`` resets the whole engine. The receive pipeline's credit counter and the host interface
 must be reset together with it, so the sender holds no credits after reset and no response to
-a transaction issued before reset arrives after it. While ``rst_n`` is low: ``rx_credit``,
+a transaction issued before reset arrives after it. Reset is sampled at the rising edge of
+``clk``. From the first edge at which ``rst_n`` is low until reset ends, ``rx_credit``,
 ``cpl_valid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``, ``axi_bready`` and
 ``axi_rready`` are low, and ``rx_valid`` is ignored. Reset ends at the first rising edge of
-``clk`` at which ``rst_n`` is high. Resident lines, parked updates and the configuration are
+``clk`` at which ``rst_n`` is high. The sender must use a returned credit within two cycles
+for the engine to reach one update per cycle, since the round trip of a credit is about six
+cycles and the engine has eight. Resident lines, parked updates and the configuration are
 lost, the configuration returns to its reset values, and dirty data is not written back. The
 macros keep their contents, which the engine never reads before writing.
 
@@ -361,7 +365,7 @@ every row of a burst.
    * - ``in_kind``
      - in
      - 2
-     - 0 new update, 1 fill, 2 replay of a parked update, 3 flush (one transfer, row 0)
+     - 0 new update, 1 fill, 2 replay of a parked update, 3 flush or commit (one transfer, row 0)
    * - ``in_row``
      - in
      - 2
@@ -373,7 +377,7 @@ every row of a burst.
    * - ``in_op``, ``in_fmt``, ``in_tag``
      - in
      - 4, 2, 14
-     - update and replay
+     - update and replay; with ``in_kind`` 3, ``in_op`` 0 is a flush and 1 a commit
    * - ``in_line``
      - in
      - 42
@@ -398,10 +402,10 @@ every row of a burst.
      - out
      - 1, 1
      - with ``in_taken``: the update parked, the update allocated a table entry
-   * - ``in_freed``
+   * - ``in_freed``, ``in_freed_entry``
      - out
-     - 1
-     - a table entry was freed this cycle
+     - 1, 5
+     - a table entry was freed this cycle, and its number
    * - ``out_valid``, ``out_ready``
      - out, in
      - 1
@@ -463,5 +467,12 @@ replay rows of an entry only after the fill rows of that entry. The top sends a 
 when every update it has sent to the slice has completed.
 
 A flush makes the slice write back every dirty line, wait for the responses of all its
-write-backs, and then post one record of kind 1, with status 4 if any response since the flush
-arrived was an error.
+write-backs, including those issued before the flush, and then post one record of kind 1,
+with status 4 if any response since the flush arrived was an error. A commit does the same
+and also frees every entry (one ``in_freed`` pulse each) before its record, so that every line
+is fetched again under the new register set.
+
+A slice never waits on ``fill_req_ready`` in S1. It marks the entry as wanting a fill and
+offers the requests from those marks. The top keeps, for each slice entry, whether its fill
+rows have been sent, sets it when row 3 of the fill leaves the feeder and clears it on
+``in_freed`` for that entry, and replays parked updates of an entry only while it is set.
