@@ -1,0 +1,3 @@
+.PHONY: model
+model:
+	./run.sh
