@@ -249,8 +249,10 @@ when they fail.
      - zero
 
 Fields that the table does not give for a type are zero. A flush or commit record has status
-4 when any write-back it issued had an error response. A host write error record is posted
-for every write-back whose response is an error, including those of a flush.
+4 when any write-back that it waited for had an error response. A host write error record,
+with status 4, is posted for every write-back whose response is an error, including those of a
+flush. A configuration error record has status 0. An update rejected with status 1 or 2
+carries in its slice field the slice that its line hashes to.
 
 Host port
 ---------
@@ -458,6 +460,11 @@ every row of a burst.
      - out
      - 3, 4, 2, 14
      - as in the completion record
+
+The slice's ``in_ready`` may depend on ``in_kind``: it can refuse a new update (for want of a
+completion place) while it would take a fill or a replay. The top may therefore replace an
+offered new update by a fill or a replay until row 0 is taken, and never changes a burst
+after that.
 
 The slice relies on the top for three reservations. The top launches a new update to a slice
 only when that slice then still has a free table entry for it and its park bank a free slot,
