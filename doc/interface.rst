@@ -203,7 +203,8 @@ outside the window (below base or above limit) completes with status 2 and chang
 
 When a slice has fewer free table entries than the watermark, it writes back its least
 recently used dirty line that has no update in flight or parked, or frees its least recently
-used clean one. When the idle interval is not zero and a slice has taken no new update for
+used clean one. Lines whose write-back is in flight count as free for this comparison, so one
+shortage starts one write-back and not all of them. When the idle interval is not zero and a slice has taken no new update for
 that many cycles, it writes back every dirty line it holds, and the lines stay resident.
 
 Completion

@@ -1,0 +1,273 @@
+// Oldest-ready dispatch from the ingress buffer, slice reservations and barriers.
+module rae_dispatch
+  import rae_pkg::*;
+#(
+  parameter int unsigned DEPTH = 8
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  input  logic [DEPTH-1:0]            entry_valid,
+  input  logic [DEPTH-1:0][1:0]       entry_kind,
+  input  logic [DEPTH-1:0][1:0]       entry_slice,
+  input  logic [DEPTH-1:0]            entry_pair_ok,
+  input  logic [DEPTH-1:0]            entry_window_ok,
+  input  logic [DEPTH-1:0]            entry_stale,
+  input  logic [DEPTH-1:0]            entry_index_ok,
+  input  logic [DEPTH-1:0][DEPTH-1:0] entry_older,
+  output logic [DEPTH-1:0]            leave,
+
+  input  logic [3:0]                  selected_op,
+  input  logic [1:0]                  selected_fmt,
+  input  logic [TAG_BITS-1:0]         selected_tag,
+  input  logic [15:0]                 dropped_count,
+
+  // feeders
+  input  logic [SLICES-1:0]           feed_free,
+  output logic [SLICES-1:0]           launch,
+  output logic [SLICES-1:0]           flush_request,
+  output logic                        flush_commit,
+  input  logic [SLICES-1:0]           flush_accepted,
+
+  // slice reports
+  input  logic [SLICES-1:0]           in_taken,
+  input  logic [SLICES-1:0]           in_taken_parked,
+  input  logic [SLICES-1:0]           in_taken_allocated,
+  input  logic [SLICES-1:0]           in_freed,
+  input  logic [1:0]                  park_slot_freed,    // north, south
+  input  logic [SLICES-1:0]           update_completed,
+  input  logic [SLICES-1:0]           flush_done,
+  input  logic [SLICES-1:0]           flush_error,
+
+  // configuration
+  output logic                        config_write,
+  output logic                        config_commit,
+
+  // top records
+  output logic                        record_valid,
+  input  logic                        record_ready,
+  output logic [2:0]                  record_type,
+  output logic [2:0]                  record_status,
+  output logic [3:0]                  record_op,
+  output logic [1:0]                  record_fmt,
+  output logic [TAG_BITS-1:0]         record_tag,
+  output logic [1:0]                  record_slice,
+  output logic [15:0]                 record_dropped
+);
+
+  localparam int unsigned PARK_SLOTS = 64;
+
+  // RESERVATION COUNTERS
+  logic [SLICES-1:0][5:0] table_credit;   // free entries less updates launched and not taken
+  logic [1:0][6:0]        park_credit;    // free slots less reservations, per bank
+  logic [SLICES-1:0][7:0] outstanding;    // updates launched and not completed
+  logic [SLICES-1:0]      slice_ready;
+  logic [SLICES-1:0]      slice_idle;
+  logic                   all_idle;
+
+  always_comb begin
+    for (int unsigned s = 0; s < SLICES; s++) begin
+      slice_ready[s] = feed_free[s] && table_credit[s] != 6'd0 && park_credit[s / 2] != 7'd0;
+      slice_idle[s] = outstanding[s] == 8'd0;
+    end
+  end
+
+  assign all_idle = &slice_idle;
+
+  // ENTRY CLASSES
+  logic [DEPTH-1:0] is_update;
+  logic [DEPTH-1:0] is_config;
+  logic [DEPTH-1:0] is_barrier;
+  logic [DEPTH-1:0] is_commit;
+  logic [DEPTH-1:0] update_ok;
+  logic [DEPTH-1:0] update_bad_op;
+  logic [DEPTH-1:0] update_window;
+  logic [DEPTH-1:0] older_any;
+  logic [DEPTH-1:0] older_barrier;
+  logic [DEPTH-1:0] older_config;
+  logic [DEPTH-1:0] older_same_slice;
+
+  always_comb begin
+    for (int unsigned i = 0; i < DEPTH; i++) begin
+      is_update[i] = entry_valid[i] && entry_kind[i] == KIND_UPDATE;
+      is_config[i] = entry_valid[i] && entry_kind[i] == KIND_CONFIG;
+      is_barrier[i] = entry_valid[i] && (entry_kind[i] == KIND_COMMIT || entry_kind[i] == KIND_FLUSH);
+      is_commit[i] = entry_valid[i] && entry_kind[i] == KIND_COMMIT;
+      update_ok[i] = is_update[i] && entry_pair_ok[i] && entry_window_ok[i] && !entry_stale[i];
+      update_bad_op[i] = is_update[i] && !entry_pair_ok[i];
+      update_window[i] = is_update[i] && entry_pair_ok[i] && !entry_window_ok[i] && !entry_stale[i];
+    end
+  end
+
+  always_comb begin
+    for (int unsigned i = 0; i < DEPTH; i++) begin
+      logic [DEPTH-1:0] same_slice;
+      for (int unsigned j = 0; j < DEPTH; j++) begin
+        same_slice[j] = is_update[j] && entry_slice[j] == entry_slice[i];
+      end
+      older_any[i] = |entry_older[i];
+      older_barrier[i] = |(entry_older[i] & is_barrier);
+      older_config[i] = |(entry_older[i] & is_config);
+      older_same_slice[i] = |(entry_older[i] & same_slice);
+    end
+  end
+
+  // ELIGIBILITY
+  // Updates keep their order within a slice. A rejected update with a bad op and fmt pair
+  // also waits until its slice has completed everything before it, so that its record
+  // follows those of earlier updates to the same line.
+  logic             barrier_active;
+  logic [DEPTH-1:0] eligible;
+  logic [DEPTH-1:0] pick;
+
+  always_comb begin
+    for (int unsigned i = 0; i < DEPTH; i++) begin
+      eligible[i] = 1'b0;
+      if (!older_barrier[i]) begin
+        if (update_ok[i]) begin
+          eligible[i] = !older_same_slice[i] && slice_ready[entry_slice[i]];
+        end else if (update_bad_op[i]) begin
+          eligible[i] = !older_same_slice[i] && slice_idle[entry_slice[i]] && record_ready;
+        end else if (update_window[i]) begin
+          eligible[i] = !older_same_slice[i] && record_ready;
+        end else if (is_config[i]) begin
+          eligible[i] = !older_config[i] && (entry_index_ok[i] || record_ready);
+        end else if (is_barrier[i]) begin
+          eligible[i] = !older_any[i] && all_idle && !barrier_active;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int unsigned i = 0; i < DEPTH; i++) begin
+      pick[i] = eligible[i] && !(|(entry_older[i] & eligible));
+    end
+  end
+
+  // PICKED ENTRY
+  logic       pick_update_ok;
+  logic       pick_bad_op;
+  logic       pick_window;
+  logic       pick_config;
+  logic       pick_config_ok;
+  logic       pick_barrier;
+  logic       pick_commit;
+  logic [1:0] pick_slice;
+
+  always_comb begin
+    pick_slice = '0;
+    for (int unsigned i = 0; i < DEPTH; i++) begin
+      pick_slice = pick_slice | (pick[i] ? entry_slice[i] : 2'd0);
+    end
+  end
+
+  assign pick_update_ok = |(pick & update_ok);
+  assign pick_bad_op = |(pick & update_bad_op);
+  assign pick_window = |(pick & update_window);
+  assign pick_config = |(pick & is_config);
+  assign pick_config_ok = |(pick & is_config & entry_index_ok);
+  assign pick_barrier = |(pick & is_barrier);
+  assign pick_commit = |(pick & is_commit);
+
+  // BARRIER
+  logic [DEPTH-1:0]  barrier_entry;
+  logic              barrier_commit;
+  logic [SLICES-1:0] barrier_flushed;
+  logic              barrier_error;
+  logic              barrier_post;
+
+  assign barrier_post = barrier_active && (&barrier_flushed) && record_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      barrier_active <= 1'b0;
+      barrier_commit <= 1'b0;
+      flush_request <= '0;
+      barrier_flushed <= '0;
+      barrier_error <= 1'b0;
+    end else if (pick_barrier) begin
+      barrier_active <= 1'b1;
+      barrier_commit <= pick_commit;
+      flush_request <= '1;
+      barrier_flushed <= '0;
+      barrier_error <= 1'b0;
+    end else begin
+      if (barrier_post) begin
+        barrier_active <= 1'b0;
+      end
+      flush_request <= flush_request & ~flush_accepted;
+      barrier_flushed <= barrier_flushed | flush_done;
+      barrier_error <= barrier_error || |(flush_done & flush_error);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_barrier) begin
+      barrier_entry <= pick;
+    end
+  end
+
+  // LEAVING ENTRY AND ITS ACTIONS
+  assign leave = barrier_post ? barrier_entry : (pick_barrier ? '0 : pick);
+  assign launch = pick_update_ok ? SLICES'(1) << pick_slice : '0;
+  assign config_write = pick_config_ok;
+  assign config_commit = barrier_post && barrier_commit;
+  assign flush_commit = barrier_commit;
+
+  // TOP RECORDS
+  always_comb begin
+    record_valid = 1'b0;
+    record_type = REC_UPDATE;
+    record_status = STATUS_OK;
+    record_op = '0;
+    record_fmt = '0;
+    record_tag = selected_tag;
+    record_slice = '0;
+    record_dropped = '0;
+    if (barrier_post) begin
+      record_valid = 1'b1;
+      record_type = barrier_commit ? REC_COMMIT : REC_FLUSH;
+      record_status = barrier_error ? STATUS_WRITE_ERROR : STATUS_OK;
+      record_dropped = dropped_count;
+    end else if (pick_bad_op || pick_window) begin
+      record_valid = 1'b1;
+      record_status = pick_bad_op ? STATUS_BAD_OP : STATUS_WINDOW;
+      record_op = selected_op;
+      record_fmt = selected_fmt;
+      record_slice = pick_slice;
+    end else if (pick_config && !pick_config_ok) begin
+      record_valid = 1'b1;
+      record_type = REC_CONFIG_ERROR;
+    end
+  end
+
+  // COUNTER UPDATES
+  logic [SLICES-1:0] table_return;
+  logic [SLICES-1:0] park_release;
+
+  assign table_return = in_taken & ~in_taken_allocated;
+  assign park_release = in_taken & ~in_taken_parked;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int unsigned s = 0; s < SLICES; s++) begin
+        table_credit[s] <= 6'(ENTRIES);
+        outstanding[s] <= 8'd0;
+      end
+      for (int unsigned b = 0; b < 2; b++) begin
+        park_credit[b] <= 7'(PARK_SLOTS);
+      end
+    end else begin
+      for (int unsigned s = 0; s < SLICES; s++) begin
+        table_credit[s] <= table_credit[s] - 6'(launch[s]) + 6'(table_return[s]) + 6'(in_freed[s]);
+        outstanding[s] <= outstanding[s] + 8'(launch[s]) - 8'(update_completed[s]);
+      end
+      for (int unsigned b = 0; b < 2; b++) begin
+        park_credit[b] <= park_credit[b] - 7'(launch[2*b]) - 7'(launch[2*b+1])
+                        + 7'(park_release[2*b]) + 7'(park_release[2*b+1]) + 7'(park_slot_freed[b]);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,346 @@
+// Input stage S0: burst admission, reservations and write-back bursts inserted between bursts.
+module rae_slice_input
+  import rae_pkg::*;
+#(
+  parameter int unsigned LANES = 2,
+  parameter int unsigned DONE_PLACES = 4,
+  parameter int unsigned OUT_ROWS = 8
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  // ROW STREAM IN
+  input  logic                  in_valid,
+  output logic                  in_ready,
+  input  logic [1:0]            in_kind,
+  input  logic [1:0]            in_row,
+  input  logic [ROW_BITS-1:0]   in_data,
+  input  logic [3:0]            in_op,
+  input  logic [1:0]            in_fmt,
+  input  logic [TAG_BITS-1:0]   in_tag,
+  input  logic [LINE_BITS-1:0]  in_line,
+  input  logic [ENTRY_BITS-1:0] in_entry,
+  input  logic                  in_error,
+
+  // WRITE-BACK BURSTS
+  input  logic                  writeback_request,
+  input  logic [ENTRY_BITS-1:0] writeback_request_entry,
+  output logic                  writeback_start,
+
+  // RESERVATIONS RETURNED
+  input  logic                  done_return,    // a new update at S1 parks
+  input  logic                  done_left,      // a record left done_*
+  input  logic                  out_return,     // a new update at S1 does not park
+  input  logic                  out_left,       // a row left out_*
+
+  // S0 REGISTER
+  output logic                  s0_valid,
+  output logic                  s0_first,
+  output logic                  s0_last,
+  output logic [1:0]            s0_kind,
+  output logic                  s0_writeback,
+  output logic [1:0]            s0_row,
+  output logic                  s0_half,
+  output logic [64*LANES-1:0]   s0_data,
+  output logic [3:0]            s0_op,
+  output logic [1:0]            s0_fmt,
+  output logic [TAG_BITS-1:0]   s0_tag,
+  output logic [LINE_BITS-1:0]  s0_line,
+  output logic [ENTRY_BITS-1:0] s0_entry,
+  output logic                  s0_error
+);
+
+  localparam int unsigned BEATS = 8 / LANES;    // beats of one burst in the pipeline
+  localparam int unsigned BEAT_BITS = 64 * LANES;
+
+  // ADMISSION
+  // S2 to W never stall, so a burst is admitted at a boundary only with what it may need
+  // downstream reserved. The outcome of a new update is known only at S1, so it reserves a
+  // done place and the out rows of a park, and S1 returns the one it does not use. A fill
+  // needs neither. At a boundary in_ready therefore depends on in_kind.
+  logic       active;
+  logic       burst_open;
+  logic       buffer_busy;
+  logic       injecting;
+  logic [2:0] done_held;
+  logic [3:0] out_held;
+  logic       boundary;
+  logic       done_room;
+  logic       out_room;
+  logic       kind_room;
+  logic       writeback_go;
+  logic       accept;
+  logic       accept_first;
+  logic       accept_last;
+  logic       accept_reserves_done;
+  logic       accept_reserves_out;
+
+  assign boundary = active & ~burst_open & ~injecting & ~buffer_busy;
+  assign done_room = done_held < 3'(DONE_PLACES);
+  assign out_room = out_held <= 4'(OUT_ROWS - 4);
+  assign writeback_go = writeback_request & out_room;
+  assign writeback_start = boundary & writeback_go;
+
+  always_comb begin
+    case (in_kind)
+      IN_FILL: kind_room = 1'b1;
+      IN_UPDATE: kind_room = done_room & out_room;
+      default: kind_room = done_room;
+    endcase
+  end
+
+  assign in_ready = active & burst_open | boundary & ~writeback_go & kind_room;
+
+  assign accept = in_valid & in_ready;
+  assign accept_first = accept & (in_row == 2'd0);
+  assign accept_last = accept & (in_row == 2'd3 | in_kind == IN_FLUSH);
+  assign accept_reserves_done = accept_first & (in_kind != IN_FILL);
+  assign accept_reserves_out = accept_first & (in_kind == IN_UPDATE);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      burst_open <= 1'b0;
+    end else begin
+      active <= 1'b1;
+      if (accept_last) begin
+        burst_open <= 1'b0;
+      end else if (accept_first) begin
+        burst_open <= 1'b1;
+      end
+    end
+  end
+
+  // RESERVATION COUNTS
+  logic [2:0] done_taken;
+  logic [2:0] done_given;
+  logic [3:0] out_taken;
+  logic [3:0] out_given;
+
+  assign done_taken = {2'b00, accept_reserves_done};
+  assign done_given = {2'b00, done_return} + {2'b00, done_left};
+  assign out_taken = (accept_reserves_out | writeback_start) ? 4'd4 : 4'd0;
+  assign out_given = (out_return ? 4'd4 : 4'd0) + {3'b000, out_left};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_held <= '0;
+      out_held <= '0;
+    end else begin
+      done_held <= done_held + done_taken - done_given;
+      out_held <= out_held + out_taken - out_given;
+    end
+  end
+
+  // WRITE-BACK BURST
+  logic [2:0]            inject_beat;
+  logic [ENTRY_BITS-1:0] inject_entry;
+  logic [2:0]            beat_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      injecting <= 1'b0;
+      inject_beat <= '0;
+    end else if (writeback_start) begin
+      injecting <= 1'b1;
+      inject_beat <= 3'd1;
+    end else if (injecting) begin
+      injecting <= inject_beat != 3'(BEATS - 1);
+      inject_beat <= inject_beat + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (writeback_start) begin
+      inject_entry <= writeback_request_entry;
+    end
+  end
+
+  assign beat_index = writeback_start ? 3'd0 : inject_beat;
+
+  // SOURCE BEAT
+  logic                  source_valid;
+  logic                  source_first;
+  logic                  source_last;
+  logic [1:0]            source_row;
+  logic                  source_half;
+  logic [1:0]            source_kind;
+  logic [BEAT_BITS-1:0]  source_data;
+  logic [3:0]            source_op;
+  logic [1:0]            source_fmt;
+  logic [TAG_BITS-1:0]   source_tag;
+  logic [LINE_BITS-1:0]  source_line;
+  logic [ENTRY_BITS-1:0] source_entry;
+  logic                  source_error;
+  logic                  inject_now;
+  logic [1:0]            inject_row;
+  logic                  inject_half;
+
+  assign inject_now = writeback_start | injecting;
+
+  if (LANES == 2) begin : g_direct
+    // One beat per row, taken straight from the stream.
+    assign buffer_busy = 1'b0;
+    assign source_valid = accept;
+    assign source_first = in_row == 2'd0;
+    assign source_last = in_row == 2'd3 | in_kind == IN_FLUSH;
+    assign source_row = in_row;
+    assign source_half = 1'b0;
+    assign source_kind = in_kind;
+    assign source_data = in_data;
+    assign source_op = in_op;
+    assign source_fmt = in_fmt;
+    assign source_tag = in_tag;
+    assign source_line = in_line;
+    assign source_entry = in_entry;
+    assign source_error = in_error;
+    assign inject_row = beat_index[1:0];
+    assign inject_half = 1'b0;
+  end else begin : g_buffered
+    // One lane takes each row in two beats, so a burst is held in a four-row buffer and
+    // leaves it at one beat a cycle while its rows are still arriving.
+    logic [ROW_BITS-1:0]   buffer_row [4];
+    logic [3:0]            arrived;
+    logic [2:0]            emit_beat;
+    logic [1:0]            head_kind;
+    logic [3:0]            head_op;
+    logic [1:0]            head_fmt;
+    logic [TAG_BITS-1:0]   head_tag;
+    logic [LINE_BITS-1:0]  head_line;
+    logic [ENTRY_BITS-1:0] head_entry;
+    logic                  head_error;
+    logic                  head_gated_clk;
+    logic                  emit_last;
+
+    rae_clock_gate u_head_gate (
+      .clk(clk),
+      .enable(accept),
+      .scan_en(scan_en),
+      .gated_clk(head_gated_clk)
+    );
+
+    always_ff @(posedge head_gated_clk) begin
+      head_kind <= in_kind;
+      head_op <= in_op;
+      head_fmt <= in_fmt;
+      head_tag <= in_tag;
+      head_line <= in_line;
+      head_entry <= in_entry;
+      head_error <= in_error;
+    end
+
+    for (genvar r = 0; r < 4; r++) begin : g_row
+      logic row_write;
+      logic row_gated_clk;
+
+      assign row_write = accept & (in_row == 2'(r));
+
+      rae_clock_gate u_gate (
+        .clk(clk),
+        .enable(row_write),
+        .scan_en(scan_en),
+        .gated_clk(row_gated_clk)
+      );
+
+      logic [ROW_BITS-1:0] row_data;
+
+      always_ff @(posedge row_gated_clk) begin
+        row_data <= in_data;
+      end
+
+      assign buffer_row[r] = row_data;
+    end
+
+    assign source_valid = buffer_busy & arrived[emit_beat[2:1]];
+    assign emit_last = emit_beat == 3'd7 | head_kind == IN_FLUSH;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        buffer_busy <= 1'b0;
+        arrived <= '0;
+        emit_beat <= '0;
+      end else begin
+        if (source_valid & emit_last) begin
+          buffer_busy <= 1'b0;
+          arrived <= '0;
+          emit_beat <= '0;
+        end else begin
+          if (accept_first) begin
+            buffer_busy <= 1'b1;
+          end
+          if (accept) begin
+            arrived[in_row] <= 1'b1;
+          end
+          if (source_valid) begin
+            emit_beat <= emit_beat + 1'b1;
+          end
+        end
+      end
+    end
+
+    assign source_first = emit_beat == 3'd0;
+    assign source_last = emit_last;
+    assign source_row = emit_beat[2:1];
+    assign source_half = emit_beat[0];
+    assign source_kind = head_kind;
+    assign source_data = emit_beat[0] ? buffer_row[emit_beat[2:1]][127:64] : buffer_row[emit_beat[2:1]][63:0];
+    assign source_op = head_op;
+    assign source_fmt = head_fmt;
+    assign source_tag = head_tag;
+    assign source_line = head_line;
+    assign source_entry = head_entry;
+    assign source_error = head_error;
+    assign inject_row = beat_index[2:1];
+    assign inject_half = beat_index[0];
+  end
+
+  // S0 CONTROL
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s0_valid <= 1'b0;
+    end else begin
+      s0_valid <= source_valid | inject_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (inject_now) begin
+      s0_first <= beat_index == 3'd0;
+      s0_last <= beat_index == 3'(BEATS - 1);
+      s0_writeback <= 1'b1;
+      s0_row <= inject_row;
+      s0_half <= inject_half;
+      s0_entry <= writeback_start ? writeback_request_entry : inject_entry;
+    end else if (source_valid) begin
+      s0_first <= source_first;
+      s0_last <= source_last;
+      s0_writeback <= 1'b0;
+      s0_row <= source_row;
+      s0_half <= source_half;
+      s0_entry <= source_entry;
+    end
+  end
+
+  // S0 DATA
+  // Held across write-back beats: the line of an allocating update is still read at S2.
+  logic data_gated_clk;
+
+  rae_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(source_valid),
+    .scan_en(scan_en),
+    .gated_clk(data_gated_clk)
+  );
+
+  always_ff @(posedge data_gated_clk) begin
+    s0_kind <= source_kind;
+    s0_data <= source_data;
+    s0_op <= source_op;
+    s0_fmt <= source_fmt;
+    s0_tag <= source_tag;
+    s0_line <= source_line;
+    s0_error <= source_error;
+  end
+
+endmodule
