@@ -62,11 +62,14 @@ module rae_combine_lane
   logic [1:0] unit_c3;
   logic [1:0] unit_c4;
   logic [3:1] control_clk;
+  logic [3:1] control_enable;
+
+  assign control_enable = {stage_valid[3:2], c1_valid};
 
   for (genvar k = 1; k <= 3; k++) begin : g_control_gate
     rae_clock_gate u_gate (
       .clk(clk),
-      .enable(k == 1 ? c1_valid : stage_valid[k]),
+      .enable(control_enable[k]),
       .scan_en(scan_en),
       .gated_clk(control_clk[k])
     );

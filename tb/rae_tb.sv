@@ -1,0 +1,1414 @@
+module rae_tb;
+  import rae_bench_pkg::*;
+  import rae_ref_model::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam logic [1:0] KIND_UPDATE = 2'd0;
+  localparam logic [1:0] KIND_CONFIG = 2'd1;
+  localparam logic [1:0] KIND_COMMIT = 2'd2;
+  localparam logic [1:0] KIND_FLUSH = 2'd3;
+
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] DECERR = 2'b11;
+
+  // PORTS
+  logic         clk;
+  logic         rst_n;
+  logic         rx_valid;
+  logic [63:0]  rx_header;
+  logic [511:0] rx_payload;
+  logic         rx_credit;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [47:0]  axi_awaddr;
+  logic [7:0]   axi_awlen;
+  logic [2:0]   axi_awsize;
+  logic [1:0]   axi_awburst;
+  logic         axi_awlock;
+  logic [3:0]   axi_awcache;
+  logic [2:0]   axi_awprot;
+  logic [3:0]   axi_awqos;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [511:0] axi_wdata;
+  logic [63:0]  axi_wstrb;
+  logic         axi_wlast;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [47:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_arlock;
+  logic [3:0]   axi_arcache;
+  logic [2:0]   axi_arprot;
+  logic [3:0]   axi_arqos;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [511:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic         cpl_valid;
+  logic         cpl_ready;
+  logic [127:0] cpl_data;
+  logic [31:0]  scan_out;
+
+  rae dut (
+    .clk,
+    .rst_n,
+    .rx_valid,
+    .rx_header,
+    .rx_payload,
+    .rx_credit,
+    .axi_awvalid,
+    .axi_awready,
+    .axi_awaddr,
+    .axi_awlen,
+    .axi_awsize,
+    .axi_awburst,
+    .axi_awlock,
+    .axi_awcache,
+    .axi_awprot,
+    .axi_awqos,
+    .axi_wvalid,
+    .axi_wready,
+    .axi_wdata,
+    .axi_wstrb,
+    .axi_wlast,
+    .axi_bvalid,
+    .axi_bready,
+    .axi_bresp,
+    .axi_arvalid,
+    .axi_arready,
+    .axi_araddr,
+    .axi_arlen,
+    .axi_arsize,
+    .axi_arburst,
+    .axi_arlock,
+    .axi_arcache,
+    .axi_arprot,
+    .axi_arqos,
+    .axi_rvalid,
+    .axi_rready,
+    .axi_rdata,
+    .axi_rresp,
+    .axi_rlast,
+    .cpl_valid,
+    .cpl_ready,
+    .cpl_data,
+    .scan_en(1'b0),
+    .scan_in(32'd0),
+    .scan_out
+  );
+
+  rae_sender sender (
+    .clk,
+    .rst_n,
+    .rx_credit,
+    .rx_valid,
+    .rx_header,
+    .rx_payload
+  );
+
+  rae_host_memory host (
+    .clk,
+    .rst_n,
+    .axi_awvalid,
+    .axi_awready,
+    .axi_awaddr,
+    .axi_wvalid,
+    .axi_wready,
+    .axi_wdata,
+    .axi_bvalid,
+    .axi_bready,
+    .axi_bresp,
+    .axi_arvalid,
+    .axi_arready,
+    .axi_araddr,
+    .axi_rvalid,
+    .axi_rready,
+    .axi_rdata,
+    .axi_rresp,
+    .axi_rlast
+  );
+
+  rae_scoreboard scoreboard (
+    .clk,
+    .rst_n,
+    .rx_valid,
+    .rx_header,
+    .rx_payload,
+    .rx_credit,
+    .cpl_valid,
+    .cpl_ready,
+    .cpl_data,
+    .axi_awvalid,
+    .axi_awready,
+    .axi_awaddr,
+    .axi_awcache,
+    .axi_awprot,
+    .axi_awqos,
+    .axi_wvalid,
+    .axi_wready,
+    .axi_wdata,
+    .axi_bvalid,
+    .axi_bready,
+    .axi_bresp,
+    .axi_arvalid,
+    .axi_arready,
+    .axi_araddr,
+    .axi_arcache,
+    .axi_arprot,
+    .axi_arqos,
+    .axi_rvalid,
+    .axi_rready,
+    .axi_rdata,
+    .axi_rresp
+  );
+
+  rae_port_checker ports (
+    .clk,
+    .rst_n,
+    .rx_valid,
+    .rx_credit,
+    .cpl_valid,
+    .cpl_ready,
+    .cpl_data,
+    .axi_awvalid,
+    .axi_awready,
+    .axi_awaddr,
+    .axi_awlen,
+    .axi_awsize,
+    .axi_awburst,
+    .axi_awlock,
+    .axi_awcache,
+    .axi_awprot,
+    .axi_awqos,
+    .axi_wvalid,
+    .axi_wready,
+    .axi_wdata,
+    .axi_wstrb,
+    .axi_wlast,
+    .axi_bvalid,
+    .axi_bready,
+    .axi_arvalid,
+    .axi_arready,
+    .axi_araddr,
+    .axi_arlen,
+    .axi_arsize,
+    .axi_arburst,
+    .axi_arlock,
+    .axi_arcache,
+    .axi_arprot,
+    .axi_arqos,
+    .axi_rvalid,
+    .axi_rready
+  );
+
+  // CLOCK AND WATCHDOG
+  real period_ns;
+  longint cycle_limit = 20000;
+
+  initial begin
+    period_ns = 1.111;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      rae_bench_pkg::cycle = rae_bench_pkg::cycle + 1;
+      clk = 1'b1;
+      #(period_ns - period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (cycle > cycle_limit) begin
+      $display("ERROR cycle %0d: watchdog, the run did not finish within %0d cycles", cycle, cycle_limit);
+      $display("BENCH FAIL (watchdog)");
+      $finish;
+    end
+  end
+
+  // RESET
+  // Reset is driven from its own process, so that it changes only after the edge like every other input.
+  bit reset_request = 1'b1;
+
+  always @(posedge clk) begin
+    rst_n <= !reset_request;
+  end
+
+  // COMPLETION BACK-PRESSURE
+  int ready_percent = 100;
+  bit completion_hold = 1'b0;
+  longint last_credit = 0;
+
+  always @(posedge clk) begin
+    cpl_ready <= !completion_hold && int'($urandom_range(99)) < ready_percent;
+    if (rx_credit) begin
+      last_credit = cycle;
+    end
+  end
+
+  // PACKETS
+  logic [13:0] later_tags[$];
+  logic [2:0] later_status[$];
+  int unsigned tag_counter = 1;
+  int queue_depth = 2;
+
+  function automatic logic [13:0] next_tag();
+    logic [13:0] tag;
+    do begin
+      tag = 14'(tag_counter);
+      tag_counter++;
+    end while (tag == 0 || scoreboard.is_outstanding(int'(tag)));
+    return tag;
+  endfunction
+
+  // Call sites only queue requests; payloads are made in one process, when a request moves to the
+  // sender, which keeps the bench small after the simulator inlines its tasks.
+  typedef struct {
+    logic [63:0] header;
+    line_t payload;
+    bit generate_payload;
+    bit uncredited;
+  } request_t;
+
+  request_t requests[$];
+
+  task automatic throttle();
+    longint start;
+    start = cycle;
+    while (requests.size() + sender.pending() >= queue_depth) begin
+      @(posedge clk);
+      if (cycle - start > 3000) begin
+        give_up("the engine took no flit for 3000 cycles");
+      end
+    end
+  endtask
+
+  task automatic request(input logic [1:0] kind, input logic [3:0] op, input logic [1:0] fmt, input logic [41:0] line,
+                         input line_t payload, input bit generate_payload, input bit uncredited,
+                         output logic [13:0] tag);
+    request_t item;
+    throttle();
+    tag = next_tag();
+    item.header = {kind, op, fmt, tag, line};
+    item.payload = payload;
+    item.generate_payload = generate_payload;
+    item.uncredited = uncredited;
+    requests.push_back(item);
+  endtask
+
+  task automatic send(input logic [1:0] kind, input logic [3:0] op, input logic [1:0] fmt, input logic [41:0] line,
+                      input line_t payload, output logic [13:0] tag);
+    request(kind, op, fmt, line, payload, 1'b0, 1'b0, tag);
+  endtask
+
+  always @(posedge clk) begin
+    request_t item;
+    line_t current;
+    bit known;
+    while (requests.size() > 0 && sender.pending() < queue_depth) begin
+      item = requests.pop_front();
+      if (item.generate_payload) begin
+        current = scoreboard.predicted(item.header[41:0], known);
+        if (!known) begin
+          current = host.peek(item.header[41:0]);
+        end
+        item.payload = item.header[61:58] == OP_FADD ? stimulus::fp_payload(item.header[57:56], current) : stimulus::integer_payload();
+      end
+      sender.push(item.header, item.payload, item.uncredited);
+    end
+  end
+
+  task automatic flush(output logic [13:0] tag);
+    send(KIND_FLUSH, 4'($urandom()), 2'($urandom()), 42'({$urandom(), $urandom()}), stimulus::random_line(), tag);
+  endtask
+
+  task automatic commit(output logic [13:0] tag);
+    send(KIND_COMMIT, 4'($urandom()), 2'($urandom()), 42'({$urandom(), $urandom()}), stimulus::random_line(), tag);
+  endtask
+
+  task automatic configure(input logic [41:0] index, input logic [63:0] value, output logic [13:0] tag);
+    line_t payload;
+    payload = stimulus::random_line();
+    payload[63:0] = value;
+    send(KIND_CONFIG, 4'($urandom()), 2'($urandom()), index, payload, tag);
+  endtask
+
+  task automatic restore_configuration();
+    logic [13:0] tag;
+    configure(42'd0, attributes(4'b0011, 3'b000, 4'b0000), tag);
+    configure(42'd1, window_value(42'd0), tag);
+    configure(42'd2, window_value('1), tag);
+    configure(42'd3, 64'd4, tag);
+    configure(42'd4, 64'd0, tag);
+    commit(tag);
+    wait_quiet(4000, "configuration restored");
+  endtask
+
+  task automatic configure_and_commit(input logic [41:0] index, input logic [63:0] value);
+    logic [13:0] tag;
+    configure(index, value, tag);
+    commit(tag);
+  endtask
+
+  function automatic logic [63:0] attributes(input logic [3:0] cache, input logic [2:0] prot, input logic [3:0] qos);
+    return {$urandom(), 21'($urandom()), qos, prot, cache};
+  endfunction
+
+  function automatic logic [63:0] window_value(input logic [41:0] line);
+    return {16'($urandom()), line, 6'($urandom())};
+  endfunction
+
+  task automatic update_with(input logic [41:0] line, input logic [3:0] op, input logic [1:0] fmt,
+                             input line_t payload, output logic [13:0] tag);
+    send(KIND_UPDATE, op, fmt, line, payload, tag);
+  endtask
+
+  task automatic update(input logic [41:0] line, input logic [3:0] op, input logic [1:0] fmt, output logic [13:0] tag);
+    request(KIND_UPDATE, op, fmt, line, '0, 1'b1, 1'b0, tag);
+  endtask
+
+  task automatic update_random(input logic [41:0] line, output logic [13:0] tag);
+    logic [3:0] op;
+    logic [1:0] fmt;
+    stimulus::random_pair(op, fmt);
+    update(line, op, fmt, tag);
+  endtask
+
+  // WAITING
+  string abandon_reason = "";
+
+  task automatic give_up(input string message);
+    abandon_reason = message;
+    forever @(posedge clk);
+  endtask
+
+  always @(posedge clk) begin
+    if (abandon_reason != "") begin
+      fail(abandon_reason);
+      scoreboard.dump();
+      $display("  sender: %0d flits queued, %0d credits; host: %0d reads and %0d writes open",
+               sender.pending() + requests.size(), sender.credits, ports.reads_open, ports.writes_open);
+      $display("BENCH FAIL (%0d errors)", errors);
+      $finish;
+    end
+  end
+
+  task automatic wait_quiet(input int limit, input string what);
+    longint start;
+    start = cycle;
+    while (requests.size() > 0 || sender.pending() > 0 || scoreboard.flits_seen != sender.sent
+           || scoreboard.outstanding() > 0) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        give_up($sformatf("%s: %0d packets or write error records still outstanding after %0d cycles", what,
+                          scoreboard.outstanding() + sender.pending(), limit));
+      end
+    end
+    repeat (2) @(posedge clk);
+  endtask
+
+  task automatic flush_and_wait(input int limit, input string what, output logic [13:0] tag);
+    flush(tag);
+    wait_quiet(limit, what);
+  endtask
+
+  task automatic expect_status(input logic [13:0] tag, input logic [2:0] status, input string what);
+    if (!scoreboard.has_status(int'(tag))) begin
+      fail($sformatf("%s: tag %0d has no record", what, tag));
+    end else if (scoreboard.status_of_tag(int'(tag)) != status) begin
+      fail($sformatf("%s: tag %0d has status %0d, expected %0d", what, tag, scoreboard.status_of_tag(int'(tag)), status));
+    end
+  endtask
+
+  task automatic reset_engine(input int cycles);
+    reset_request = 1'b1;
+    repeat (cycles + 1) @(posedge clk);
+    reset_request = 1'b0;
+    repeat (2) @(posedge clk);
+  endtask
+
+  task automatic host_defaults();
+    host.read_latency_min = 4;
+    host.read_latency_max = 12;
+    host.write_latency_min = 4;
+    host.write_latency_max = 12;
+    host.arready_percent = 100;
+    host.awready_percent = 100;
+    host.wready_percent = 100;
+    host.read_error_percent = 0;
+    host.write_error_percent = 0;
+    host.exokay_percent = 0;
+    host.clear_failures();
+  endtask
+
+  // LINES
+  function automatic logic [41:0] line_in_slice(input int slice, input logic [41:0] start);
+    logic [41:0] line;
+    line = start;
+    while (int'(rae_pkg::slice_of(line)) != slice) begin
+      line++;
+    end
+    return line;
+  endfunction
+
+  // REFERENCE MODEL AGAINST THE TYPED VECTORS
+  typedef struct {
+    logic [1:0] fmt;
+    logic [63:0] a;
+    logic [63:0] b;
+    logic [63:0] sum;
+  } vector_t;
+
+  vector_t vectors[$];
+
+  task automatic load_vectors();
+    string path;
+    string text;
+    int file;
+    int code;
+    int count;
+    vector_t vector;
+
+    path = "tests/cases/bench/fp_add_vectors.txt";
+    void'($value$plusargs("vectors=%s", path));
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      give_up($sformatf("cannot read the floating-point vectors %s", path));
+    end
+    while ($fgets(text, file) != 0) begin
+      if (text.len() < 2 || text.substr(0, 0) == "#") begin
+        continue;
+      end
+      count = $sscanf(text, "%d %h %h %h", code, vector.a, vector.b, vector.sum);
+      if (count != 4) begin
+        continue;
+      end
+      vector.fmt = 2'(code);
+      vectors.push_back(vector);
+    end
+    $fclose(file);
+    if (vectors.size() < 100) begin
+      give_up($sformatf("only %0d floating-point vectors in %s", vectors.size(), path));
+    end
+  endtask
+
+  function automatic void select_vectors(input logic [1:0] fmt, output vector_t selected[$]);
+    selected.delete();
+    foreach (vectors[index]) begin
+      if (vectors[index].fmt == fmt) begin
+        selected.push_back(vectors[index]);
+      end
+    end
+  endfunction
+
+  function automatic logic [63:0] model_sum(input vector_t vector);
+    case (vector.fmt)
+      FMT_64: return reference::add_fp64(vector.a, vector.b);
+      FMT_32: return 64'(reference::add_fp32(vector.a[31:0], vector.b[31:0]));
+      default: return 64'(reference::add_bf16(vector.a[15:0], vector.b[15:0]));
+    endcase
+  endfunction
+
+  task automatic check_model();
+    logic [63:0] sum;
+    foreach (vectors[index]) begin
+      sum = model_sum(vectors[index]);
+      if (sum != vectors[index].sum) begin
+        fail($sformatf("reference model: format %0d %h + %h gives %h, vector says %h", vectors[index].fmt,
+                       vectors[index].a, vectors[index].b, sum, vectors[index].sum));
+      end
+    end
+    note($sformatf("reference model agrees with %0d typed floating-point vectors", vectors.size()));
+  endtask
+
+  // CLOSING CHECKS
+  task automatic close_run();
+    logic [13:0] tag;
+    logic [41:0] line;
+    int lines;
+    int mismatches;
+
+    host.clear_failures();
+    host.read_error_percent = 0;
+    host.write_error_percent = 0;
+    completion_hold = 1'b0;
+    flush_and_wait(20000, "closing flush", tag);
+
+    lines = 0;
+    mismatches = 0;
+    if (scoreboard.first_line(line)) begin
+      do begin
+        if (scoreboard.checkable(line)) begin
+          lines++;
+          if (host.peek(line) != scoreboard.committed_of(line)) begin
+            mismatches++;
+            if (mismatches <= 4) begin
+              fail($sformatf("final image: line %h in host memory %h, model %h", line, host.peek(line),
+                             scoreboard.committed_of(line)));
+            end
+          end
+        end
+      end while (scoreboard.next_line(line));
+    end
+    if (mismatches > 0) begin
+      fail($sformatf("final image: %0d of %0d lines differ", mismatches, lines));
+    end
+    if (ports.reads_open != 0 || ports.writes_open != 0) begin
+      fail($sformatf("after the closing flush %0d reads and %0d writes are still open", ports.reads_open,
+                     ports.writes_open));
+    end
+    note($sformatf("host port: at most %0d reads and %0d writes were open at once", ports.most_reads_open,
+                   ports.most_writes_open));
+    note($sformatf("final image: %0d lines compared, %0d write-backs matched and %0d not matched (undefined or after a fill error)",
+                   lines, scoreboard.matched_writes, scoreboard.skipped_writes));
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // WORKLOAD
+  task automatic stream(input logic [41:0] base, input int span, input int count, input bit random_lines,
+                        input int skip, output real per_cycle);
+    logic [13:0] tag;
+    logic [3:0] op;
+    logic [1:0] fmt;
+    logic [41:0] line;
+    longint first;
+    longint last;
+
+    scoreboard.start_log();
+    for (int n = 0; n < count; n++) begin
+      line = random_lines ? base + 42'($urandom_range(span - 1)) : base + 42'(n % span);
+      stimulus::random_pair(op, fmt);
+      update_with(line, op, fmt, stimulus::random_line(), tag);
+    end
+    wait_quiet(4 * count + 1000, "stream");
+    scoreboard.stop_log();
+    if (scoreboard.logged() != count) begin
+      give_up($sformatf("stream logged %0d records for %0d updates", scoreboard.logged(), count));
+    end
+    first = scoreboard.logged_cycle(skip);
+    last = scoreboard.logged_cycle(count - skip - 1);
+    per_cycle = real'(count - 2 * skip - 1) / real'(last - first);
+  endtask
+
+  task automatic test_workload();
+    localparam int LINES = 96;
+    logic [41:0] base;
+    logic [13:0] tag;
+    real spread;
+    real random_rate;
+    real same_line;
+    longint latency;
+    int reads;
+    real start_ns;
+    real end_ns;
+
+    cycle_limit = 30000;
+    queue_depth = 4;
+    base = 42'h0000_0001_0000;
+
+    // Warm 96 consecutive lines, 24 in each slice, below the default watermark.
+    for (int n = 0; n < LINES; n++) begin
+      update_random(base + 42'(n), tag);
+    end
+    wait_quiet(5000, "warm");
+
+    reads = host.reads_done;
+    start_ns = $realtime;
+    stream(base, LINES, 1600, 1'b0, 200, spread);
+    end_ns = $realtime;
+    stream(base, LINES, 1200, 1'b1, 100, random_rate);
+    if (host.reads_done != reads) begin
+      note($sformatf("%0d fills during the resident streams", host.reads_done - reads));
+    end
+
+    stream(base + 42'd5, 1, 400, 1'b0, 50, same_line);
+    same_line = 1.0 / same_line;
+
+    latency = 0;
+    for (int sample = 0; sample < 8; sample++) begin
+      repeat (40) @(posedge clk);
+      reads = host.reads_done;
+      update_random(base + 42'((sample * 13) % LINES), tag);
+      wait_quiet(200, "latency sample");
+      note($sformatf("resident latency sample %0d: %0d cycles, %0d fills, %0d write-backs", sample,
+                     scoreboard.last_latency, host.reads_done - reads, host.writes_done));
+      if (scoreboard.last_latency > latency) begin
+        latency = scoreboard.last_latency;
+      end
+    end
+
+    $display("FIGURE spread_updates_per_cycle %.3f", spread);
+    $display("FIGURE same_line_cycles_per_update %.3f", same_line);
+    $display("FIGURE resident_latency_cycles %0d", latency);
+    $display("FIGURE random_line_updates_per_cycle %.3f", random_rate);
+    $display("FIGURE workload_start_ns %.1f", start_ns);
+    $display("FIGURE workload_end_ns %.1f", end_ns);
+  endtask
+
+  // FORMATS
+  task automatic test_formats();
+    logic [13:0] tag;
+    logic [41:0] line;
+    line_t operand;
+    line_t payload;
+    logic [3:0] op;
+    logic [1:0] fmt;
+    int per_line;
+    int width;
+    int group;
+    int position;
+    vector_t group_vectors[$];
+    logic [63:0] result;
+
+    cycle_limit = 20000;
+
+    note("typed vectors through the engine, on lines not yet fetched");
+    line = 42'h0000_0002_0000;
+    for (int code = 0; code < 3; code++) begin
+      select_vectors(2'(code), group_vectors);
+      width = code == 0 ? 64 : code == 1 ? 32 : 16;
+      per_line = 512 / width;
+      for (int first = 0; first < group_vectors.size(); first += per_line) begin
+        operand = '0;
+        payload = '0;
+        for (int element = 0; element < per_line && first + element < group_vectors.size(); element++) begin
+          operand = operand | (line_t'(group_vectors[first + element].a) << (width * element));
+          payload = payload | (line_t'(group_vectors[first + element].b) << (width * element));
+        end
+        host.poke(line + 42'(first / per_line), operand);
+        update_with(line + 42'(first / per_line), OP_FADD, 2'(code), payload, tag);
+      end
+      line = line + 42'(group_vectors.size() / per_line + 1);
+    end
+    flush_and_wait(5000, "vector flush", tag);
+
+    line = 42'h0000_0002_0000;
+    for (int code = 0; code < 3; code++) begin
+      select_vectors(2'(code), group_vectors);
+      width = code == 0 ? 64 : code == 1 ? 32 : 16;
+      per_line = 512 / width;
+      foreach (group_vectors[index]) begin
+        group = index / per_line;
+        position = index % per_line;
+        result = 64'(host.peek(line + 42'(group)) >> (width * position));
+        if (width < 64) begin
+          result = result & ((64'd1 << width) - 1);
+        end
+        if (result != group_vectors[index].sum) begin
+          fail($sformatf("engine: format %0d %h + %h gives %h, vector says %h", code, group_vectors[index].a,
+                         group_vectors[index].b, result, group_vectors[index].sum));
+        end
+      end
+      line = line + 42'(group_vectors.size() / per_line + 1);
+    end
+
+    note("every pair of op and fmt, the invalid ones included");
+    for (int code = 0; code < 64; code++) begin
+      op = 4'(code / 4);
+      fmt = 2'(code % 4);
+      update(42'h0000_0002_1000 + 42'(code % 8), op, fmt, tag);
+    end
+    wait_quiet(3000, "all pairs");
+
+    note("random valid pairs on a few lines");
+    for (int n = 0; n < 500; n++) begin
+      update_random(42'h0000_0002_2000 + 42'($urandom_range(11)), tag);
+    end
+    wait_quiet(5000, "random pairs");
+  endtask
+
+  // RANDOM TRAFFIC
+  logic [41:0] pool[$];
+  bit stop_traffic;
+
+  task automatic random_configuration();
+    logic [13:0] tag;
+    logic [41:0] low;
+    logic [41:0] high;
+    case ($urandom_range(6))
+      0: configure(42'd0, attributes(4'($urandom()), 3'($urandom()), 4'($urandom())), tag);
+      1, 2: begin
+        low = pool[0] + 42'($urandom_range(40));
+        high = pool[$] - 42'($urandom_range(40));
+        if ($urandom_range(2) == 0) begin
+          low = '0;
+          high = '1;
+        end
+        configure(42'd1, window_value(low), tag);
+        configure(42'd2, window_value(high), tag);
+      end
+      3: configure(42'd3, 64'($urandom_range(12)), tag);
+      4: configure(42'd4, 64'($urandom_range(1) ? 0 : $urandom_range(20, 300)), tag);
+      5: configure(42'd5 + 42'($urandom_range(100)), {$urandom(), $urandom()}, tag);
+      default: configure(42'({$urandom(), $urandom()}) | 42'h200_0000_0000, {$urandom(), $urandom()}, tag);
+    endcase
+  endtask
+
+  task automatic random_traffic(input int count, input int barrier_per_mille, input int hot_percent);
+    logic [13:0] tag;
+    logic [41:0] line;
+    logic [3:0] op;
+    logic [1:0] fmt;
+    int choice;
+
+    for (int n = 0; n < count && !stop_traffic; n++) begin
+      choice = int'($urandom_range(999));
+      if (choice < barrier_per_mille) begin
+        flush(tag);
+      end else if (choice < barrier_per_mille + barrier_per_mille / 2) begin
+        commit(tag);
+      end else if (choice < barrier_per_mille * 2 + 20) begin
+        random_configuration();
+      end else begin
+        line = int'($urandom_range(99)) < hot_percent ? pool[$urandom_range(3)] : pool[$urandom_range(pool.size() - 1)];
+        if ($urandom_range(99) < 3 && scoreboard.in_window(line)) begin
+          stimulus::invalid_pair(op, fmt);
+          update(line, op, fmt, tag);
+        end else begin
+          update_random(line, tag);
+        end
+      end
+    end
+  endtask
+
+  task automatic make_pool(input logic [41:0] base, input int count);
+    pool.delete();
+    for (int n = 0; n < count; n++) begin
+      pool.push_back(base + 42'(n * 3 + $urandom_range(2)));
+    end
+  endtask
+
+  task automatic test_random(input int variant);
+    cycle_limit = 40000;
+    make_pool(42'h0000_0003_0000, variant == 1 ? 40 : 80);
+    host.read_latency_min = 5;
+    host.read_latency_max = variant == 1 ? 80 : 150;
+    host.write_latency_min = 3;
+    host.write_latency_max = variant == 1 ? 40 : 120;
+    ready_percent = variant == 1 ? 85 : 70;
+    if (variant == 2) begin
+      host.read_error_percent = 3;
+      host.write_error_percent = 2;
+      host.exokay_percent = 10;
+    end
+    for (int phase = 0; phase < 6; phase++) begin
+      host.arready_percent = int'($urandom_range(40, 100));
+      host.awready_percent = int'($urandom_range(40, 100));
+      host.wready_percent = int'($urandom_range(40, 100));
+      sender.gap_percent = int'($urandom_range(0, 30));
+      random_traffic(250, 8, 30);
+    end
+    sender.gap_percent = 0;
+    host.read_error_percent = 0;
+    host.write_error_percent = 0;
+    wait_quiet(10000, "random traffic");
+  endtask
+
+  // PARK BANK AND LINE TABLE
+  task automatic test_park();
+    logic [13:0] tag;
+    logic [41:0] used[28];
+    logic [41:0] hot;
+    logic [41:0] parked[4];
+    logic [41:0] line;
+
+    cycle_limit = 20000;
+
+    // The table is empty after reset, so every line below is dirty and the eviction order is the use order.
+    note("least recently used lines are evicted first");
+    for (int n = 0; n < 28; n++) begin
+      used[n] = line_in_slice(2, n == 0 ? 42'h0000_0004_4000 : used[n - 1] + 42'd1);
+      update_random(used[n], tag);
+    end
+    wait_quiet(2000, "28 lines in one slice");
+    for (int n = 0; n < 5; n++) begin
+      update_random(used[n], tag);
+    end
+    wait_quiet(1000, "five lines used again");
+    scoreboard.start_write_log();
+    line = used[27];
+    for (int n = 0; n < 6; n++) begin
+      line = line_in_slice(2, line + 42'd1);
+      update_random(line, tag);
+    end
+    wait_quiet(2000, "six new lines");
+    repeat (100) @(posedge clk);
+    scoreboard.stop_write_log();
+    note($sformatf("%0d eviction write-backs for six new lines", scoreboard.writes_logged()));
+    if (scoreboard.writes_logged() < 6) begin
+      fail($sformatf("%0d write-backs for six new lines over the watermark, expected at least 6",
+                     scoreboard.writes_logged()));
+    end
+    for (int index = 0; index < scoreboard.writes_logged() && index < 23; index++) begin
+      if (scoreboard.written_at(index) != used[index + 5]) begin
+        fail($sformatf("eviction %0d wrote back line %h, the least recently used was %h", index,
+                       scoreboard.written_at(index), used[index + 5]));
+      end
+    end
+
+    note("70 updates to one line behind a slow fill");
+    hot = line_in_slice(0, 42'h0000_0004_0000);
+    host.set_read_latency(hot, 600);
+    for (int n = 0; n < 70; n++) begin
+      update_random(hot, tag);
+    end
+    wait_quiet(3000, "70 updates behind a slow fill");
+
+    note("all four slices parking at once, two per bank");
+    for (int slice = 0; slice < 4; slice++) begin
+      parked[slice] = line_in_slice(slice, 42'h0000_0004_1000);
+      host.set_read_latency(parked[slice], 500);
+    end
+    for (int n = 0; n < 40; n++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        update_random(parked[slice], tag);
+      end
+    end
+    wait_quiet(4000, "four slices parking");
+
+    note("a full line table: 40 misses to one slice with slow fills");
+    host.read_latency_min = 300;
+    host.read_latency_max = 320;
+    line = 42'h0000_0004_2000;
+    for (int pass = 0; pass < 2; pass++) begin
+      line = 42'h0000_0004_2000;
+      for (int n = 0; n < 40; n++) begin
+        line = line_in_slice(0, line + 42'd1);
+        update_random(line, tag);
+      end
+    end
+    wait_quiet(6000, "full line table");
+    host_defaults();
+
+    note("watermark 0, which acts as 1");
+    configure_and_commit(42'd3, 64'd0);
+    line = 42'h0000_0004_3000;
+    for (int pass = 0; pass < 2; pass++) begin
+      line = 42'h0000_0004_3000;
+      for (int n = 0; n < 34; n++) begin
+        line = line_in_slice(1, line + 42'd1);
+        update_random(line, tag);
+      end
+    end
+    wait_quiet(4000, "watermark 0");
+    configure_and_commit(42'd3, 64'd4);
+  endtask
+
+  // ERROR RESPONSES
+  task automatic test_errors();
+    logic [13:0] tag;
+    logic [13:0] failing[$];
+    logic [13:0] passing[$];
+    logic [41:0] line;
+    logic [41:0] dirty[6];
+    int errors_before;
+
+    cycle_limit = 20000;
+
+    note("a failed fill in every table entry of one slice");
+    line = 42'h0000_0005_2000;
+    for (int n = 0; n < 32; n++) begin
+      line = line_in_slice(1, line + 42'd1);
+      host.fail_next_read(line, n % 2 == 0 ? SLVERR : DECERR);
+      host.set_read_latency(line, 100);
+      update_random(line, tag);
+      failing.push_back(tag);
+      update_random(line, tag);
+      failing.push_back(tag);
+    end
+    wait_quiet(3000, "failed fills in every entry");
+    foreach (failing[index]) begin
+      expect_status(failing[index], 3'd3, "update behind a failed fill");
+    end
+    failing.delete();
+    host.clear_failures();
+    line = 42'h0000_0005_2000;
+    for (int n = 0; n < 32; n++) begin
+      line = line_in_slice(1, line + 42'd1);
+      update_random(line, tag);
+      passing.push_back(tag);
+    end
+    wait_quiet(2000, "fetches after failed fills");
+    foreach (passing[index]) begin
+      expect_status(passing[index], 3'd0, "update after a failed fill");
+    end
+    passing.delete();
+
+    note("fill error with updates parked behind it");
+    line = line_in_slice(0, 42'h0000_0005_0000);
+    host.fail_next_read(line, SLVERR);
+    host.set_read_latency(line, 200);
+    for (int n = 0; n < 10; n++) begin
+      update_random(line, tag);
+      failing.push_back(tag);
+      update_random(line_in_slice(n % 2, 42'h0000_0005_0100 + 42'(n * 5)), tag);
+    end
+    wait_quiet(2000, "fill error");
+    foreach (failing[index]) begin
+      expect_status(failing[index], 3'd3, "update parked behind a failed fill");
+    end
+    host.clear_read_latency(line);
+    for (int n = 0; n < 3; n++) begin
+      update_random(line, tag);
+      passing.push_back(tag);
+    end
+    wait_quiet(1000, "fetch after a failed fill");
+    foreach (passing[index]) begin
+      expect_status(passing[index], 3'd0, "update after a failed fill");
+    end
+
+    note("fill error with DECERR on another slice");
+    failing.delete();
+    line = line_in_slice(2, 42'h0000_0005_0200);
+    host.fail_next_read(line, DECERR);
+    host.set_read_latency(line, 150);
+    for (int n = 0; n < 6; n++) begin
+      update_random(line, tag);
+      failing.push_back(tag);
+    end
+    wait_quiet(2000, "fill decode error");
+    foreach (failing[index]) begin
+      expect_status(failing[index], 3'd3, "update parked behind a fill with DECERR");
+    end
+
+    note("a fast failing fill under continuing traffic to the same line");
+    line = line_in_slice(3, 42'h0000_0005_0300);
+    host.fail_next_read(line, SLVERR);
+    host.set_read_latency(line, 10);
+    for (int n = 0; n < 12; n++) begin
+      update_random(line, tag);
+      repeat (3) @(posedge clk);
+    end
+    wait_quiet(2000, "fast failing fill");
+
+    note("failed write-backs of a flush");
+    for (int n = 0; n < 6; n++) begin
+      dirty[n] = line_in_slice(n % 4, 42'h0000_0005_0400 + 42'(n * 16));
+      update_random(dirty[n], tag);
+    end
+    wait_quiet(1000, "dirty lines");
+    host.fail_next_write(dirty[1], SLVERR);
+    host.fail_next_write(dirty[4], DECERR);
+    flush_and_wait(2000, "flush with failed writes", tag);
+    expect_status(tag, 3'd4, "flush whose write-backs failed");
+    update_random(dirty[1], tag);
+    wait_quiet(1000, "update after a failed write-back");
+    expect_status(tag, 3'd0, "update of a line whose write-back failed");
+
+    note("failed eviction write-backs, with exclusive-okay responses mixed in");
+    host.exokay_percent = 50;
+    line = 42'h0000_0005_1000;
+    for (int n = 0; n < 36; n++) begin
+      line = line_in_slice(3, line + 42'd1);
+      if (n < 4) begin
+        host.fail_next_write(line, n % 2 == 0 ? SLVERR : DECERR);
+      end
+      update_random(line, tag);
+    end
+    wait_quiet(3000, "eviction write errors");
+    note($sformatf("%0d failed write-backs so far", host.write_errors));
+
+    note("a flush without failures");
+    host.clear_failures();
+    errors_before = host.write_errors;
+    flush_and_wait(2000, "clean flush", tag);
+    if (host.write_errors == errors_before) begin
+      expect_status(tag, 3'd0, "flush without failed writes");
+    end
+    host.exokay_percent = 0;
+  endtask
+
+  // BARRIERS AND CONFIGURATION
+  task automatic test_barriers();
+    logic [13:0] tag;
+    logic [13:0] barrier;
+    logic [13:0] bad[$];
+    logic [41:0] line;
+    logic [41:0] dirty[20];
+    int reads;
+
+    cycle_limit = 25000;
+
+    note("flush behind parked updates, with traffic queued behind it");
+    line = line_in_slice(1, 42'h0000_0006_0000);
+    host.set_read_latency(line, 300);
+    for (int n = 0; n < 5; n++) begin
+      update_random(line, tag);
+    end
+    flush(barrier);
+    for (int n = 0; n < 20; n++) begin
+      update_random(n % 4 == 0 ? line : 42'h0000_0006_0010 + 42'(n), tag);
+    end
+    wait_quiet(2000, "flush behind parked updates");
+    expect_status(barrier, 3'd0, "flush behind parked updates");
+
+    // commit with dirty lines resident, a new window and new attributes, behind parked updates;
+    // nothing follows it, so every request before its record must carry the old set
+    for (int n = 0; n < 20; n++) begin
+      dirty[n] = 42'h0000_0006_0100 + 42'(n * 2);
+      update_random(dirty[n], tag);
+    end
+    wait_quiet(1000, "dirty lines");
+    line = line_in_slice(2, 42'h0000_0006_0120);
+    host.set_read_latency(line, 300);
+    for (int n = 0; n < 3; n++) begin
+      update_random(line, tag);
+    end
+    configure(42'd0, attributes(4'b1010, 3'b101, 4'b0110), tag);
+    configure(42'd1, window_value(dirty[2]), tag);
+    configure(42'd2, window_value(dirty[17]), tag);
+    commit(barrier);
+    wait_quiet(2000, "commit with dirty lines");
+    expect_status(barrier, 3'd0, "commit with dirty lines");
+    for (int n = 0; n < 20; n++) begin
+      update_random(dirty[n], tag);
+      expect_status_later(tag, n < 2 || n > 17 ? 3'd2 : 3'd0);
+      update_random(42'h0000_0006_0130 + 42'(n), tag);
+    end
+    wait_quiet(2000, "traffic after the commit");
+    check_later("update after the window moved");
+
+    note("configuration writes: bad indexes, and a shadow write that must not act without a commit");
+    configure(42'd5, 64'd1, tag);
+    bad.push_back(tag);
+    configure(42'd31, 64'd1, tag);
+    bad.push_back(tag);
+    configure(42'h200_0000_0003, 64'd1, tag);
+    bad.push_back(tag);
+    configure(42'd0, attributes(4'b0110, 3'b011, 4'b1111), tag);
+    configure(42'd1, window_value(42'd0), tag);
+    configure(42'd2, window_value('1), tag);
+    commit(tag);
+    configure(42'd0, attributes(4'b1111, 3'b111, 4'b0001), tag);
+    configure(42'd6, 64'd1, tag);
+    bad.push_back(tag);
+    for (int n = 0; n < 12; n++) begin
+      update_random(42'h0000_0006_0140 + 42'(n), tag);
+    end
+    wait_quiet(2000, "configuration writes");
+    foreach (bad[index]) begin
+      expect_status(bad[index], 3'd0, "configuration write with a bad index");
+    end
+
+    note("flush and commit under continuous traffic");
+    make_pool(42'h0000_0006_0200, 24);
+    for (int n = 0; n < 12; n++) begin
+      random_traffic(50, 0, 20);
+      if (n % 3 == 2) begin
+        configure(42'd0, attributes(4'($urandom()), 3'($urandom()), 4'($urandom())), tag);
+        commit(tag);
+      end else begin
+        flush(tag);
+      end
+    end
+    wait_quiet(4000, "barriers under traffic");
+
+    note("idle write-back: the lines are written and stay resident");
+    restore_configuration();
+    configure_and_commit(42'd4, 64'd40);
+    for (int n = 0; n < 8; n++) begin
+      update_random(42'h0000_0006_0300 + 42'(n * 7), tag);
+    end
+    wait_quiet(1000, "lines for the idle write-back");
+    repeat (200) @(posedge clk);
+    scoreboard.check_written("idle write-back");
+    reads = host.reads_done;
+    for (int n = 0; n < 8; n++) begin
+      update_random(42'h0000_0006_0300 + 42'(n * 7), tag);
+    end
+    wait_quiet(1000, "updates after the idle write-back");
+    if (host.reads_done != reads) begin
+      fail($sformatf("%0d lines fetched again after an idle write-back", host.reads_done - reads));
+    end
+    configure_and_commit(42'd4, 64'd0);
+    wait_quiet(1000, "idle interval off");
+  endtask
+
+  function automatic void expect_status_later(input logic [13:0] tag, input logic [2:0] status);
+    later_tags.push_back(tag);
+    later_status.push_back(status);
+  endfunction
+
+  task automatic check_later(input string what);
+    foreach (later_tags[index]) begin
+      expect_status(later_tags[index], later_status[index], what);
+    end
+    later_tags.delete();
+    later_status.delete();
+  endtask
+
+  // BACK-PRESSURE
+  task automatic test_backpressure();
+    logic [13:0] tag;
+    logic [41:0] line;
+    logic [13:0] hits[$];
+
+    cycle_limit = 25000;
+
+    note("completion held for 200 cycles in mid-traffic");
+    make_pool(42'h0000_0007_0000, 30);
+    fork
+      random_traffic(400, 4, 30);
+      begin
+        repeat (300) @(posedge clk);
+        completion_hold = 1'b1;
+        repeat (200) @(posedge clk);
+        completion_hold = 1'b0;
+      end
+    join
+    wait_quiet(4000, "completion held low");
+    restore_configuration();
+
+    note("every host channel back-pressured, with evictions");
+    configure_and_commit(42'd3, 64'd12);
+    make_pool(42'h0000_0007_1000, 64);
+    host.arready_percent = 25;
+    host.awready_percent = 25;
+    host.wready_percent = 25;
+    host.read_latency_min = 10;
+    host.read_latency_max = 80;
+    host.write_latency_min = 10;
+    host.write_latency_max = 80;
+    fork
+      random_traffic(500, 4, 10);
+      begin
+        repeat (400) @(posedge clk);
+        host.awready_percent = 0;
+        host.wready_percent = 100;
+        repeat (60) @(posedge clk);
+        host.awready_percent = 100;
+        host.wready_percent = 0;
+        repeat (60) @(posedge clk);
+        host.awready_percent = 25;
+        host.wready_percent = 25;
+        repeat (200) @(posedge clk);
+        host.arready_percent = 0;
+        repeat (60) @(posedge clk);
+        host.arready_percent = 25;
+      end
+    join
+    wait_quiet(6000, "host back-pressure");
+    host_defaults();
+    restore_configuration();
+
+    note("a slow write response, and updates that hit the line while its write-back is open");
+    host.write_latency_min = 300;
+    host.write_latency_max = 300;
+    configure_and_commit(42'd4, 64'd30);
+    line = 42'h0000_0007_2000;
+    for (int n = 0; n < 6; n++) begin
+      update_random(line + 42'(n), tag);
+    end
+    wait_quiet(1000, "lines before the slow write-back");
+    for (int n = 0; n < 200 && scoreboard.writes_open_of(line) == 0; n++) begin
+      @(posedge clk);
+    end
+    if (scoreboard.writes_open_of(line) == 0) begin
+      give_up("the idle write-back of the line did not start");
+    end
+    for (int n = 0; n < 6; n++) begin
+      update_random(line, tag);
+      hits.push_back(tag);
+    end
+    wait_quiet(1000, "hits on a line being written back");
+    if (scoreboard.writes_open_of(line) == 0) begin
+      fail("the write-back ended before the hits completed, so the case was not reached");
+    end
+    foreach (hits[index]) begin
+      expect_status(hits[index], 3'd0, "hit on a line being written back");
+    end
+    repeat (400) @(posedge clk);
+    scoreboard.check_written("second write-back after the slow response");
+    host_defaults();
+    configure_and_commit(42'd4, 64'd0);
+    wait_quiet(1000, "idle interval off");
+  endtask
+
+  // RESET AND CREDITS
+  task automatic test_reset();
+    logic [13:0] tag;
+    logic [13:0] flush_tag;
+    logic [41:0] line;
+
+    cycle_limit = 20000;
+
+    note("narrow the window and change the attributes, so that the reset values show afterwards");
+    make_pool(42'h0000_0008_0000, 40);
+    configure(42'd0, attributes(4'b1100, 3'b010, 4'b0101), tag);
+    configure(42'd1, window_value(pool[5]), tag);
+    configure(42'd2, window_value(pool[34]), tag);
+    configure(42'd3, 64'd26, tag);
+    commit(tag);
+    wait_quiet(1000, "configuration before reset");
+
+    note("reset in mid-traffic, with parked updates and open reads and writes");
+    host.read_latency_min = 50;
+    host.read_latency_max = 300;
+    host.write_latency_min = 20;
+    host.write_latency_max = 100;
+    ready_percent = 70;
+    stop_traffic = 1'b0;
+    fork
+      random_traffic(1000, 0, 30);
+      begin
+        repeat (500) @(posedge clk);
+        stop_traffic = 1'b1;
+      end
+    join
+    note($sformatf("reset with %0d packets outstanding, %0d reads and %0d writes open", scoreboard.outstanding(),
+                   ports.reads_open, ports.writes_open));
+    sender.noise_in_reset = 1'b1;
+    host_defaults();
+    ready_percent = 100;
+    reset_request = 1'b1;
+    repeat (3) @(posedge clk);
+    sender.noise_in_reset = 1'b0;
+    stop_traffic = 1'b0;
+
+    note("traffic from the first cycle after reset, on lines that were parked, and outside the old window");
+    queue_depth = 8;
+    for (int n = 0; n < 8; n++) begin
+      update_random(pool[n], tag);
+    end
+    reset_request = 1'b0;
+    for (int n = 8; n < 40; n++) begin
+      update_random(pool[n], tag);
+    end
+    queue_depth = 2;
+    wait_quiet(2000, "traffic after reset");
+    flush_and_wait(2000, "flush after reset", flush_tag);
+    if (scoreboard.last_dropped != 0) begin
+      fail($sformatf("%0d flits counted as dropped after a reset during which rx_valid was high", scoreboard.last_dropped));
+    end
+
+    note("credits after a reset while idle");
+    reset_engine(3);
+    repeat (30) @(posedge clk);
+    if (sender.credits != 8) begin
+      fail($sformatf("%0d credits returned after reset, expected 8", sender.credits));
+    end
+
+    note("flits sent without credit are dropped and counted");
+    completion_hold = 1'b1;
+    line = 42'h0000_0008_1000;
+    while (!(sender.credits == 0 && sender.pending() == 0 && requests.size() == 0 && cycle - last_credit > 64)) begin
+      if (sender.credits > 0 && sender.pending() == 0 && requests.size() == 0) begin
+        update_random(line + 42'($urandom_range(15)), tag);
+      end
+      @(posedge clk);
+      if (cycle > cycle_limit - 1000) begin
+        give_up("the engine kept returning credits with the completion stream held");
+      end
+    end
+    for (int n = 0; n < 3; n++) begin
+      request(KIND_UPDATE, OP_ADD, FMT_64, line, stimulus::random_line(), 1'b0, 1'b1, tag);
+    end
+    while (requests.size() > 0 || sender.pending() > 0 || scoreboard.flits_seen != sender.sent) begin
+      @(posedge clk);
+    end
+    repeat (4) @(posedge clk);
+    completion_hold = 1'b0;
+    wait_quiet(2000, "traffic behind the held completion stream");
+    flush_and_wait(1000, "flush after dropped flits", flush_tag);
+    if (scoreboard.last_dropped != 3) begin
+      fail($sformatf("flush record reports %0d dropped flits, 3 were sent without credit", scoreboard.last_dropped));
+    end
+
+    note("invalid pairs and updates outside the window");
+    configure(42'd1, window_value(42'h0000_0008_2000), tag);
+    configure(42'd2, window_value(42'h0000_0008_2010), tag);
+    commit(tag);
+    for (int n = 0; n < 40; n++) begin
+      logic [3:0] op;
+      logic [1:0] fmt;
+      line = 42'h0000_0008_1FF8 + 42'($urandom_range(31));
+      if (n % 3 == 0 && line >= 42'h0000_0008_2000 && line <= 42'h0000_0008_2010) begin
+        stimulus::invalid_pair(op, fmt);
+        update(line, op, fmt, tag);
+      end else begin
+        update_random(line, tag);
+      end
+    end
+    wait_quiet(2000, "invalid pairs and window");
+
+    note("a second reset in mid-traffic clears the dropped count");
+    restore_configuration();
+    host.read_latency_min = 50;
+    host.read_latency_max = 200;
+    fork
+      random_traffic(1000, 0, 30);
+      begin
+        repeat (250) @(posedge clk);
+        stop_traffic = 1'b1;
+      end
+    join
+    note($sformatf("reset with %0d packets outstanding, %0d reads and %0d writes open", scoreboard.outstanding(),
+                   ports.reads_open, ports.writes_open));
+    host_defaults();
+    reset_engine(2);
+    stop_traffic = 1'b0;
+    for (int n = 0; n < 10; n++) begin
+      update_random(pool[n], tag);
+    end
+    flush_and_wait(2000, "flush after the second reset", flush_tag);
+    if (scoreboard.last_dropped != 0) begin
+      fail($sformatf("dropped count %0d after reset, expected 0", scoreboard.last_dropped));
+    end
+  endtask
+
+  // MAIN
+  initial begin
+    string test;
+    int seed;
+
+    rst_n = 1'b0;
+    cpl_ready = 1'b0;
+    reset_request = 1'b1;
+    stop_traffic = 1'b0;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end else begin
+      seed = 0;
+    end
+    host_defaults();
+    load_vectors();
+    check_model();
+
+    repeat (10) @(posedge clk);
+    reset_request = 1'b0;
+    repeat (2) @(posedge clk);
+
+    case (test)
+      "workload": test_workload();
+      "formats": test_formats();
+      "random": test_random(seed == 2 ? 2 : 1);
+      "park": test_park();
+      "errors": test_errors();
+      "barriers": test_barriers();
+      "backpressure": test_backpressure();
+      "reset": test_reset();
+      default: give_up($sformatf("unknown test %s", test));
+    endcase
+
+    close_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+endmodule
