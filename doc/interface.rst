@@ -462,10 +462,12 @@ every row of a burst.
      - 3, 4, 2, 14
      - as in the completion record
 
-The slice's ``in_ready`` may depend on ``in_kind``: it can refuse a new update (for want of a
-completion place) while it would take a fill or a replay. The top may therefore replace an
-offered new update by a fill or a replay until row 0 is taken, and never changes a burst
-after that.
+The slice's ``in_ready`` comes from a register and depends on no input of the same cycle.
+Within a burst it stays high. Between bursts it is high only when the slice has room for a new
+update, that is a free completion place and room for the four rows of a park, so a fill, a
+replay or a flush waits for that room as well. It is low during reset and in the first cycle
+after reset ends. The top may replace an offered new update by a fill or a replay until row 0
+is taken, and never changes a burst after that.
 
 The slice relies on the top for three reservations. The top launches a new update to a slice
 only when that slice then still has a free table entry for it and its park bank a free slot,

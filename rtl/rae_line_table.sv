@@ -15,7 +15,6 @@ module rae_line_table
   input  logic [ENTRY_BITS-1:0] s0_entry,
   input  logic                  s0_error,
   input  logic [3:0]            s0_op,
-  input  logic [1:0]            s0_fmt,
 
   // S1 DECISION
   output logic                  decide_read,
@@ -44,8 +43,8 @@ module rae_line_table
   input  logic                  writeback_start,
   input  logic [ENTRY_BITS-1:0] writeback_entry,
   output logic [LINE_BITS-1:0]  writeback_line,
-  input  logic                  fill_ack_valid,
-  input  logic [ENTRY_BITS-1:0] fill_ack_entry,
+  input  logic                  ack_valid,
+  input  logic [ENTRY_BITS-1:0] ack_entry,
   input  logic                  free_request_valid,
   input  logic [ENTRY_BITS-1:0] free_request_entry,
 
@@ -56,7 +55,7 @@ module rae_line_table
   output logic [ENTRY_BITS-1:0] fill_req_entry,
 
   // EVICTION INPUTS
-  input  logic [5:0]            in_watermark,
+  input  logic [5:0]            watermark,      // at least 1
   output logic [ENTRIES-1:0]    dirty_ready,
   output logic [ENTRIES-1:0]    dirty_unpending,
   output logic [ENTRIES-1:0]    clean_ready,
@@ -78,12 +77,13 @@ module rae_line_table
   logic [ENTRIES-1:0]   pending;          // write-back issued, response not yet in
   logic [ENTRIES-1:0]   parked;           // parked updates not yet replayed
   logic [6:0]           parked_count [ENTRIES];   // valid while parked is set
-  logic [ENTRIES-1:0]   fill_wanted;      // allocated, fill request not yet made
-  logic [5:0]           free_count;
+  logic [ENTRIES-1:0]   fill_wanted;      // allocated, fill request not yet picked
 
   logic [ENTRIES-1:0]    idle;
   logic [ENTRIES-1:0]    settled;
   logic [ENTRY_BITS-1:0] fill_pick;
+  logic [ENTRY_BITS-1:0] fill_next_pick;
+  logic                  fill_pick_free;
   logic                  fill_load;
 
   // UPDATES IN FLIGHT
@@ -130,7 +130,6 @@ module rae_line_table
   assign settled = idle & ~parked & ~pending;
 
   // HEAD OF BURST
-  logic s0_pair_valid;
   logic head;
   logic lookup;
   logic replay;
@@ -138,7 +137,6 @@ module rae_line_table
   logic writeback;
   logic [ENTRIES-1:0] addressed;
 
-  assign s0_pair_valid = pair_valid(s0_op, s0_fmt);
   assign head = s0_valid & s0_first;
   assign lookup = head & ~s0_writeback & (s0_kind == IN_UPDATE);
   assign replay = head & ~s0_writeback & (s0_kind == IN_REPLAY);
@@ -201,13 +199,11 @@ module rae_line_table
   logic fill_writes;
 
   assign replay_failed = |(addressed & failed);
-  assign update_allocates = lookup & ~hit & s0_pair_valid;
+  assign update_allocates = lookup & ~hit;
   assign update_parks = lookup & hit & hit_waits | update_allocates;
   assign update_proceeds = lookup & hit & ~hit_waits;
-  assign combine = (update_proceeds & ~hit_failed | replay & ~replay_failed) & s0_pair_valid;
-  assign complete = update_proceeds & (hit_failed | ~s0_pair_valid)
-                  | lookup & ~hit & ~s0_pair_valid
-                  | replay & (replay_failed | ~s0_pair_valid);
+  assign combine = update_proceeds & ~hit_failed | replay & ~replay_failed;
+  assign complete = update_proceeds & hit_failed | replay & replay_failed;
   assign fill_writes = fill & ~s0_error;
 
   assign decide_read = combine | writeback;
@@ -220,15 +216,7 @@ module rae_line_table
   assign flight_push = decide_counted;
   assign decide_entry = lookup ? (hit ? hit_entry : allocate_entry) : s0_entry;
 
-  always_comb begin
-    if (~s0_pair_valid) begin
-      decide_status = STATUS_BAD_OP;
-    end else if (lookup & hit_failed | replay & replay_failed) begin
-      decide_status = STATUS_FILL_ERROR;
-    end else begin
-      decide_status = STATUS_OK;
-    end
-  end
+  assign decide_status = complete ? STATUS_FILL_ERROR : STATUS_OK;
 
   // FREE
   logic [ENTRIES-1:0] free_ok;
@@ -404,19 +392,19 @@ module rae_line_table
 
         if (allocate | writeback & addressed[e]) begin
           dirty[e] <= 1'b0;
-        end else if (proceed & ~failed[e] & s0_pair_valid | replay & addressed[e] & ~failed[e] & s0_pair_valid) begin
+        end else if (proceed & ~failed[e] | replay & addressed[e] & ~failed[e]) begin
           dirty[e] <= 1'b1;
         end
 
         if (writeback_start & (writeback_entry == ENTRY_BITS'(e))) begin
           pending[e] <= 1'b1;
-        end else if (fill_ack_valid & (fill_ack_entry == ENTRY_BITS'(e))) begin
+        end else if (ack_valid & (ack_entry == ENTRY_BITS'(e))) begin
           pending[e] <= 1'b0;
         end
 
         if (allocate_late & (allocate_late_entry == ENTRY_BITS'(e))) begin
           fill_wanted[e] <= 1'b1;
-        end else if (fill_load & (fill_pick == ENTRY_BITS'(e))) begin
+        end else if (fill_pick_free & (fill_next_pick == ENTRY_BITS'(e))) begin
           fill_wanted[e] <= 1'b0;
         end
 
@@ -433,74 +421,58 @@ module rae_line_table
   // FREE COUNT AND WATERMARK
   // A line whose write-back is in flight counts as free already, because it can be freed
   // once its response is in. Otherwise every dirty line would be written back while the
-  // first response is awaited.
-  logic [5:0] watermark;
-  logic [5:0] pending_count;
-  logic [6:0] soon_free;
-  logic       acknowledged;
+  // first response is awaited. The count follows the registered copies of allocation and
+  // free, and eviction follows the count a cycle later.
+  logic [5:0] spare;              // free entries and entries with a write-back pending
+  logic [1:0] spare_gained;
+  logic [1:0] spare_lost;
 
-  assign watermark = (in_watermark == 6'd0) ? 6'd1 : in_watermark;
-  assign acknowledged = fill_ack_valid & pending[fill_ack_entry];
-  assign soon_free = {1'b0, free_count} + {1'b0, pending_count};
+  assign spare_gained = {1'b0, in_freed} + {1'b0, writeback_start};
+  assign spare_lost = {1'b0, allocate_late} + {1'b0, ack_valid};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_count <= 6'd32;
-      pending_count <= '0;
+      spare <= 6'd32;
       in_freed <= 1'b0;
       evicting <= 1'b0;
     end else begin
-      if (update_allocates) begin
-        free_count <= free_count - 1'b1;
-      end else if (free_fire) begin
-        free_count <= free_count + 1'b1;
-      end
-      if (writeback_start & ~acknowledged) begin
-        pending_count <= pending_count + 1'b1;
-      end else if (acknowledged & ~writeback_start) begin
-        pending_count <= pending_count - 1'b1;
-      end
+      spare <= spare + {4'd0, spare_gained} - {4'd0, spare_lost};
       in_freed <= free_fire;
-      evicting <= soon_free < {1'b0, watermark};
+      evicting <= spare < watermark;
     end
   end
 
   // FILL REQUESTS AND LINE READ PORT
   // One 32-to-1 read of a line address serves the fill requests and the write-backs. A
-  // write-back start takes it, and the fill request waits a cycle. The next entry to
-  // request is picked a cycle ahead, leaving out the one being requested now, so that the
-  // read starts from flops.
+  // write-back start takes it, and the fill request waits a cycle. An entry is picked a cycle
+  // or more ahead of its request and leaves fill_wanted when picked, so that neither the read
+  // nor the search waits on fill_req_ready.
   logic [ENTRY_BITS-1:0] read_entry;
   logic [LINE_BITS-1:0]  read_line;
-  logic [ENTRIES-1:0]    fill_remaining;
-  logic [ENTRY_BITS-1:0] fill_next_pick;
   logic                  fill_pick_valid;
 
-  always_comb begin
-    fill_remaining = fill_wanted;
-    if (fill_load) begin
-      fill_remaining[fill_pick] = 1'b0;
-    end
-  end
-
   rae_first_set u_fill_pick (
-    .vector(fill_remaining),
+    .vector(fill_wanted),
     .index(fill_next_pick)
   );
+
+  assign fill_load = fill_pick_valid & ~writeback_start & (~fill_req_valid | fill_req_ready);
+  assign fill_pick_free = ~fill_pick_valid | fill_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_pick_valid <= 1'b0;
-    end else begin
-      fill_pick_valid <= |fill_remaining;
+    end else if (fill_pick_free) begin
+      fill_pick_valid <= |fill_wanted;
     end
   end
 
   always_ff @(posedge clk) begin
-    fill_pick <= fill_next_pick;
+    if (fill_pick_free) begin
+      fill_pick <= fill_next_pick;
+    end
   end
 
-  assign fill_load = fill_pick_valid & ~writeback_start & (~fill_req_valid | fill_req_ready);
   assign read_entry = writeback_start ? writeback_entry : fill_pick;
   assign read_line = line[read_entry];
   assign writeback_line = read_line;

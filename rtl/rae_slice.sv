@@ -68,10 +68,64 @@ module rae_slice
   // Scan chains are stitched after synthesis.
   assign scan_out = '0;
 
+  // RESET REGISTER
+  // The slice state takes its reset from this register and not from the pin, because the pin
+  // arrives late in the cycle and synthesis buries it in deep next-state logic. The state thus
+  // resets one edge after the pin, and meanwhile the register holds low every output that
+  // offers or reports a transfer.
+  logic slice_rst_n;
+
+  always_ff @(posedge clk) begin
+    slice_rst_n <= rst_n;
+  end
+
+  // PORT REGISTERS
+  // Write-back responses and the configuration are used a cycle after they arrive.
+  logic                  ack_valid;
+  logic [ENTRY_BITS-1:0] ack_entry;
+  logic                  ack_error;
+  logic [5:0]            watermark;
+  logic [15:0]           idle_interval;
+
+  always_ff @(posedge clk) begin
+    if (!slice_rst_n) begin
+      ack_valid <= 1'b0;
+    end else begin
+      ack_valid <= fill_ack_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ack_entry <= fill_ack_entry;
+    ack_error <= fill_ack_error;
+    watermark <= (in_watermark == 6'd0) ? 6'd1 : in_watermark;
+    idle_interval <= in_idle_interval;
+  end
+
+  // OUTPUTS HELD IN RESET
+  logic input_ready;
+  logic table_taken;
+  logic table_taken_parked;
+  logic table_taken_allocated;
+  logic table_freed;
+  logic out_offer;
+  logic fill_offer;
+  logic done_offer;
+
+  assign in_ready = input_ready & slice_rst_n;
+  assign in_taken = table_taken & slice_rst_n;
+  assign in_taken_parked = table_taken_parked & slice_rst_n;
+  assign in_taken_allocated = table_taken_allocated & slice_rst_n;
+  assign in_freed = table_freed & slice_rst_n;
+  assign out_valid = out_offer & slice_rst_n;
+  assign fill_req_valid = fill_offer & slice_rst_n;
+  assign done_valid = done_offer & slice_rst_n;
+
   // S0 INPUT STAGE
   logic                  writeback_request;
   logic [ENTRY_BITS-1:0] writeback_request_entry;
   logic                  writeback_start;
+  logic [ENTRY_BITS-1:0] writeback_entry;
   logic                  done_return;
   logic                  out_return;
   logic                  done_left;
@@ -100,10 +154,10 @@ module rae_slice
     .OUT_ROWS(OUT_ROWS)
   ) u_input (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(slice_rst_n),
     .scan_en(scan_en),
     .in_valid(in_valid),
-    .in_ready(in_ready),
+    .in_ready(input_ready),
     .in_kind(in_kind),
     .in_row(in_row),
     .in_data(in_data),
@@ -116,6 +170,7 @@ module rae_slice
     .writeback_request(writeback_request),
     .writeback_request_entry(writeback_request_entry),
     .writeback_start(writeback_start),
+    .writeback_entry(writeback_entry),
     .done_return(done_return),
     .done_left(done_left),
     .out_return(out_return),
@@ -166,7 +221,7 @@ module rae_slice
 
   rae_line_table u_table (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(slice_rst_n),
     .scan_en(scan_en),
     .s0_valid(s0_valid),
     .s0_first(s0_first),
@@ -176,7 +231,6 @@ module rae_slice
     .s0_entry(s0_entry),
     .s0_error(s0_error),
     .s0_op(s0_op),
-    .s0_fmt(s0_fmt),
     .decide_read(decide_read),
     .decide_write(decide_write),
     .decide_lane(decide_lane),
@@ -188,24 +242,24 @@ module rae_slice
     .decide_status(decide_status),
     .barrier_start(barrier_start),
     .barrier_commit(barrier_commit),
-    .in_taken(in_taken),
-    .in_taken_parked(in_taken_parked),
-    .in_taken_allocated(in_taken_allocated),
-    .in_freed(in_freed),
+    .in_taken(table_taken),
+    .in_taken_parked(table_taken_parked),
+    .in_taken_allocated(table_taken_allocated),
+    .in_freed(table_freed),
     .in_freed_entry(in_freed_entry),
     .retire_valid(retire_valid),
     .writeback_start(writeback_start),
-    .writeback_entry(writeback_request_entry),
+    .writeback_entry(writeback_entry),
     .writeback_line(writeback_line),
-    .fill_ack_valid(fill_ack_valid),
-    .fill_ack_entry(fill_ack_entry),
+    .ack_valid(ack_valid),
+    .ack_entry(ack_entry),
     .free_request_valid(free_request),
     .free_request_entry(free_request_entry),
-    .fill_req_valid(fill_req_valid),
+    .fill_req_valid(fill_offer),
     .fill_req_ready(fill_req_ready),
     .fill_req_line(fill_req_line),
     .fill_req_entry(fill_req_entry),
-    .in_watermark(in_watermark),
+    .watermark(watermark),
     .dirty_ready(dirty_ready),
     .dirty_unpending(dirty_unpending),
     .clean_ready(clean_ready),
@@ -221,11 +275,11 @@ module rae_slice
   // EVICTION ORDER
   rae_lru_order u_lru (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(slice_rst_n),
     .touch_valid(touch_valid),
     .touch_entry(touch_entry),
     .eligible(dirty_ready | clean_ready),
-    .restart(fill_ack_valid),
+    .restart(ack_valid),
     .oldest(oldest)
   );
 
@@ -237,7 +291,7 @@ module rae_slice
 
   rae_writeback_engine u_engine (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(slice_rst_n),
     .dirty_ready(dirty_ready),
     .dirty_unpending(dirty_unpending),
     .clean_ready(clean_ready),
@@ -247,12 +301,12 @@ module rae_slice
     .any_in_use(any_in_use),
     .any_dirty(any_dirty),
     .any_pending(any_pending),
-    .in_idle_interval(in_idle_interval),
-    .update_taken(in_taken),
+    .idle_interval(idle_interval),
+    .update_taken(table_taken),
     .barrier_start(barrier_start),
     .barrier_commit(barrier_commit),
-    .fill_ack_valid(fill_ack_valid),
-    .fill_ack_error(fill_ack_error),
+    .ack_valid(ack_valid),
+    .ack_error(ack_error),
     .writeback_request(writeback_request),
     .writeback_request_entry(writeback_request_entry),
     .writeback_start(writeback_start),
@@ -287,7 +341,7 @@ module rae_slice
     .LANES(LANES)
   ) u_pipe (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(slice_rst_n),
     .scan_en(scan_en),
     .s0_valid(s0_valid),
     .s0_first(s0_first),
@@ -349,7 +403,7 @@ module rae_slice
     .ROWS(OUT_ROWS)
   ) u_out (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(slice_rst_n),
     .scan_en(scan_en),
     .push(out_push),
     .push_first(out_push_first),
@@ -361,7 +415,7 @@ module rae_slice
     .push_data(out_push_data),
     .writeback_start(writeback_start),
     .writeback_line(writeback_line),
-    .out_valid(out_valid),
+    .out_valid(out_offer),
     .out_ready(out_ready),
     .out_kind(out_kind),
     .out_row(out_row),
@@ -393,11 +447,11 @@ module rae_slice
     .DEPTH(DONE_PLACES)
   ) u_done (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(slice_rst_n),
     .scan_en(scan_en),
     .push(done_push),
     .push_data(done_push_data),
-    .head_valid(done_valid),
+    .head_valid(done_offer),
     .head_data({done_kind, done_status, done_op, done_fmt, done_tag}),
     .pop(done_ready)
   );

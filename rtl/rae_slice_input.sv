@@ -27,6 +27,7 @@ module rae_slice_input
   input  logic                  writeback_request,
   input  logic [ENTRY_BITS-1:0] writeback_request_entry,
   output logic                  writeback_start,
+  output logic [ENTRY_BITS-1:0] writeback_entry,
 
   // RESERVATIONS RETURNED
   input  logic                  done_return,    // a new update at S1 parks
@@ -57,84 +58,97 @@ module rae_slice_input
   // ADMISSION
   // S2 to W never stall, so a burst is admitted at a boundary only with what it may need
   // downstream reserved. The outcome of a new update is known only at S1, so it reserves a
-  // done place and the out rows of a park, and S1 returns the one it does not use. A fill
-  // needs neither. At a boundary in_ready therefore depends on in_kind.
-  logic       active;
+  // done place and the out rows of a park, and S1 returns the one it does not use.
+  // in_ready is a register, set a cycle ahead from the counts after this cycle's transfer,
+  // because in_kind arrives too late to reach it. Between bursts every kind therefore waits
+  // for the room of a new update, although a fill needs none and a replay or a flush only a
+  // done place.
+  logic       ready;
   logic       burst_open;
-  logic       buffer_busy;
+  logic       buffer_busy_next;
   logic       injecting;
+  logic [2:0] inject_beat;
   logic [2:0] done_held;
   logic [3:0] out_held;
-  logic       boundary;
-  logic       done_room;
-  logic       out_room;
-  logic       kind_room;
-  logic       writeback_go;
   logic       accept;
   logic       accept_first;
   logic       accept_last;
   logic       accept_reserves_done;
   logic       accept_reserves_out;
 
-  assign boundary = active & ~burst_open & ~injecting & ~buffer_busy;
-  assign done_room = done_held < 3'(DONE_PLACES);
-  assign out_room = out_held <= 4'(OUT_ROWS - 4);
-  assign writeback_go = writeback_request & out_room;
-  assign writeback_start = boundary & writeback_go;
-
-  always_comb begin
-    case (in_kind)
-      IN_FILL: kind_room = 1'b1;
-      IN_UPDATE: kind_room = done_room & out_room;
-      default: kind_room = done_room;
-    endcase
-  end
-
-  assign in_ready = active & burst_open | boundary & ~writeback_go & kind_room;
-
-  assign accept = in_valid & in_ready;
+  assign in_ready = ready;
+  assign accept = in_valid & ready;
   assign accept_first = accept & (in_row == 2'd0);
   assign accept_last = accept & (in_row == 2'd3 | in_kind == IN_FLUSH);
   assign accept_reserves_done = accept_first & (in_kind != IN_FILL);
   assign accept_reserves_out = accept_first & (in_kind == IN_UPDATE);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      active <= 1'b0;
-      burst_open <= 1'b0;
-    end else begin
-      active <= 1'b1;
-      if (accept_last) begin
-        burst_open <= 1'b0;
-      end else if (accept_first) begin
-        burst_open <= 1'b1;
-      end
-    end
+  // RESERVATION COUNTS
+  // The counts less what S1 returns come from registers, and the late handshake bits only
+  // choose among room tests prepared from them.
+  logic [2:0] done_base;
+  logic [3:0] out_base;
+  logic       done_room_next;
+  logic       out_room_next;
+
+  assign done_base = done_held - {2'b00, done_return};
+  assign out_base = out_held + (writeback_start ? 4'd4 : 4'd0) - (out_return ? 4'd4 : 4'd0);
+
+  always_comb begin
+    case ({accept_reserves_done, done_left})
+      2'b10: done_room_next = done_base < 3'(DONE_PLACES - 1);
+      2'b01: done_room_next = 1'b1;
+      default: done_room_next = done_base < 3'(DONE_PLACES);
+    endcase
   end
 
-  // RESERVATION COUNTS
-  logic [2:0] done_taken;
-  logic [2:0] done_given;
-  logic [3:0] out_taken;
-  logic [3:0] out_given;
-
-  assign done_taken = {2'b00, accept_reserves_done};
-  assign done_given = {2'b00, done_return} + {2'b00, done_left};
-  assign out_taken = (accept_reserves_out | writeback_start) ? 4'd4 : 4'd0;
-  assign out_given = (out_return ? 4'd4 : 4'd0) + {3'b000, out_left};
+  always_comb begin
+    case ({accept_reserves_out, out_left})
+      2'b10: out_room_next = out_base <= 4'(OUT_ROWS - 8);
+      2'b11: out_room_next = out_base <= 4'(OUT_ROWS - 7);
+      2'b01: out_room_next = out_base <= 4'(OUT_ROWS - 3);
+      default: out_room_next = out_base <= 4'(OUT_ROWS - 4);
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_held <= '0;
       out_held <= '0;
     end else begin
-      done_held <= done_held + done_taken - done_given;
-      out_held <= out_held + out_taken - out_given;
+      done_held <= done_base + {2'b00, accept_reserves_done} - {2'b00, done_left};
+      out_held <= out_base + (accept_reserves_out ? 4'd4 : 4'd0) - {3'b000, out_left};
+    end
+  end
+
+  // NEXT CYCLE
+  // A write-back burst is chosen a cycle before it starts, so that its start and entry leave
+  // registers. It goes first at a boundary, as a waiting burst holds no reservation.
+  logic burst_open_next;
+  logic injecting_next;
+  logic boundary_next;
+  logic inject_next;
+  logic ready_next;
+
+  assign burst_open_next = ~accept_last & (accept_first | burst_open);
+  assign injecting_next = writeback_start | injecting & (inject_beat != 3'(BEATS - 1));
+  assign boundary_next = ~burst_open_next & ~injecting_next & ~buffer_busy_next;
+  assign inject_next = boundary_next & writeback_request & out_room_next;
+  assign ready_next = burst_open_next | boundary_next & ~writeback_request & done_room_next & out_room_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+      burst_open <= 1'b0;
+      writeback_start <= 1'b0;
+    end else begin
+      ready <= ready_next;
+      burst_open <= burst_open_next;
+      writeback_start <= inject_next;
     end
   end
 
   // WRITE-BACK BURST
-  logic [2:0]            inject_beat;
   logic [ENTRY_BITS-1:0] inject_entry;
   logic [2:0]            beat_index;
 
@@ -151,12 +165,15 @@ module rae_slice_input
     end
   end
 
+  // The entry follows the request until the cycle before a burst's beats, so it holds the
+  // one chosen, and the enable waits on no input.
   always_ff @(posedge clk) begin
-    if (writeback_start) begin
+    if (~injecting_next) begin
       inject_entry <= writeback_request_entry;
     end
   end
 
+  assign writeback_entry = inject_entry;
   assign beat_index = writeback_start ? 3'd0 : inject_beat;
 
   // SOURCE BEAT
@@ -181,7 +198,7 @@ module rae_slice_input
 
   if (LANES == 2) begin : g_direct
     // One beat per row, taken straight from the stream.
-    assign buffer_busy = 1'b0;
+    assign buffer_busy_next = 1'b0;
     assign source_valid = accept;
     assign source_first = in_row == 2'd0;
     assign source_last = in_row == 2'd3 | in_kind == IN_FLUSH;
@@ -200,6 +217,7 @@ module rae_slice_input
   end else begin : g_buffered
     // One lane takes each row in two beats, so a burst is held in a four-row buffer and
     // leaves it at one beat a cycle while its rows are still arriving.
+    logic                  buffer_busy;
     logic [ROW_BITS-1:0]   buffer_row [4];
     logic [3:0]            arrived;
     logic [2:0]            emit_beat;
@@ -254,6 +272,7 @@ module rae_slice_input
 
     assign source_valid = buffer_busy & arrived[emit_beat[2:1]];
     assign emit_last = emit_beat == 3'd7 | head_kind == IN_FLUSH;
+    assign buffer_busy_next = ~(source_valid & emit_last) & (buffer_busy | accept_first);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -311,7 +330,7 @@ module rae_slice_input
       s0_writeback <= 1'b1;
       s0_row <= inject_row;
       s0_half <= inject_half;
-      s0_entry <= writeback_start ? writeback_request_entry : inject_entry;
+      s0_entry <= inject_entry;
     end else if (source_valid) begin
       s0_first <= source_first;
       s0_last <= source_last;

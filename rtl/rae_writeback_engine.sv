@@ -17,12 +17,12 @@ module rae_writeback_engine
   input  logic                  any_pending,
 
   // TRIGGERS
-  input  logic [15:0]           in_idle_interval,
+  input  logic [15:0]           idle_interval,
   input  logic                  update_taken,
   input  logic                  barrier_start,
   input  logic                  barrier_commit,
-  input  logic                  fill_ack_valid,
-  input  logic                  fill_ack_error,
+  input  logic                  ack_valid,
+  input  logic                  ack_error,
 
   // REQUESTS
   output logic                  writeback_request,
@@ -38,20 +38,25 @@ module rae_writeback_engine
 );
 
   // IDLE TIMER
-  logic [15:0] idle_cycles;
-  logic        idle_short;
+  // The comparison is registered apart from the count, so the count runs one past the
+  // interval before it stops, and needs the seventeenth bit for an interval of all ones.
+  logic [16:0] idle_cycles;
+  logic        idle_on;
   logic        idle_reached;
 
-  assign idle_short = idle_cycles < in_idle_interval;
-  assign idle_reached = (in_idle_interval != 16'd0) & ~idle_short;
+  assign idle_on = idle_interval != 16'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle_cycles <= '0;
-    end else if (update_taken) begin
-      idle_cycles <= '0;
-    end else if (idle_short) begin
-      idle_cycles <= idle_cycles + 1'b1;
+      idle_reached <= 1'b0;
+    end else begin
+      if (update_taken) begin
+        idle_cycles <= '0;
+      end else if (idle_on & ~idle_reached) begin
+        idle_cycles <= idle_cycles + 1'b1;
+      end
+      idle_reached <= idle_on & ~update_taken & (idle_cycles >= {1'b0, idle_interval});
     end
   end
 
@@ -80,8 +85,8 @@ module rae_writeback_engine
       end
 
       if (barrier_start) begin
-        barrier_error <= fill_ack_valid & fill_ack_error;
-      end else if (barrier_active & fill_ack_valid & fill_ack_error) begin
+        barrier_error <= ack_valid & ack_error;
+      end else if (barrier_active & ack_valid & ack_error) begin
         barrier_error <= 1'b1;
       end
     end
