@@ -81,9 +81,10 @@ module rae_scoreboard
     logic [2:0] expected;
     bit either;                 // invalid pair outside the window: status 1 or 2
     int drops_at_arrival;
-    longint earlier_done;       // barrier: cycle when every earlier update had its record
-    bit error_any;              // barrier: an error response arrived while it was pending
-    bit error_late;             // barrier: ... for a write issued after every earlier update completed
+    longint earlier_done;       // barrier: cycle when every earlier packet had its record
+    bit shown;                  // barrier: its record is on cpl_*
+    bit error_any;              // barrier: an error response since the previous barrier record
+    bit error_late;             // barrier: an error response after every earlier record, before its own
   } packet_t;
 
   typedef struct {
@@ -99,11 +100,6 @@ module rae_scoreboard
     line_t written_value;       // host memory as the port shows it
     int writes_open;
   } line_state_t;
-
-  typedef struct {
-    logic [41:0] line;
-    longint issued;
-  } write_t;
 
   // STATE
   packet_t packets[int];
@@ -123,14 +119,14 @@ module rae_scoreboard
   int credits;
   int drops;
   logic [41:0] read_lines[$];
-  write_t write_addresses[$];
+  logic [41:0] write_addresses[$];
   logic [511:0] write_beats[$];
-  write_t writes_sent[$];
+  logic [41:0] writes_sent[$];
   logic [41:0] write_errors_pending[$];
+  bit write_error_open;         // an error response since the last barrier record
   bit read_waiting;
   bit write_waiting;
   bit record_waiting;
-  longint write_issued;
   longint record_shown;
 
   // MEASUREMENT AND DIRECTED CHECKS
@@ -179,6 +175,7 @@ module rae_scoreboard
     write_beats.delete();
     writes_sent.delete();
     write_errors_pending.delete();
+    write_error_open = 1'b0;
     read_waiting = 1'b0;
     write_waiting = 1'b0;
     record_waiting = 1'b0;
@@ -385,6 +382,7 @@ module rae_scoreboard
     packet.either = 1'b0;
     packet.drops_at_arrival = drops;
     packet.earlier_done = -1;
+    packet.shown = 1'b0;
     packet.error_any = 1'b0;
     packet.error_late = 1'b0;
     packet.index = 0;
@@ -436,7 +434,7 @@ module rae_scoreboard
           commit_sets.push_back(shadow);
           commit_followed.push_back(1'b0);
         end
-        packet.earlier_done = earlier_updates_done(packet.seq) ? cycle : -1;
+        packet.earlier_done = earlier_packets_done(packet.seq) ? cycle : -1;
         packets[tag] = packet;
         barriers.push_back(tag);
       end
@@ -446,6 +444,15 @@ module rae_scoreboard
   function automatic bit earlier_updates_done(input longint position_limit);
     foreach (packets[tag]) begin
       if (packets[tag].kind == KIND_UPDATE && packets[tag].seq < position_limit) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit earlier_packets_done(input longint position_limit);
+    foreach (packets[tag]) begin
+      if (packets[tag].seq < position_limit) begin
         return 1'b0;
       end
     end
@@ -530,7 +537,7 @@ module rae_scoreboard
 
   function automatic void host_port();
     logic [41:0] line;
-    write_t write;
+    logic [41:0] write;
 
     // read address
     if (axi_arvalid && !read_waiting) begin
@@ -577,25 +584,23 @@ module rae_scoreboard
       if (writes_open_of(line) > 0) begin
         fail($sformatf("second write-back of line %h before the first one's response", line));
       end
-      write_issued = cycle;
       if (log_writes) begin
         written_lines.push_back(line);
       end
     end
     write_waiting = axi_awvalid && !axi_awready;
     if (axi_awvalid && axi_awready) begin
-      write.line = axi_awaddr[47:6];
-      write.issued = write_issued;
-      touch(write.line);
-      lines[write.line].writes_open++;
-      write_addresses.push_back(write);
+      line = axi_awaddr[47:6];
+      touch(line);
+      lines[line].writes_open++;
+      write_addresses.push_back(line);
     end
     if (axi_wvalid && axi_wready) begin
       write_beats.push_back(axi_wdata);
     end
     while (write_addresses.size() > 0 && write_beats.size() > 0) begin
       write = write_addresses.pop_front();
-      check_write(write.line, write_beats.pop_front());
+      check_write(write, write_beats.pop_front());
       writes_sent.push_back(write);
     end
 
@@ -605,14 +610,15 @@ module rae_scoreboard
         fail("write response without a write");
       end else begin
         write = writes_sent.pop_front();
-        lines[write.line].writes_open--;
+        lines[write].writes_open--;
         if (axi_bresp[1]) begin
-          write_errors_pending.push_back(write.line);
-          lines[write.line].undefined = 1'b1;
+          write_errors_pending.push_back(write);
+          lines[write].undefined = 1'b1;
+          write_error_open = 1'b1;
+
+          // A barrier surely waited for a response that arrives once every earlier record is out and before its own.
           foreach (barriers[position]) begin
-            packets[barriers[position]].error_any = 1'b1;
-            if (packets[barriers[position]].earlier_done >= 0
-                && write.issued > packets[barriers[position]].earlier_done) begin
+            if (packets[barriers[position]].earlier_done >= 0 && !packets[barriers[position]].shown) begin
               packets[barriers[position]].error_late = 1'b1;
             end
           end
@@ -633,7 +639,7 @@ module rae_scoreboard
   function automatic void retire(input int tag);
     packets.delete(tag);
     foreach (barriers[position]) begin
-      if (packets[barriers[position]].earlier_done < 0 && earlier_updates_done(packets[barriers[position]].seq)) begin
+      if (packets[barriers[position]].earlier_done < 0 && earlier_packets_done(packets[barriers[position]].seq)) begin
         packets[barriers[position]].earlier_done = cycle;
       end
     end
@@ -707,6 +713,21 @@ module rae_scoreboard
     retire(tag);
   endfunction
 
+  // A barrier record takes the error responses since the previous one, and later responses go to the next barrier.
+  function automatic void barrier_shown(input logic [127:0] data);
+    int tag;
+
+    // Nested tests, because Verilator may evaluate both operands and its read of an absent entry creates it.
+    tag = int'(data[25:12]);
+    if ((data[2:0] == RECORD_FLUSH || data[2:0] == RECORD_COMMIT) && packets.exists(tag)) begin
+      if (packets[tag].kind == KIND_FLUSH || packets[tag].kind == KIND_COMMIT) begin
+        packets[tag].shown = 1'b1;
+        packets[tag].error_any = write_error_open;
+        write_error_open = 1'b0;
+      end
+    end
+  endfunction
+
   function automatic void barrier_record(input logic [127:0] data);
     int tag;
     packet_t packet;
@@ -735,9 +756,11 @@ module rae_scoreboard
     check_order(packet.seq, $sformatf("barrier record tag %0d", tag));
 
     if (!packet.error_any && status != STATUS_OK) begin
-      fail($sformatf("barrier record tag %0d: status %0d without any write-back error", tag, status));
+      fail($sformatf("barrier record tag %0d: status %0d without a write-back error since the previous barrier record",
+                     tag, status));
     end else if (packet.error_late && status != STATUS_WRITE_ERROR) begin
-      fail($sformatf("barrier record tag %0d: status %0d after a failed write-back of its own", tag, status));
+      fail($sformatf("barrier record tag %0d: status %0d after an error response that followed every earlier record",
+                     tag, status));
     end else if (status != STATUS_OK && status != STATUS_WRITE_ERROR) begin
       fail($sformatf("barrier record tag %0d: status %0d", tag, status));
     end
@@ -829,11 +852,14 @@ module rae_scoreboard
         credits++;
       end
 
-      host_port();
-
+      // Mark a barrier record before the responses of this cycle, which it cannot have seen.
       if (cpl_valid && !record_waiting) begin
         record_shown = cycle;
+        barrier_shown(cpl_data);
       end
+
+      host_port();
+
       record_waiting = cpl_valid && !cpl_ready;
       if (cpl_valid && cpl_ready) begin
         record(cpl_data);
