@@ -45,31 +45,56 @@ module rae_lru_order
   end
 
   // SEARCH
-  // One position a cycle from the far end; the search starts over after each find. A touch
-  // during the search can make it pass over an entry once, which only delays that entry.
-  // Entries gain eligibility when they retire their last update, which touched them, or
-  // when a write-back response arrives; only the latter needs a restart.
+  // One position a cycle from the far end, starting over after each find. Every entry behind
+  // the search position has been seen ineligible and is marked as passed. A touch of a passed
+  // entry, or of the one under the search, moves the entries in front of it one position
+  // back, so the search holds its position for that cycle. A passed entry that becomes
+  // eligible again, when its last update retires or its write-back response arrives, starts
+  // the search over, so the find is the least recently used eligible entry.
   logic [ENTRY_BITS-1:0] position;
   logic [ENTRY_BITS-1:0] candidate;
   logic                  hit;
+  logic [ENTRIES-1:0]    passed;
+  logic                  passed_eligible;
+  logic                  hold;
+  logic                  start_over;
 
   assign candidate = order[position];
   assign hit = eligible[candidate];
+  assign passed_eligible = |(passed & eligible);
+  assign hold = touch_valid & (passed[touch_entry] | touch_entry == candidate);
+  assign start_over = restart | passed_eligible;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       position <= ENTRY_BITS'(ENTRIES - 1);
       oldest <= '0;
-    end else if (restart) begin
-      position <= ENTRY_BITS'(ENTRIES - 1);
-      oldest <= '0;
     end else begin
-      if (hit | position == '0) begin
+      if (start_over | hit) begin
         position <= ENTRY_BITS'(ENTRIES - 1);
-        oldest <= '0;
-        oldest[candidate] <= hit;
-      end else begin
+      end else if (~hold) begin
         position <= position - 1'b1;
+      end
+
+      oldest <= '0;
+      if (hit & ~start_over) begin
+        oldest[candidate] <= 1'b1;
+      end
+    end
+  end
+
+  // PASSED ENTRIES
+  // A touched entry goes to position 0, in front of the search, so it is no longer passed.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_passed
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        passed[e] <= 1'b0;
+      end else if (start_over | hit | ~hold & position == '0) begin
+        passed[e] <= 1'b0;
+      end else if (touch_valid & touch_entry == ENTRY_BITS'(e)) begin
+        passed[e] <= 1'b0;
+      end else if (candidate == ENTRY_BITS'(e)) begin
+        passed[e] <= 1'b1;
       end
     end
   end
