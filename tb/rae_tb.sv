@@ -668,8 +668,12 @@ module rae_tb;
     int position;
     vector_t group_vectors[$];
     logic [63:0] result;
+    logic [41:0] spread_lines[$];
+    int spread_first[$];
+    int spread_rotation[$];
+    logic [1:0] spread_fmt[$];
 
-    cycle_limit = 20000;
+    cycle_limit = 40000;
 
     note("typed vectors through the engine, on lines not yet fetched");
     line = 42'h0000_0002_0000;
@@ -709,6 +713,56 @@ module rae_tb;
         end
       end
       line = line + 42'(group_vectors.size() / per_line + 1);
+    end
+
+    // Line r of a group of per_line vectors holds them rotated by r places and goes to slice
+    // r / (per_line / 4), so each slice sees every vector in both lanes and every FP32 and BF16 unit.
+    note("every vector in every slice, lane and element unit");
+    spread_lines.delete();
+    spread_first.delete();
+    spread_rotation.delete();
+    spread_fmt.delete();
+    line = 42'h0000_0002_4000;
+    for (int code = 0; code < 3; code++) begin
+      select_vectors(2'(code), group_vectors);
+      width = code == 0 ? 64 : code == 1 ? 32 : 16;
+      per_line = 512 / width;
+      for (int first = 0; first < group_vectors.size(); first += per_line) begin
+        for (int rotation = 0; rotation < per_line; rotation++) begin
+          operand = '0;
+          payload = '0;
+          for (int element = 0; element < per_line; element++) begin
+            group = (first + (element + per_line - rotation) % per_line) % group_vectors.size();
+            operand = operand | (line_t'(group_vectors[group].a) << (width * element));
+            payload = payload | (line_t'(group_vectors[group].b) << (width * element));
+          end
+          line = line_in_slice(rotation / (per_line / 4), line + 42'd1);
+          host.poke(line, operand);
+          update_with(line, OP_FADD, 2'(code), payload, tag);
+          spread_lines.push_back(line);
+          spread_first.push_back(first);
+          spread_rotation.push_back(rotation);
+          spread_fmt.push_back(2'(code));
+        end
+      end
+    end
+    flush_and_wait(20000, "spread vector flush", tag);
+    foreach (spread_lines[index]) begin
+      select_vectors(spread_fmt[index], group_vectors);
+      width = spread_fmt[index] == FMT_64 ? 64 : spread_fmt[index] == FMT_32 ? 32 : 16;
+      per_line = 512 / width;
+      for (int element = 0; element < per_line; element++) begin
+        group = (spread_first[index] + (element + per_line - spread_rotation[index]) % per_line) % group_vectors.size();
+        result = 64'(host.peek(spread_lines[index]) >> (width * element));
+        if (width < 64) begin
+          result = result & ((64'd1 << width) - 1);
+        end
+        if (result != group_vectors[group].sum) begin
+          fail($sformatf("engine: format %0d %h + %h in slice %0d element %0d gives %h, vector says %h", spread_fmt[index],
+                         group_vectors[group].a, group_vectors[group].b, rae_pkg::slice_of(spread_lines[index]), element,
+                         result, group_vectors[group].sum));
+        end
+      end
     end
 
     note("every pair of op and fmt, the invalid ones included");
@@ -819,39 +873,42 @@ module rae_tb;
     logic [41:0] used[28];
     logic [41:0] hot;
     logic [41:0] parked[4];
+    logic [41:0] every_entry[4][32];
     logic [41:0] line;
 
-    cycle_limit = 20000;
+    cycle_limit = 40000;
 
     // The table is empty after reset, so every line below is dirty and the eviction order is the use order.
-    note("least recently used lines are evicted first");
-    for (int n = 0; n < 28; n++) begin
-      used[n] = line_in_slice(2, n == 0 ? 42'h0000_0004_4000 : used[n - 1] + 42'd1);
-      update_random(used[n], tag);
-    end
-    wait_quiet(2000, "28 lines in one slice");
-    for (int n = 0; n < 5; n++) begin
-      update_random(used[n], tag);
-    end
-    wait_quiet(1000, "five lines used again");
-    scoreboard.start_write_log();
-    line = used[27];
-    for (int n = 0; n < 6; n++) begin
-      line = line_in_slice(2, line + 42'd1);
-      update_random(line, tag);
-    end
-    wait_quiet(2000, "six new lines");
-    repeat (100) @(posedge clk);
-    scoreboard.stop_write_log();
-    note($sformatf("%0d eviction write-backs for six new lines", scoreboard.writes_logged()));
-    if (scoreboard.writes_logged() < 6) begin
-      fail($sformatf("%0d write-backs for six new lines over the watermark, expected at least 6",
-                     scoreboard.writes_logged()));
-    end
-    for (int index = 0; index < scoreboard.writes_logged() && index < 23; index++) begin
-      if (scoreboard.written_at(index) != used[index + 5]) begin
-        fail($sformatf("eviction %0d wrote back line %h, the least recently used was %h", index,
-                       scoreboard.written_at(index), used[index + 5]));
+    note("least recently used lines are evicted first, in every slice");
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int n = 0; n < 28; n++) begin
+        used[n] = line_in_slice(slice, n == 0 ? 42'h0000_0004_4000 + 42'(slice * 'h400) : used[n - 1] + 42'd1);
+        update_random(used[n], tag);
+      end
+      wait_quiet(2000, "28 lines in one slice");
+      for (int n = 0; n < 5; n++) begin
+        update_random(used[n], tag);
+      end
+      wait_quiet(1000, "five lines used again");
+      scoreboard.start_write_log();
+      line = used[27];
+      for (int n = 0; n < 6; n++) begin
+        line = line_in_slice(slice, line + 42'd1);
+        update_random(line, tag);
+      end
+      wait_quiet(2000, "six new lines");
+      repeat (100) @(posedge clk);
+      scoreboard.stop_write_log();
+      note($sformatf("slice %0d: %0d eviction write-backs for six new lines", slice, scoreboard.writes_logged()));
+      if (scoreboard.writes_logged() < 6) begin
+        fail($sformatf("slice %0d: %0d write-backs for six new lines over the watermark, expected at least 6", slice,
+                       scoreboard.writes_logged()));
+      end
+      for (int index = 0; index < scoreboard.writes_logged() && index < 23; index++) begin
+        if (scoreboard.written_at(index) != used[index + 5]) begin
+          fail($sformatf("slice %0d: eviction %0d wrote back line %h, the least recently used was %h", slice, index,
+                         scoreboard.written_at(index), used[index + 5]));
+        end
       end
     end
 
@@ -888,6 +945,47 @@ module rae_tb;
     end
     wait_quiet(6000, "full line table");
     host_defaults();
+
+    // A commit empties every table, so the 128 lines below take every entry of every slice and fill
+    // both park banks, and later updates arrive while earlier ones of the same entry replay.
+    note("every table entry of every slice parked at once, with updates arriving during the replays");
+    commit(tag);
+    wait_quiet(3000, "commit before the parked entries");
+    host.read_latency_min = 60;
+    host.read_latency_max = 400;
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int n = 0; n < 32; n++) begin
+        every_entry[slice][n] = line_in_slice(slice, n == 0 ? 42'h0000_0004_5000 + 42'(slice * 'h100)
+                                                           : every_entry[slice][n - 1] + 42'd1);
+      end
+    end
+    for (int round = 0; round < 6; round++) begin
+      for (int n = 0; n < 32; n++) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          if (round < 2 + (n + slice) % 5) begin
+            update_random(every_entry[slice][n], tag);
+          end
+        end
+      end
+    end
+    wait_quiet(8000, "every entry parked");
+    host_defaults();
+
+    // A hit on a clean resident line is the only thing that makes it dirty again, so each flush
+    // below must write back every line of the pass before it.
+    note("hits on clean resident lines in every entry, each pass followed by a flush");
+    for (int pass = 0; pass < 3; pass++) begin
+      flush_and_wait(3000, "flush before the hits", tag);
+      scoreboard.check_written("flush after hits on clean lines");
+      for (int n = 0; n < 32; n++) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          update_random(every_entry[slice][(n + pass * 11) % 32], tag);
+        end
+      end
+      wait_quiet(3000, "hits on clean lines");
+    end
+    flush_and_wait(3000, "flush after the last hits", tag);
+    scoreboard.check_written("flush after hits on clean lines");
 
     note("watermark 0, which acts as 1");
     configure_and_commit(42'd3, 64'd0);
