@@ -1,9 +1,9 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all test model lane-unit fourstate bench-slice bench-top signoff clean
+.PHONY: all test ci model lane-unit fourstate bench-slice bench-top
 
-all: views
+all: top-place
 
 # FLOW STAGES
 -include flow/*.mk
@@ -27,3 +27,6 @@ bench-top:
 
 bench-slice:
 	signoff run signoff/rae_slice.toml --only lock,design,bench --out build/signoff/rae_slice.bench
+
+ci:
+	bash scripts/ci.sh

@@ -178,6 +178,7 @@ module rae
   rae_config u_config (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .shadow_write(config_write),
     .shadow_index(selected_line[2:0]),
     .shadow_value(selected_payload[47:0]),

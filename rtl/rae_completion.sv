@@ -74,64 +74,139 @@ module rae_completion
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (top_valid && top_ready) begin
-      top_record <= {top_dropped, LINE_BITS'(0), top_slice, top_tag, top_fmt, top_op, top_status, top_type};
-    end
-    if (host_valid && host_ready) begin
-      host_record <= {16'd0, host_line, host_slice, TAG_BITS'(0), 2'd0, 4'd0, STATUS_WRITE_ERROR, REC_HOST_WRITE_ERROR};
-    end
+  logic top_clk;
+  logic host_clk;
+
+  rae_clock_gate u_top_gate (
+    .clk(clk),
+    .enable(top_valid && top_ready),
+    .scan_en(scan_en),
+    .gated_clk(top_clk)
+  );
+
+  rae_clock_gate u_host_gate (
+    .clk(clk),
+    .enable(host_valid && host_ready),
+    .scan_en(scan_en),
+    .gated_clk(host_clk)
+  );
+
+  always_ff @(posedge top_clk) begin
+    top_record <= {top_dropped, LINE_BITS'(0), top_slice, top_tag, top_fmt, top_op, top_status, top_type};
+  end
+
+  always_ff @(posedge host_clk) begin
+    host_record <= {16'd0, host_line, host_slice, TAG_BITS'(0), 2'd0, 4'd0, STATUS_WRITE_ERROR, REC_HOST_WRITE_ERROR};
   end
 
   // SLICE RECORDS
-  // Flush records end a barrier and are taken at once, not forwarded.
-  logic [SOURCES-1:0] request;
-  logic               stage_ready;
+  // done_ready comes from a flop and not from the round robin: a record that the merge does not
+  // take in its first cycle waits in a register of its slice. Flush records end a barrier, wait
+  // there too and are not forwarded.
+  localparam int unsigned DONE_BITS = 1 + 3 + 4 + 2 + TAG_BITS;
+
+  logic [SLICES-1:0]                slice_held;
+  logic [SLICES-1:0]                slice_take;
+  logic [SLICES-1:0]                slice_release;
+  logic [SLICES-1:0][DONE_BITS-1:0] slice_record;
+  logic [SLICES-1:0]                slice_kind;
+  logic [SLICES-1:0][2:0]           slice_status;
+  logic [SLICES-1:0][3:0]           slice_op;
+  logic [SLICES-1:0][1:0]           slice_fmt;
+  logic [SLICES-1:0][TAG_BITS-1:0]  slice_tag;
+  logic [SLICES-1:0]                offer_update;
+  logic [SLICES-1:0][2:0]           offer_status;
+  logic [SLICES-1:0][3:0]           offer_op;
+  logic [SLICES-1:0][1:0]           offer_fmt;
+  logic [SLICES-1:0][TAG_BITS-1:0]  offer_tag;
+  logic [SOURCES-1:0]               request;
+  logic                             stage_ready;
+
+  assign done_ready = ~slice_held;
+  assign slice_take = done_valid & ~slice_held & ~grant[SLICES-1:0];
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice_record
+    logic record_clk;
+
+    rae_clock_gate u_gate (
+      .clk(clk),
+      .enable(slice_take[s]),
+      .scan_en(scan_en),
+      .gated_clk(record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      slice_record[s] <= {done_kind[s], done_status[s], done_op[s], done_fmt[s], done_tag[s]};
+    end
+
+    assign {slice_kind[s], slice_status[s], slice_op[s], slice_fmt[s], slice_tag[s]} = slice_record[s];
+  end
 
   always_comb begin
     for (int unsigned s = 0; s < SLICES; s++) begin
-      request[s] = done_valid[s] && done_kind[s] == DONE_UPDATE;
-      flush_done[s] = done_valid[s] && done_kind[s] == DONE_FLUSH;
-      flush_error[s] = done_status[s] == STATUS_WRITE_ERROR;
-      done_ready[s] = done_kind[s] == DONE_FLUSH || grant[s];
+      offer_update[s] = slice_held[s] ? slice_kind[s] == DONE_UPDATE
+                                      : done_valid[s] && done_kind[s] == DONE_UPDATE;
+      offer_status[s] = slice_held[s] ? slice_status[s] : done_status[s];
+      offer_op[s] = slice_held[s] ? slice_op[s] : done_op[s];
+      offer_fmt[s] = slice_held[s] ? slice_fmt[s] : done_fmt[s];
+      offer_tag[s] = slice_held[s] ? slice_tag[s] : done_tag[s];
+    end
+  end
+
+  always_comb begin
+    for (int unsigned s = 0; s < SLICES; s++) begin
+      request[s] = offer_update[s];
+      flush_done[s] = slice_held[s] && slice_kind[s] == DONE_FLUSH;
+      flush_error[s] = slice_status[s] == STATUS_WRITE_ERROR;
+      slice_release[s] = flush_done[s] || (slice_held[s] && grant[s]);
     end
     request[TOP_SOURCE] = top_held;
     request[HOST_SOURCE] = host_held;
   end
 
-  assign update_completed = grant[SLICES-1:0];
+  // Dispatch counts an update as completed one cycle after its record entered the output
+  // stage, which only delays its barriers.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_held <= '0;
+      update_completed <= '0;
+    end else begin
+      slice_held <= slice_take | (slice_held & ~slice_release);
+      update_completed <= grant[SLICES-1:0];
+    end
+  end
 
   // ROUND ROBIN
-  logic [2:0]         last_grant;
-  logic [2:0]         grant_index;
+  // The mask register marks the sources after the last one granted. The lowest request
+  // inside and outside the mask are found side by side.
   logic [SOURCES-1:0] after_last;
   logic [SOURCES-1:0] masked;
-  logic [SOURCES-1:0] chosen;
+  logic [SOURCES-1:0] masked_below;
+  logic [SOURCES-1:0] request_below;
   logic [SOURCES-1:0] lowest;
-
-  always_comb begin
-    for (int unsigned i = 0; i < SOURCES; i++) begin
-      after_last[i] = 3'(i) > last_grant;
-    end
-  end
+  logic [SOURCES-1:0] lowest_below;
 
   assign masked = request & after_last;
-  assign chosen = |masked ? masked : request;
-  assign lowest = chosen & (~chosen + SOURCES'(1));
-  assign grant = stage_ready ? lowest : '0;
 
   always_comb begin
-    grant_index = '0;
-    for (int unsigned i = 0; i < SOURCES; i++) begin
-      grant_index = grant_index | (lowest[i] ? 3'(i) : 3'd0);
+    masked_below[0] = 1'b0;
+    request_below[0] = 1'b0;
+    lowest_below[0] = 1'b0;
+    for (int unsigned i = 1; i < SOURCES; i++) begin
+      masked_below[i] = masked_below[i-1] || masked[i-1];
+      request_below[i] = request_below[i-1] || request[i-1];
+      lowest_below[i] = lowest_below[i-1] || lowest[i-1];
     end
   end
+
+  assign lowest = |masked ? masked & ~masked_below : request & ~request_below;
+  assign grant = stage_ready ? lowest : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_grant <= 3'(SOURCES - 1);
+      after_last <= '0;
     end else if (|grant) begin
-      last_grant <= grant_index;
+      after_last <= lowest_below;
     end
   end
 
@@ -139,17 +214,10 @@ module rae_completion
   logic [RECORD_BITS-1:0] merged;
 
   always_comb begin
-    merged = '0;
+    merged = (lowest[TOP_SOURCE] ? top_record : '0) | (lowest[HOST_SOURCE] ? host_record : '0);
     for (int unsigned s = 0; s < SLICES; s++) begin
-      if (grant[s]) begin
-        merged = {16'd0, LINE_BITS'(0), 2'(s), done_tag[s], done_fmt[s], done_op[s], done_status[s], REC_UPDATE};
-      end
-    end
-    if (grant[TOP_SOURCE]) begin
-      merged = top_record;
-    end
-    if (grant[HOST_SOURCE]) begin
-      merged = host_record;
+      merged = merged | (lowest[s] ? {16'd0, LINE_BITS'(0), 2'(s), offer_tag[s], offer_fmt[s], offer_op[s],
+                                      offer_status[s], REC_UPDATE} : '0);
     end
   end
 

@@ -4,6 +4,7 @@ module rae_config
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 shadow_write,
   input  logic [2:0]           shadow_index,
@@ -19,42 +20,85 @@ module rae_config
   output logic [15:0]          idle_interval
 );
 
-  logic [3:0]           shadow_cache;
-  logic [2:0]           shadow_prot;
-  logic [3:0]           shadow_qos;
+  localparam int unsigned REGISTERS = 5;
+
+  // Every register is behind a clock gate whose enable includes reset.
+
+  // SHADOW SET
+  logic [REGISTERS-1:0] shadow_load;
+  logic [REGISTERS-1:0] shadow_clk;
+  logic [10:0]          shadow_attributes;
   logic [LINE_BITS-1:0] shadow_base;
   logic [LINE_BITS-1:0] shadow_limit;
   logic [5:0]           shadow_watermark;
   logic [15:0]          shadow_idle_interval;
 
-  // SHADOW SET
-  always_ff @(posedge clk) begin
+  always_comb begin
+    for (int unsigned r = 0; r < REGISTERS; r++) begin
+      shadow_load[r] = (shadow_write && shadow_index == 3'(r)) || !rst_n;
+    end
+  end
+
+  for (genvar r = 0; r < REGISTERS; r++) begin : g_shadow_gate
+    rae_clock_gate u_gate (
+      .clk(clk),
+      .enable(shadow_load[r]),
+      .scan_en(scan_en),
+      .gated_clk(shadow_clk[r])
+    );
+  end
+
+  always_ff @(posedge shadow_clk[REG_AXI_ATTR[2:0]]) begin
     if (!rst_n) begin
-      shadow_cache <= RESET_CACHE;
-      shadow_prot <= RESET_PROT;
-      shadow_qos <= RESET_QOS;
+      shadow_attributes <= {RESET_QOS, RESET_PROT, RESET_CACHE};
+    end else begin
+      shadow_attributes <= shadow_value[10:0];
+    end
+  end
+
+  always_ff @(posedge shadow_clk[REG_WINDOW_BASE[2:0]]) begin
+    if (!rst_n) begin
       shadow_base <= '0;
+    end else begin
+      shadow_base <= shadow_value[47:6];
+    end
+  end
+
+  always_ff @(posedge shadow_clk[REG_WINDOW_LIMIT[2:0]]) begin
+    if (!rst_n) begin
       shadow_limit <= '1;
+    end else begin
+      shadow_limit <= shadow_value[47:6];
+    end
+  end
+
+  always_ff @(posedge shadow_clk[REG_WATERMARK[2:0]]) begin
+    if (!rst_n) begin
       shadow_watermark <= RESET_WATERMARK;
+    end else begin
+      shadow_watermark <= shadow_value[5:0];
+    end
+  end
+
+  always_ff @(posedge shadow_clk[REG_IDLE_INTERVAL[2:0]]) begin
+    if (!rst_n) begin
       shadow_idle_interval <= RESET_IDLE_INTERVAL;
-    end else if (shadow_write) begin
-      case (shadow_index)
-        REG_AXI_ATTR[2:0]: begin
-          shadow_cache <= shadow_value[3:0];
-          shadow_prot <= shadow_value[6:4];
-          shadow_qos <= shadow_value[10:7];
-        end
-        REG_WINDOW_BASE[2:0]: shadow_base <= shadow_value[47:6];
-        REG_WINDOW_LIMIT[2:0]: shadow_limit <= shadow_value[47:6];
-        REG_WATERMARK[2:0]: shadow_watermark <= shadow_value[5:0];
-        REG_IDLE_INTERVAL[2:0]: shadow_idle_interval <= shadow_value[15:0];
-        default: ;
-      endcase
+    end else begin
+      shadow_idle_interval <= shadow_value[15:0];
     end
   end
 
   // ACTIVE SET
-  always_ff @(posedge clk) begin
+  logic active_clk;
+
+  rae_clock_gate u_active_gate (
+    .clk(clk),
+    .enable(commit || !rst_n),
+    .scan_en(scan_en),
+    .gated_clk(active_clk)
+  );
+
+  always_ff @(posedge active_clk) begin
     if (!rst_n) begin
       cache <= RESET_CACHE;
       prot <= RESET_PROT;
@@ -63,10 +107,8 @@ module rae_config
       window_limit <= '1;
       watermark <= RESET_WATERMARK;
       idle_interval <= RESET_IDLE_INTERVAL;
-    end else if (commit) begin
-      cache <= shadow_cache;
-      prot <= shadow_prot;
-      qos <= shadow_qos;
+    end else begin
+      {qos, prot, cache} <= shadow_attributes;
       window_base <= shadow_base;
       window_limit <= shadow_limit;
       watermark <= shadow_watermark;

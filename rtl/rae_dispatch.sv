@@ -60,15 +60,17 @@ module rae_dispatch
   // RESERVATION COUNTERS
   logic [SLICES-1:0][5:0] table_credit;   // free entries less updates launched and not taken
   logic [1:0][6:0]        park_credit;    // free slots less reservations, per bank
-  logic [SLICES-1:0][7:0] outstanding;    // updates launched and not completed
+  logic [SLICES-1:0][6:0] outstanding;    // updates launched and not completed
+  logic [SLICES-1:0]      table_available;
+  logic [1:0]             park_available;
   logic [SLICES-1:0]      slice_ready;
   logic [SLICES-1:0]      slice_idle;
   logic                   all_idle;
 
   always_comb begin
     for (int unsigned s = 0; s < SLICES; s++) begin
-      slice_ready[s] = feed_free[s] && table_credit[s] != 6'd0 && park_credit[s / 2] != 7'd0;
-      slice_idle[s] = outstanding[s] == 8'd0;
+      slice_ready[s] = feed_free[s] && table_available[s] && park_available[s / 2];
+      slice_idle[s] = outstanding[s] == 7'd0;
     end
   end
 
@@ -112,10 +114,32 @@ module rae_dispatch
     end
   end
 
+  // RECORD SLOT
+  // The completion unit holds one record of dispatch at a time. We follow it with registers
+  // of our own, a cycle late and so on the safe side, to keep the completion unit's state out
+  // of the pick. A record is posted only when the slot is surely empty, so it is always taken.
+  logic record_posted;
+  logic record_was_held;
+  logic record_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_posted <= 1'b0;
+      record_was_held <= 1'b0;
+    end else begin
+      record_posted <= record_valid;
+      record_was_held <= !record_ready;
+    end
+  end
+
+  assign record_free = !record_posted && !record_was_held;
+
   // ELIGIBILITY
   // Updates keep their order within a slice. A rejected update with a bad op and fmt pair
   // also waits until its slice has completed everything before it, so that its record
-  // follows those of earlier updates to the same line.
+  // follows those of earlier updates to the same line. No update is launched while a record
+  // of dispatch may still wait for the merge, which is round robin and would let a later
+  // update's record pass a barrier's or a rejected update's.
   logic             barrier_active;
   logic [DEPTH-1:0] eligible;
   logic [DEPTH-1:0] pick;
@@ -125,13 +149,13 @@ module rae_dispatch
       eligible[i] = 1'b0;
       if (!older_barrier[i]) begin
         if (update_ok[i]) begin
-          eligible[i] = !older_same_slice[i] && slice_ready[entry_slice[i]];
+          eligible[i] = !older_same_slice[i] && slice_ready[entry_slice[i]] && record_free;
         end else if (update_bad_op[i]) begin
-          eligible[i] = !older_same_slice[i] && slice_idle[entry_slice[i]] && record_ready;
+          eligible[i] = !older_same_slice[i] && slice_idle[entry_slice[i]] && record_free;
         end else if (update_window[i]) begin
-          eligible[i] = !older_same_slice[i] && record_ready;
+          eligible[i] = !older_same_slice[i] && record_free;
         end else if (is_config[i]) begin
-          eligible[i] = !older_config[i] && (entry_index_ok[i] || record_ready);
+          eligible[i] = !older_config[i] && (entry_index_ok[i] || record_free);
         end else if (is_barrier[i]) begin
           eligible[i] = !older_any[i] && all_idle && !barrier_active;
         end
@@ -177,7 +201,7 @@ module rae_dispatch
   logic              barrier_error;
   logic              barrier_post;
 
-  assign barrier_post = barrier_active && (&barrier_flushed) && record_ready;
+  assign barrier_post = barrier_active && (&barrier_flushed) && record_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -243,29 +267,46 @@ module rae_dispatch
   end
 
   // COUNTER UPDATES
-  logic [SLICES-1:0] table_return;
-  logic [SLICES-1:0] park_release;
+  // Whether a count is above zero is kept in a flop of its own, so that the pick starts from
+  // flops.
+  logic [SLICES-1:0]      table_return;
+  logic [SLICES-1:0]      park_release;
+  logic [SLICES-1:0][5:0] table_credit_next;
+  logic [1:0][6:0]        park_credit_next;
 
   assign table_return = in_taken & ~in_taken_allocated;
   assign park_release = in_taken & ~in_taken_parked;
+
+  always_comb begin
+    for (int unsigned s = 0; s < SLICES; s++) begin
+      table_credit_next[s] = table_credit[s] - 6'(launch[s]) + 6'(table_return[s]) + 6'(in_freed[s]);
+    end
+    for (int unsigned b = 0; b < 2; b++) begin
+      park_credit_next[b] = park_credit[b] - 7'(launch[2*b]) - 7'(launch[2*b+1])
+                          + 7'(park_release[2*b]) + 7'(park_release[2*b+1]) + 7'(park_slot_freed[b]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int unsigned s = 0; s < SLICES; s++) begin
         table_credit[s] <= 6'(ENTRIES);
-        outstanding[s] <= 8'd0;
+        table_available[s] <= 1'b1;
+        outstanding[s] <= 7'd0;
       end
       for (int unsigned b = 0; b < 2; b++) begin
         park_credit[b] <= 7'(PARK_SLOTS);
+        park_available[b] <= 1'b1;
       end
     end else begin
       for (int unsigned s = 0; s < SLICES; s++) begin
-        table_credit[s] <= table_credit[s] - 6'(launch[s]) + 6'(table_return[s]) + 6'(in_freed[s]);
-        outstanding[s] <= outstanding[s] + 8'(launch[s]) - 8'(update_completed[s]);
+        table_credit[s] <= table_credit_next[s];
+        table_available[s] <= table_credit_next[s] != 6'd0;
+        outstanding[s] <= outstanding[s] + 7'(launch[s]) - 7'(update_completed[s]);
       end
       for (int unsigned b = 0; b < 2; b++) begin
-        park_credit[b] <= park_credit[b] - 7'(launch[2*b]) - 7'(launch[2*b+1])
-                        + 7'(park_release[2*b]) + 7'(park_release[2*b+1]) + 7'(park_slot_freed[b]);
+        park_credit[b] <= park_credit_next[b];
+        park_available[b] <= park_credit_next[b] != 7'd0;
       end
     end
   end

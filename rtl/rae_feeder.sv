@@ -95,11 +95,26 @@ module rae_feeder
   logic    source_valid;
   logic    transfer;
   logic    last_row;
+  logic    locked_next;
+  source_t locked_source_next;
+  logic    fill_seen;
+
+  // FILL OFFER
+  // Fill rows come from the east band. The feeder takes a fill a cycle after the host port
+  // offers it, so that the row select starts from a local flop. The host port holds the
+  // offer until row 3 is taken, so a fill seen here is always still on offer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_seen <= 1'b0;
+    end else begin
+      fill_seen <= fill_valid && !(transfer && source == SOURCE_FILL && last_row);
+    end
+  end
 
   always_comb begin
     if (locked) begin
       source = locked_source;
-    end else if (fill_valid) begin
+    end else if (fill_seen) begin
       source = SOURCE_FILL;
     end else if (replay_valid) begin
       source = SOURCE_REPLAY;
@@ -112,7 +127,7 @@ module rae_feeder
 
   always_comb begin
     case (source)
-      SOURCE_FILL: source_valid = fill_valid;
+      SOURCE_FILL: source_valid = fill_seen;
       SOURCE_REPLAY: source_valid = replay_valid;
       SOURCE_NEW: source_valid = feed_valid;
       default: source_valid = flush_request;
@@ -123,85 +138,96 @@ module rae_feeder
   assign transfer = source_valid && in_ready;
   assign last_row = source == SOURCE_FLUSH || in_row == 2'd3;
 
+  always_comb begin
+    locked_next = locked;
+    locked_source_next = locked_source;
+    if (transfer) begin
+      locked_next = !last_row;
+      locked_source_next = source;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       locked <= 1'b0;
       locked_source <= SOURCE_FILL;
-    end else if (transfer) begin
-      locked <= !last_row;
-      locked_source <= source;
+    end else begin
+      locked <= locked_next;
+      locked_source <= locked_source_next;
     end
   end
 
   // NEW UPDATE ROWS
-  logic new_leaving;
+  // The slice holds in_ready high within a burst, so row 3 of a locked new update leaves in
+  // the cycle it is on offer. feed_free is therefore known a cycle ahead and kept in a flop,
+  // which keeps in_ready and the row mux out of dispatch.
+  logic       new_leaving;
+  logic       feed_valid_next;
+  logic [1:0] feed_row_next;
 
-  assign new_leaving = transfer && source == SOURCE_NEW && feed_row == 2'd3;
-  assign feed_free = !feed_valid || new_leaving;
+  assign new_leaving = locked && locked_source == SOURCE_NEW && feed_row == 2'd3;
+  assign feed_valid_next = load || (feed_valid && !new_leaving);
+  assign feed_row_next = feed_row + 2'(transfer && source == SOURCE_NEW);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       feed_valid <= 1'b0;
       feed_row <= 2'd0;
+      feed_free <= 1'b1;
     end else begin
-      if (load) begin
-        feed_valid <= 1'b1;
-      end else if (new_leaving) begin
-        feed_valid <= 1'b0;
-      end
-      if (transfer && source == SOURCE_NEW) begin
-        feed_row <= feed_row + 2'd1;
-      end
+      feed_valid <= feed_valid_next;
+      feed_row <= feed_row_next;
+      feed_free <= !feed_valid_next
+                   || (locked_next && locked_source_next == SOURCE_NEW && feed_row_next == 2'd3);
     end
   end
 
   // ROW MUX
-  logic [ROW_BITS-1:0] feed_data;
+  // An AND-OR over one-hot selects maps to about half the cells of an indexed row read.
+  logic       select_fill;
+  logic       select_replay;
+  logic       select_new;
+  logic [3:0] select_row;
 
-  assign feed_data = feed_payload[feed_row*ROW_BITS +: ROW_BITS];
+  assign select_fill = source == SOURCE_FILL;
+  assign select_replay = source == SOURCE_REPLAY;
+  assign select_new = source == SOURCE_NEW;
+
+  always_comb begin
+    for (int unsigned r = 0; r < 4; r++) begin
+      select_row[r] = select_new && feed_row == 2'(r);
+    end
+  end
+
+  always_comb begin
+    in_data = (select_fill ? fill_data : '0) | (select_replay ? replay_data : '0);
+    for (int unsigned r = 0; r < 4; r++) begin
+      in_data = in_data | (select_row[r] ? feed_payload[r*ROW_BITS +: ROW_BITS] : '0);
+    end
+  end
 
   always_comb begin
     in_kind = IN_FLUSH;
-    in_row = 2'd0;
-    in_data = '0;
-    in_op = '0;
-    in_fmt = '0;
-    in_tag = '0;
-    in_line = '0;
-    in_entry = '0;
-    in_error = 1'b0;
-    case (source)
-      SOURCE_FILL: begin
-        in_kind = IN_FILL;
-        in_row = fill_row;
-        in_data = fill_data;
-        in_entry = fill_entry;
-        in_error = fill_error;
-      end
-      SOURCE_REPLAY: begin
-        in_kind = IN_REPLAY;
-        in_row = replay_row;
-        in_data = replay_data;
-        in_op = replay_op;
-        in_fmt = replay_fmt;
-        in_tag = replay_tag;
-        in_entry = replay_entry;
-      end
-      SOURCE_FLUSH: begin
-        // A commit marks its flush with in_op 1, so the slice frees its lines once written.
-        in_op = {3'd0, flush_commit};
-      end
-      SOURCE_NEW: begin
-        in_kind = IN_UPDATE;
-        in_row = feed_row;
-        in_data = feed_data;
-        in_op = feed_op;
-        in_fmt = feed_fmt;
-        in_tag = feed_tag;
-        in_line = feed_line;
-      end
-    endcase
+    if (select_fill) begin
+      in_kind = IN_FILL;
+    end else if (select_replay) begin
+      in_kind = IN_REPLAY;
+    end else if (select_new) begin
+      in_kind = IN_UPDATE;
+    end
   end
+
+  assign in_row = (select_fill ? fill_row : 2'd0) | (select_replay ? replay_row : 2'd0)
+                | (select_new ? feed_row : 2'd0);
+
+  // A commit marks its flush with in_op 1, so the slice frees its lines once written.
+  assign in_op = (select_replay ? replay_op : 4'd0) | (select_new ? feed_op : 4'd0)
+               | (source == SOURCE_FLUSH ? {3'd0, flush_commit} : 4'd0);
+  assign in_fmt = (select_replay ? replay_fmt : 2'd0) | (select_new ? feed_fmt : 2'd0);
+  assign in_tag = (select_replay ? replay_tag : '0) | (select_new ? feed_tag : '0);
+  assign in_line = feed_line;
+  assign in_entry = (select_fill ? fill_entry : '0) | (select_replay ? replay_entry : '0);
+  assign in_error = select_fill && fill_error;
 
   assign fill_ready = source == SOURCE_FILL && in_ready;
   assign replay_ready = source == SOURCE_REPLAY && in_ready;

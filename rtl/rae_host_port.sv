@@ -106,6 +106,8 @@ module rae_host_port
   logic                 read_room;
   logic [4:0]           read_count;
   logic [LINE_BITS-1:0] ar_line;
+  logic [LINE_BITS-1:0] read_line;
+  logic [ENTRY_BITS-1:0] read_entry;
 
   always_comb begin
     read_grant = '0;
@@ -139,13 +141,31 @@ module rae_host_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_issue) begin
-      ar_line <= fill_req_line[read_slice];
-      axi_arcache <= cache;
-      axi_arprot <= prot;
-      axi_arqos <= qos;
+  always_comb begin
+    read_line = '0;
+    read_entry = '0;
+    for (int unsigned s = 0; s < SLICES; s++) begin
+      read_line = read_line | (read_grant[s] ? fill_req_line[s] : '0);
+      read_entry = read_entry | (read_grant[s] ? fill_req_entry[s] : '0);
     end
+  end
+
+  // The attributes are copied with each address, so that the configuration flops, which take
+  // reset, are not drawn to the east pins.
+  logic ar_clk;
+
+  rae_clock_gate u_ar_gate (
+    .clk(clk),
+    .enable(read_issue),
+    .scan_en(scan_en),
+    .gated_clk(ar_clk)
+  );
+
+  always_ff @(posedge ar_clk) begin
+    ar_line <= read_line;
+    axi_arcache <= cache;
+    axi_arprot <= prot;
+    axi_arqos <= qos;
   end
 
   assign axi_araddr = {ar_line, 6'd0};
@@ -155,12 +175,39 @@ module rae_host_port
   logic [OUTSTANDING-1:0][ENTRY_BITS-1:0] read_fifo_entry;
   logic [3:0]                             read_write_pointer;
   logic [3:0]                             read_read_pointer;
+  logic [OUTSTANDING-1:0]                 read_head_select;
+  logic [1:0]                             read_head_slice;
+  logic [ENTRY_BITS-1:0]                  read_head_entry;
   logic                                   r_capture;
 
-  always_ff @(posedge clk) begin
-    if (read_issue) begin
-      read_fifo_slice[read_write_pointer] <= read_slice;
-      read_fifo_entry[read_write_pointer] <= fill_req_entry[read_slice];
+  for (genvar i = 0; i < OUTSTANDING; i++) begin : g_read_fifo
+    logic                  place_clk;
+    logic [1:0]            slice;
+    logic [ENTRY_BITS-1:0] entry;
+
+    rae_clock_gate u_gate (
+      .clk(clk),
+      .enable(read_issue && read_write_pointer == 4'(i)),
+      .scan_en(scan_en),
+      .gated_clk(place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      slice <= read_slice;
+      entry <= read_entry;
+    end
+
+    assign read_fifo_slice[i] = slice;
+    assign read_fifo_entry[i] = entry;
+    assign read_head_select[i] = read_read_pointer == 4'(i);
+  end
+
+  always_comb begin
+    read_head_slice = '0;
+    read_head_entry = '0;
+    for (int unsigned i = 0; i < OUTSTANDING; i++) begin
+      read_head_slice = read_head_slice | (read_head_select[i] ? read_fifo_slice[i] : 2'd0);
+      read_head_entry = read_head_entry | (read_head_select[i] ? read_fifo_entry[i] : '0);
     end
   end
 
@@ -177,8 +224,13 @@ module rae_host_port
   end
 
   // READ DATA
+  // Row 0 of a beat goes straight into the fill row register and rows 1 to 3 wait in r_data.
+  // The fill row register is loaded ahead with the row on offer next, so the fill rows
+  // leave the east band from flops.
   logic                 r_data_clk;
-  logic [511:0]         r_data;
+  logic [511:ROW_BITS]  r_data;
+  logic                 fill_row_clk;
+  logic [ROW_BITS-1:0]  fill_row_next;
   logic                 r_full;
   logic                 r_error;
   logic [1:0]           r_slice;
@@ -198,10 +250,10 @@ module rae_host_port
   );
 
   always_ff @(posedge r_data_clk) begin
-    r_data <= axi_rdata;
+    r_data <= axi_rdata[511:ROW_BITS];
     r_error <= axi_rresp == RESP_SLVERR || axi_rresp == RESP_DECERR;
-    r_slice <= read_fifo_slice[read_read_pointer];
-    r_entry <= read_fifo_entry[read_read_pointer];
+    r_slice <= read_head_slice;
+    r_entry <= read_head_entry;
   end
 
   assign fill_accept = r_full && fill_ready[r_slice];
@@ -228,11 +280,40 @@ module rae_host_port
     end
   end
 
+  // FILL ROW
+  // While the beat register is empty the row register follows row 0 of the read data bus.
+  always_comb begin
+    fill_row_next = axi_rready ? axi_rdata[ROW_BITS-1:0] : '0;
+    for (int unsigned r = 1; r < 4; r++) begin
+      fill_row_next = fill_row_next
+                    | (!axi_rready && r_row == 2'(r - 1) ? r_data[r*ROW_BITS +: ROW_BITS] : '0);
+    end
+  end
+
+  rae_clock_gate u_fill_row_gate (
+    .clk(clk),
+    .enable(axi_rready || fill_accept),
+    .scan_en(scan_en),
+    .gated_clk(fill_row_clk)
+  );
+
+  always_ff @(posedge fill_row_clk) begin
+    fill_data <= fill_row_next;
+  end
+
   assign fill_row = r_row;
-  assign fill_data = r_data[r_row*ROW_BITS +: ROW_BITS];
   assign fill_entry = r_entry;
   assign fill_error = r_error;
-  assign fill_delivered = fill_last;
+
+  // The park bank opens the entry's list a cycle after the last fill row has left.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_delivered <= 1'b0;
+    end else begin
+      fill_delivered <= fill_last;
+    end
+  end
+
   assign fill_delivered_slice = r_slice;
   assign fill_delivered_entry = r_entry;
 
@@ -243,6 +324,10 @@ module rae_host_port
   logic [1:0]           write_pointer_rr;
   logic [SLICES-1:0]    write_grant;
   logic [1:0]           write_slice;
+  logic [SLICES-1:0]    write_select;
+  logic [ROW_BITS-1:0]  writeback_data;
+  logic [LINE_BITS-1:0] writeback_line;
+  logic [ENTRY_BITS-1:0] writeback_entry;
   logic                 write_start_room;
   logic                 writeback_accept;
   logic [1:0]           writeback_row;
@@ -268,12 +353,23 @@ module rae_host_port
   assign write_start_room = !assembling && !axi_awvalid && !axi_wvalid && write_count != 5'(OUTSTANDING);
 
   always_comb begin
-    write_slice = assembly_slice;
-    if (!assembling) begin
-      write_slice = '0;
-      for (int unsigned s = 0; s < SLICES; s++) begin
-        write_slice = write_slice | (write_grant[s] ? 2'(s) : 2'd0);
-      end
+    for (int unsigned s = 0; s < SLICES; s++) begin
+      write_select[s] = assembling ? assembly_slice == 2'(s) : write_grant[s];
+    end
+  end
+
+  always_comb begin
+    write_slice = '0;
+    writeback_row = '0;
+    writeback_data = '0;
+    writeback_line = '0;
+    writeback_entry = '0;
+    for (int unsigned s = 0; s < SLICES; s++) begin
+      write_slice = write_slice | (write_select[s] ? 2'(s) : 2'd0);
+      writeback_row = writeback_row | (write_select[s] ? out_row[s] : 2'd0);
+      writeback_data = writeback_data | (write_select[s] ? out_data[s] : '0);
+      writeback_line = writeback_line | (write_select[s] ? out_line[s] : '0);
+      writeback_entry = writeback_entry | (write_select[s] ? out_entry[s] : '0);
     end
   end
 
@@ -287,7 +383,6 @@ module rae_host_port
   end
 
   assign writeback_accept = |writeback_ready;
-  assign writeback_row = out_row[write_slice];
   assign writeback_last = writeback_accept && writeback_row == 2'd3;
 
   always_ff @(posedge clk) begin
@@ -317,21 +412,30 @@ module rae_host_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (writeback_last) begin
-      aw_line <= out_line[write_slice];
-      axi_awcache <= cache;
-      axi_awprot <= prot;
-      axi_awqos <= qos;
-    end
+  logic aw_clk;
+
+  rae_clock_gate u_aw_gate (
+    .clk(clk),
+    .enable(writeback_last),
+    .scan_en(scan_en),
+    .gated_clk(aw_clk)
+  );
+
+  always_ff @(posedge aw_clk) begin
+    aw_line <= writeback_line;
+    axi_awcache <= cache;
+    axi_awprot <= prot;
+    axi_awqos <= qos;
   end
 
   assign axi_awaddr = {aw_line, 6'd0};
 
   // W REGISTER
+  // The register keeps the row inverted, so that the pins are driven straight from the
+  // inverting outputs of the library's flops.
   for (genvar q = 0; q < 4; q++) begin : g_w_row
     logic               row_clk;
-    logic [ROW_BITS-1:0] row_data;
+    logic [ROW_BITS-1:0] row_inverted;
 
     rae_clock_gate u_gate (
       .clk(clk),
@@ -341,10 +445,10 @@ module rae_host_port
     );
 
     always_ff @(posedge row_clk) begin
-      row_data <= out_data[write_slice];
+      row_inverted <= ~writeback_data;
     end
 
-    assign axi_wdata[q*ROW_BITS +: ROW_BITS] = row_data;
+    assign axi_wdata[q*ROW_BITS +: ROW_BITS] = ~row_inverted;
   end
 
   // WRITE ORDER FIFO
@@ -370,8 +474,8 @@ module rae_host_port
 
     always_ff @(posedge entry_clk) begin
       slice <= write_slice;
-      entry <= out_entry[write_slice];
-      line <= out_line[write_slice];
+      entry <= writeback_entry;
+      line <= writeback_line;
     end
 
     assign write_fifo_slice[i] = slice;
@@ -397,11 +501,23 @@ module rae_host_port
   logic b_capture;
   logic b_full_next;
   logic [1:0] b_slice;
+  logic [ENTRY_BITS-1:0] b_entry;
+  logic [LINE_BITS-1:0] b_line;
 
   assign b_capture = axi_bvalid && axi_bready;
   assign b_process = b_full && (!b_error || host_record_ready);
   assign b_full_next = b_capture || (b_full && !b_process);
-  assign b_slice = write_fifo_slice[write_read_pointer];
+
+  always_comb begin
+    b_slice = '0;
+    b_entry = '0;
+    b_line = '0;
+    for (int unsigned i = 0; i < OUTSTANDING; i++) begin
+      b_slice = b_slice | (write_read_pointer == 4'(i) ? write_fifo_slice[i] : 2'd0);
+      b_entry = b_entry | (write_read_pointer == 4'(i) ? write_fifo_entry[i] : '0);
+      b_line = b_line | (write_read_pointer == 4'(i) ? write_fifo_line[i] : '0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -420,13 +536,13 @@ module rae_host_port
       b_error <= axi_bresp == RESP_SLVERR || axi_bresp == RESP_DECERR;
     end
     if (b_process) begin
-      fill_ack_entry <= write_fifo_entry[write_read_pointer];
+      fill_ack_entry <= b_entry;
       fill_ack_error <= b_error;
     end
   end
 
   assign host_record_valid = b_full && b_error;
-  assign host_record_line = write_fifo_line[write_read_pointer];
+  assign host_record_line = b_line;
   assign host_record_slice = b_slice;
 
 endmodule

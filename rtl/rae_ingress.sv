@@ -193,6 +193,8 @@ module rae_ingress
   end
 
   // ENTRY DATA
+  // An entry keeps its payload inverted. The library's flops have only an inverting output,
+  // so the inverted copy saves an inverter on every bit between the capture and entry flops.
   logic [DEPTH-1:0][511:0]         entry_payload;
   logic [DEPTH-1:0][3:0]           entry_op;
   logic [DEPTH-1:0][1:0]           entry_fmt;
@@ -200,7 +202,7 @@ module rae_ingress
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic                 gated_clk;
-    logic [511:0]         payload;
+    logic [511:0]         payload_inverted;
     logic [1:0]           kind;
     logic [3:0]           op;
     logic [1:0]           fmt;
@@ -218,7 +220,7 @@ module rae_ingress
     );
 
     always_ff @(posedge gated_clk) begin
-      payload <= capture_payload;
+      payload_inverted <= ~capture_payload;
       kind <= decode_kind;
       op <= decode_op;
       fmt <= decode_fmt;
@@ -229,7 +231,7 @@ module rae_ingress
       index_ok <= decode_index_ok;
     end
 
-    assign entry_payload[i] = payload;
+    assign entry_payload[i] = ~payload_inverted;
     assign entry_kind[i] = kind;
     assign entry_op[i] = op;
     assign entry_fmt[i] = fmt;

@@ -39,35 +39,39 @@ module rae_park_bank
 
   localparam int unsigned SLOTS = 64;
   localparam int unsigned LISTS = 2 * ENTRIES;
+  localparam int unsigned HEADER_BITS = 4 + 2 + TAG_BITS;
 
   // A parked line takes two macro addresses. Rows 0 and 2 sit in macros 0 and 1, rows 1 and
   // 3 in macros 2 and 3, so two consecutive rows are always in different macro pairs.
+  // Every read of the slot and list arrays below is an AND-OR over a one-hot select, which
+  // maps to about half the cells of an indexed read.
 
   // SLOT AND LIST STATE
-  logic [SLOTS-1:0]             slot_free;
-  logic [LISTS-1:0]             list_nonempty;
-  logic [LISTS-1:0]             list_delivered;   // the entry's fill has gone to the slice
-  logic [SLOTS-1:0][5:0]        slot_next;
-  logic [SLOTS-1:0][3:0]        slot_op;
-  logic [SLOTS-1:0][1:0]        slot_fmt;
-  logic [SLOTS-1:0][TAG_BITS-1:0] slot_tag;
-  logic [LISTS-1:0][5:0]        list_head;
-  logic [LISTS-1:0][5:0]        list_tail;
+  logic [SLOTS-1:0]                  slot_free;
+  logic [SLOTS-1:0]                  slot_has_next;
+  logic [SLOTS-1:0][5:0]             slot_next;
+  logic [SLOTS-1:0][HEADER_BITS-1:0] slot_header;
+  logic [LISTS-1:0]                  list_nonempty;
+  logic [LISTS-1:0]                  list_delivered;   // the entry's fill has gone to the slice
+  logic [LISTS-1:0][5:0]             list_head;
+  logic [LISTS-1:0][5:0]             list_tail;
 
   // PARK WRITE
-  logic [1:0]            park_request;
-  logic                  park_busy;
-  logic                  park_owner;
-  logic                  park_prefer;
-  logic [5:0]            park_slot;
-  logic                  owner;
-  logic                  park_accept;
-  logic [1:0]            park_row;
-  logic [5:0]            slot_now;
-  logic [SLOTS-1:0]      first_free;
-  logic [5:0]            first_free_index;
-  logic                  park_link;
-  logic [5:0]            link_list;
+  logic [1:0]       park_request;
+  logic             park_busy;
+  logic             park_owner;
+  logic             park_prefer;
+  logic [5:0]       park_slot;
+  logic             owner;
+  logic             park_accept;
+  logic             park_start;
+  logic [1:0]       park_row;
+  logic [5:0]       slot_now;
+  logic [SLOTS-1:0] free_below;
+  logic [SLOTS-1:0] first_free;
+  logic [5:0]       first_free_index;
+  logic             park_link;
+  logic [5:0]       link_list;
 
   always_comb begin
     for (int unsigned l = 0; l < 2; l++) begin
@@ -88,9 +92,17 @@ module rae_park_bank
   assign park_ready[0] = park_request[0] && !owner;
   assign park_ready[1] = park_request[1] && owner;
   assign park_accept = park_request[owner];
+  assign park_start = park_accept && !park_busy;
   assign park_row = out_row[owner];
 
-  assign first_free = slot_free & (~slot_free + SLOTS'(1));
+  always_comb begin
+    free_below[0] = 1'b0;
+    for (int unsigned i = 1; i < SLOTS; i++) begin
+      free_below[i] = free_below[i-1] || slot_free[i-1];
+    end
+  end
+
+  assign first_free = slot_free & ~free_below;
 
   always_comb begin
     first_free_index = '0;
@@ -118,7 +130,7 @@ module rae_park_bank
   end
 
   always_ff @(posedge clk) begin
-    if (park_accept && !park_busy) begin
+    if (park_start) begin
       park_slot <= first_free_index;
     end
   end
@@ -128,50 +140,74 @@ module rae_park_bank
   // frees the entry. A park of a new allocation can arrive before or after its fill, so the
   // list must not be closed by anything earlier than the free. The head moves to the next
   // register and leaves the list when it becomes the current burst.
-  logic                  next_valid;
-  logic                  next_slice;
-  logic [ENTRY_BITS-1:0] next_entry;
-  logic [5:0]            next_slot;
-  logic                  select_prefer;
-  logic [LISTS-1:0]      candidate;
-  logic [1:0]            candidate_any;
-  logic                  select_slice;
-  logic [ENTRY_BITS-1:0] select_entry;
+  logic                       next_valid;
+  logic                       next_slice;
+  logic [ENTRY_BITS-1:0]      next_entry;
+  logic [5:0]                 next_slot;
+  logic [LISTS-1:0]           next_list_select;
+  logic [SLOTS-1:0]           next_slot_select;
+  logic                       select_prefer;
+  logic [LISTS-1:0]           candidate;
+  logic [1:0]                 candidate_any;
+  logic                       select_slice;
+  logic [1:0][ENTRIES-1:0]    lowest;
   logic [1:0][ENTRY_BITS-1:0] lowest_entry;
-  logic                  select_load;
-  logic                  move;
+  logic [LISTS-1:0]           select_list;
+  logic [5:0]                 select_head;
+  logic                       select_load;
+  logic                       move;
 
-  logic                  current_valid;
-  logic                  current_slice;
-  logic [5:0]            current_slot;
-  logic [1:0]            current_row;
-  logic                  replay_accept;
+  logic                       current_valid;
+  logic                       current_slice;
+  logic [5:0]                 current_slot;
+  logic [1:0]                 current_row;
+  logic                       replay_accept;
 
   always_comb begin
-    candidate = list_delivered & list_nonempty;
-    if (next_valid) begin
-      candidate[{next_slice, next_entry}] = 1'b0;
+    for (int unsigned i = 0; i < LISTS; i++) begin
+      next_list_select[i] = {next_slice, next_entry} == 6'(i);
+    end
+    for (int unsigned s = 0; s < SLOTS; s++) begin
+      next_slot_select[s] = next_slot == 6'(s);
     end
   end
 
-  for (genvar l = 0; l < 2; l++) begin : g_lowest
-    logic [ENTRIES-1:0]    lowest;
-    logic [ENTRY_BITS-1:0] index;
+  assign candidate = list_delivered & list_nonempty & ~(next_valid ? next_list_select : '0);
 
-    assign lowest = candidate[l*ENTRIES +: ENTRIES] & (~candidate[l*ENTRIES +: ENTRIES] + ENTRIES'(1));
-    assign candidate_any[l] = |candidate[l*ENTRIES +: ENTRIES];
-    assign lowest_entry[l] = index;
+  for (genvar l = 0; l < 2; l++) begin : g_lowest
+    logic [ENTRIES-1:0] group;
+    logic [ENTRIES-1:0] below;
+
+    assign group = candidate[l*ENTRIES +: ENTRIES];
+    assign candidate_any[l] = |group;
 
     always_comb begin
-      index = '0;
+      below[0] = 1'b0;
+      for (int unsigned e = 1; e < ENTRIES; e++) begin
+        below[e] = below[e-1] || group[e-1];
+      end
+    end
+
+    assign lowest[l] = group & ~below;
+
+    always_comb begin
+      lowest_entry[l] = '0;
       for (int unsigned e = 0; e < ENTRIES; e++) begin
-        index = index | (lowest[e] ? ENTRY_BITS'(e) : '0);
+        lowest_entry[l] = lowest_entry[l] | (lowest[l][e] ? ENTRY_BITS'(e) : '0);
       end
     end
   end
 
   assign select_slice = candidate_any[select_prefer] ? select_prefer : !select_prefer;
-  assign select_entry = lowest_entry[select_slice];
+  assign select_list = select_slice ? {lowest[1], ENTRIES'(0)} : {ENTRIES'(0), lowest[0]};
+
+  always_comb begin
+    select_head = '0;
+    for (int unsigned i = 0; i < LISTS; i++) begin
+      select_head = select_head | (select_list[i] ? list_head[i] : 6'd0);
+    end
+  end
+
   assign move = next_valid && (!current_valid || (replay_accept && current_row == 2'd3));
   assign select_load = |candidate_any && (!next_valid || move);
 
@@ -190,8 +226,24 @@ module rae_park_bank
   always_ff @(posedge clk) begin
     if (select_load) begin
       next_slice <= select_slice;
-      next_entry <= select_entry;
-      next_slot <= list_head[{select_slice, select_entry}];
+      next_entry <= lowest_entry[select_slice];
+      next_slot <= select_head;
+    end
+  end
+
+  // HEAD SLOT READ
+  logic [HEADER_BITS-1:0] head_header;
+  logic [5:0]             head_next;
+  logic                   head_has_next;
+
+  always_comb begin
+    head_header = '0;
+    head_next = '0;
+    head_has_next = 1'b0;
+    for (int unsigned s = 0; s < SLOTS; s++) begin
+      head_header = head_header | (next_slot_select[s] ? slot_header[s] : '0);
+      head_next = head_next | (next_slot_select[s] ? slot_next[s] : 6'd0);
+      head_has_next = head_has_next | (next_slot_select[s] && slot_has_next[s]);
     end
   end
 
@@ -200,6 +252,7 @@ module rae_park_bank
   logic [3:0]            current_op;
   logic [1:0]            current_fmt;
   logic [TAG_BITS-1:0]   current_tag;
+  logic [SLOTS-1:0]      current_slot_select;
 
   assign replay_accept = current_valid && replay_ready[current_slice];
 
@@ -221,27 +274,31 @@ module rae_park_bank
       current_slice <= next_slice;
       current_entry <= next_entry;
       current_slot <= next_slot;
-      current_op <= slot_op[next_slot];
-      current_fmt <= slot_fmt[next_slot];
-      current_tag <= slot_tag[next_slot];
+      {current_op, current_fmt, current_tag} <= head_header;
     end
   end
 
   assign slot_freed = replay_accept && current_row == 2'd3;
 
+  always_comb begin
+    for (int unsigned s = 0; s < SLOTS; s++) begin
+      current_slot_select[s] = current_slot == 6'(s);
+    end
+  end
+
   // MACROS
   // Each cycle of a burst reads the row on offer again and the row after it, so the row on
   // offer next cycle is read whether or not the feeder takes this one.
-  logic [3:0]        read_enable;
-  logic [3:0][6:0]   read_address;
-  logic [3:0][63:0]  read_data;
-  logic [3:0]        write_enable;
-  logic [6:0]        write_address;
+  logic [3:0]          read_enable;
+  logic [3:0][6:0]     read_address;
+  logic [3:0][63:0]    read_data;
+  logic [3:0]          write_enable;
+  logic [6:0]          write_address;
   logic [ROW_BITS-1:0] park_data;
-  logic              even_enable;
-  logic              odd_enable;
-  logic [6:0]        even_address;
-  logic [6:0]        odd_address;
+  logic                even_enable;
+  logic                odd_enable;
+  logic [6:0]          even_address;
+  logic [6:0]          odd_address;
 
   always_comb begin
     if (current_valid) begin
@@ -296,40 +353,51 @@ module rae_park_bank
   assign replay_entry = current_entry;
 
   // LIST UPDATE
-  logic [5:0] remove_list;
-  logic       remove_single;
-
-  assign remove_list = {next_slice, next_entry};
-  assign remove_single = next_slot == list_tail[remove_list];
-
+  // The head leaving the list alone and a park linking to the same list can meet in one
+  // cycle. The new slot then becomes the head, and no slot gets a next pointer.
+  logic [LISTS-1:0] link_select;
+  logic [5:0]       link_tail;
+  logic             link_nonempty;
+  logic [SLOTS-1:0] link_tail_select;
+  logic             remove_single;
+  logic             link_meets_remove;
   logic [LISTS-1:0] head_write;
+  logic [LISTS-1:0] head_from_park;
   logic [LISTS-1:0] tail_write;
-  logic [LISTS-1:0][5:0] head_value;
+  logic [SLOTS-1:0] header_write;
   logic [SLOTS-1:0] next_write;
 
   always_comb begin
     for (int unsigned i = 0; i < LISTS; i++) begin
-      head_write[i] = 1'b0;
-      tail_write[i] = 1'b0;
-      head_value[i] = slot_next[next_slot];
-      if (park_link && link_list == 6'(i)) begin
-        tail_write[i] = 1'b1;
-        if (!list_nonempty[i] || (move && remove_list == 6'(i) && remove_single)) begin
-          head_write[i] = 1'b1;
-          head_value[i] = slot_now;
-        end else if (move && remove_list == 6'(i)) begin
-          head_write[i] = 1'b1;
-        end
-      end else if (move && remove_list == 6'(i) && !remove_single) begin
-        head_write[i] = 1'b1;
-      end
+      link_select[i] = link_list == 6'(i);
     end
   end
 
   always_comb begin
+    link_tail = '0;
+    link_nonempty = 1'b0;
+    for (int unsigned i = 0; i < LISTS; i++) begin
+      link_tail = link_tail | (link_select[i] ? list_tail[i] : 6'd0);
+      link_nonempty = link_nonempty | (link_select[i] && list_nonempty[i]);
+    end
     for (int unsigned s = 0; s < SLOTS; s++) begin
-      next_write[s] = park_link && list_nonempty[link_list] && list_tail[link_list] == 6'(s)
-                      && !(move && remove_list == link_list && remove_single);
+      link_tail_select[s] = link_tail == 6'(s);
+    end
+  end
+
+  assign remove_single = !head_has_next;
+  assign link_meets_remove = move && remove_single && {next_slice, next_entry} == link_list;
+
+  always_comb begin
+    for (int unsigned i = 0; i < LISTS; i++) begin
+      tail_write[i] = park_link && link_select[i];
+      head_from_park[i] = tail_write[i]
+                          && (!list_nonempty[i] || (move && remove_single && next_list_select[i]));
+      head_write[i] = head_from_park[i] || (move && !remove_single && next_list_select[i]);
+    end
+    for (int unsigned s = 0; s < SLOTS; s++) begin
+      header_write[s] = park_start && first_free[s];
+      next_write[s] = park_link && link_nonempty && link_tail_select[s] && !link_meets_remove;
     end
   end
 
@@ -340,9 +408,9 @@ module rae_park_bank
       slot_free <= '1;
     end else begin
       for (int unsigned i = 0; i < LISTS; i++) begin
-        if (park_link && link_list == 6'(i)) begin
+        if (tail_write[i]) begin
           list_nonempty[i] <= 1'b1;
-        end else if (move && remove_list == 6'(i) && remove_single) begin
+        end else if (move && remove_single && next_list_select[i]) begin
           list_nonempty[i] <= 1'b0;
         end
         if (fill_delivered && {fill_delivered_slice, fill_delivered_entry} == 6'(i)) begin
@@ -352,9 +420,9 @@ module rae_park_bank
         end
       end
       for (int unsigned s = 0; s < SLOTS; s++) begin
-        if (park_accept && !park_busy && first_free[s]) begin
+        if (header_write[s]) begin
           slot_free[s] <= 1'b0;
-        end else if (slot_freed && current_slot == 6'(s)) begin
+        end else if (slot_freed && current_slot_select[s]) begin
           slot_free[s] <= 1'b1;
         end
       end
@@ -362,42 +430,40 @@ module rae_park_bank
   end
 
   // METADATA FLOPS
+  // The next pointer is written with the slot's header too, which clears its valid bit.
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    logic                header_clk;
-    logic                next_clk;
-    logic [3:0]          op;
-    logic [1:0]          fmt;
-    logic [TAG_BITS-1:0] tag;
-    logic [5:0]          next;
+    logic                   header_clk;
+    logic                   next_clk;
+    logic [HEADER_BITS-1:0] header;
+    logic [5:0]             next;
+    logic                   has_next;
 
     rae_clock_gate u_header_gate (
       .clk(clk),
-      .enable(park_accept && !park_busy && first_free[s]),
+      .enable(header_write[s]),
       .scan_en(scan_en),
       .gated_clk(header_clk)
     );
 
     rae_clock_gate u_next_gate (
       .clk(clk),
-      .enable(next_write[s]),
+      .enable(header_write[s] || next_write[s]),
       .scan_en(scan_en),
       .gated_clk(next_clk)
     );
 
     always_ff @(posedge header_clk) begin
-      op <= out_op[owner];
-      fmt <= out_fmt[owner];
-      tag <= out_tag[owner];
+      header <= {out_op[owner], out_fmt[owner], out_tag[owner]};
     end
 
     always_ff @(posedge next_clk) begin
       next <= slot_now;
+      has_next <= next_write[s];
     end
 
-    assign slot_op[s] = op;
-    assign slot_fmt[s] = fmt;
-    assign slot_tag[s] = tag;
+    assign slot_header[s] = header;
     assign slot_next[s] = next;
+    assign slot_has_next[s] = has_next;
   end
 
   for (genvar i = 0; i < LISTS; i++) begin : g_list
@@ -421,7 +487,7 @@ module rae_park_bank
     );
 
     always_ff @(posedge head_clk) begin
-      head <= head_value[i];
+      head <= head_from_park[i] ? slot_now : head_next;
     end
 
     always_ff @(posedge tail_clk) begin
