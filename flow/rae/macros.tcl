@@ -1,0 +1,81 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set x_middle [expr {([ord::dbu_to_microns [$core xMin]] + [ord::dbu_to_microns [$core xMax]]) / 2.0}]
+set y_middle [expr {([ord::dbu_to_microns [$core yMin]] + [ord::dbu_to_microns [$core yMax]]) / 2.0}]
+set by_name {apply {{a b} {string compare [$a getName] [$b getName]}}}
+
+set slices {}
+set park_macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "rae_slice"} {
+    lappend slices $inst
+  } elseif {[$master isBlock]} {
+    lappend park_macros $inst
+  }
+}
+set slices [lsort -command $by_name $slices]
+if {[llength $slices] != 4} {
+  utl::error FLW 921 "Expected four slices, found [llength $slices]"
+}
+
+# SLICES
+# A 2 x 2 grid at the core's centre with channels of SLICE_CHANNEL. Slices 0 and 1 form the top
+# row at N and FN and slices 2 and 3 the bottom row at FS and S, so each port edge faces the
+# north or the south band. place_macro puts the mirrored copies on the routing tracks.
+set channel $::env(SLICE_CHANNEL)
+set slice_width [ord::dbu_to_microns [[[lindex $slices 0] getMaster] getWidth]]
+set slice_height [ord::dbu_to_microns [[[lindex $slices 0] getMaster] getHeight]]
+set x_west [expr {$x_middle - $channel / 2.0 - $slice_width}]
+set x_east [expr {$x_middle + $channel / 2.0}]
+set y_south [expr {$y_middle - $channel / 2.0 - $slice_height}]
+set y_north [expr {$y_middle + $channel / 2.0}]
+
+foreach slice $slices location [list [list $x_west $y_north] [list $x_east $y_north] \
+                                     [list $x_west $y_south] [list $x_east $y_south]] \
+        orientation {R0 MY MX R180} {
+  place_macro -macro_name [$slice getName] -location $location -orientation $orientation
+}
+
+# PARK BANKS
+# Each bank's four macros stand on end in its band, grouped by the bank instance that holds
+# them: the first bank in the north band and the second in the south band. They sit west of
+# the band's row crossing, where the slices' row streams meet at the channel, so the row buses
+# never run over the macros, which block M1 to M4. Two back-to-back pairs face their pins
+# outwards and share a logic channel between the pairs.
+set banks [dict create]
+foreach macro [lsort -command $by_name $park_macros] {
+  set bank [join [lrange [split [$macro getName] .] 0 end-3] .]
+  dict lappend banks $bank $macro
+}
+if {[dict size $banks] != 2} {
+  utl::error FLW 922 "Expected two park banks, found [dict size $banks]"
+}
+
+set site_width 0.054
+set y_grid 2.16
+set crossing_gap 15.0
+set pair_gap 10.0
+set macro_width [ord::dbu_to_microns [[[lindex $park_macros 0] getMaster] getWidth]]
+set macro_height [ord::dbu_to_microns [[[lindex $park_macros 0] getMaster] getHeight]]
+set cluster_width [expr {4 * $macro_width + $pair_gap}]
+set x_start [expr {$x_middle - $crossing_gap - $cluster_width}]
+
+set band_north [expr {($y_north + $slice_height + [ord::dbu_to_microns [$core yMax]]) / 2.0}]
+set band_south [expr {([ord::dbu_to_microns [$core yMin]] + $y_south) / 2.0}]
+foreach bank [lsort [dict keys $banks]] band_middle [list $band_north $band_south] {
+  set macros [dict get $banks $bank]
+  if {[llength $macros] != 4} {
+    utl::error FLW 923 "Expected four macros in $bank, found [llength $macros]"
+  }
+  set y [expr {round(($band_middle - $macro_height / 2.0) / $y_grid) * $y_grid}]
+  set x $x_start
+  foreach macro $macros orientation {R0 MY R0 MY} {
+    set x [expr {ceil($x / $site_width) * $site_width}]
+    place_macro -macro_name [$macro getName] -location [list $x $y] -orientation $orientation
+    set x [expr {$x + $macro_width}]
+    if {$orientation eq "MY"} {
+      set x [expr {$x + $pair_gap}]
+    }
+  }
+}

@@ -1,0 +1,38 @@
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP GRID
+# Rails on M1 and M2 and straps on M5 and M6 for the bands' own cells; M7 straps across the die,
+# which join the slices' M6 pins; an M8 and M9 mesh that carries power only, whose M9 straps
+# are the supply pins. The M6 to M7 and M8 to M9 vias get a cut pitch, since pdngen's default
+# arrays break the deck's via spacing.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 20.0 -offset 4.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SLICES
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells rae_slice
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# PARK MACROS
+# Their supply pins are M4 stripes: M5 and M6 straps over each macro join them to the M7 straps.
+define_pdn_grid -name park -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {2 2 2 2}
+add_pdn_stripe -grid park -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid park -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid park -layers {M4 M5}
+add_pdn_connect -grid park -layers {M5 M6}
+add_pdn_connect -grid park -layers {M6 M7} -cut_pitch {0.078 0.078}
