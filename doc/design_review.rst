@@ -126,6 +126,58 @@ argument.
      - A gate whose registers take the reset has reset in its enable.
      - four-state simulation (tests/fourstate), ``+test=reset``
 
+Findings of the protocol models
+-------------------------------
+
+The Murphi models, run before the line table and park RTL were written, found five more faults
+in the plan. Each is now in the interface note and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 28 8 22 16
+
+   * - #
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 13
+     - A flush counts only its own write-backs
+     - An eviction write-back is outstanding when a flush arrives. The flush waits only for the
+       writes it issued and posts its record before the eviction's data reaches memory.
+     - high
+     - A flush or commit waits for every outstanding write-back of the slice.
+     - Murphi message model, ``+test=errors``, ``+test=barriers``
+   * - 14
+     - A commit keeps clean lines
+     - A clean line fetched under set A stays resident through a commit, is updated, and is
+       written back under set B.
+     - high
+     - A commit drops every resident line once written back (the slice frees every entry).
+     - Murphi message model, ``+test=barriers``
+   * - 15
+     - A miss waits at S1 for the read limit
+     - With the reads outstanding at their limit, a miss that waits at S1 blocks the fill rows
+       of the earlier miss behind it, and the engine hangs.
+     - high
+     - A miss marks its entry as wanting a fill and proceeds; requests are offered from the marks.
+     - Murphi message model, ``+test=park`` (40 misses to one slice)
+   * - 16
+     - Stale fill-delivered flag
+     - An entry fails, is freed and reused. Its first parked update replays before the new fill,
+       because the park unit still holds the old fill's flag.
+     - high
+     - The flag is cleared when the slice frees the entry (``in_freed_entry``).
+     - Murphi message model, ``+test=errors`` (a failed fill in every entry)
+   * - 17
+     - A write-back read leaves at S3
+     - A write-back read taken from S3 cannot see an update four cycles ahead, whose result
+       does not exist yet.
+     - high
+     - Write-back reads pass C1 to C4 as a copy and leave at W, so forwarding covers them.
+     - Murphi pipeline model, ``+test=backpressure`` (hits on a line being written back)
+
 The review also left these suspected items to the designers, each with the run that will
 show whether it is real.
 

@@ -302,9 +302,14 @@ Reset
 pipeline's credit counter and the host interface are reset with it, so both links start empty
 on both sides. What the ports do during and after reset is in the interface note.
 
-- The state follows the pin at the first edge, because the outputs must be low in every cycle
-  in which ``rst_n`` is low. ``rst_n`` is therefore not registered on its way in, and the reset
-  net is timed as data, with 611 ps from the north pin to every flop that takes reset.
+- Each slice takes its reset from a register of its own, so the reset tree inside a slice
+  starts at a flop and not at a pin with 600 ps of budget. The outputs that offer or report a
+  transfer are held low from that register, so they are low from the first edge at which the
+  pin is low, while the rest of the state resets one edge later.
+- At the top the pin still reaches every unit directly, so its reset net is timed as data
+  with the 500 ps input budget. The first top placement shows that net on its worst input
+  paths (-42 ps into the host port), and the top is to take the same registered reset as the
+  slice.
 - Only control state takes reset: valid bits, table states, counters, the credit count, the
   done queues and the configuration registers. Data registers take none, which keeps the tree
   to a few thousand endpoints.
@@ -465,6 +470,42 @@ cell-usage report of the final netlists shows both rules.
 Sizes from the first synthesis
 ------------------------------
 
-The first synthesis at full size measures the cells of the slice and of the top, which set
-the outlines above, and settles ``LANES``. Its figures and the choice of ``LANES`` are recorded
-in the run records.
+The first synthesis at full size measured the slice and the top, and the floorplan script
+sized both outlines from it. The figures below come from the runs recorded as the slice's
+first placement, its placement with registered ports, and the top's first placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - first synthesis and placement
+   * - slice cells, synthesized
+     - about 26,000
+     - 40,031 (6,548 flops), of which about 22,600 in the two combine lanes
+   * - slice cells, placed
+     - 
+     - 39,676 and 1,498 taps
+   * - slice core
+     - 110 x 62 um
+     - 136.9 x 76.7 um at 53.9%
+   * - top cells, synthesized, slices apart
+     - about 22,000
+     - 56,641 (15,703 flops)
+   * - top core
+     - 307 x 219 um
+     - 383.5 x 273.8 um at 52.0%
+   * - placed cells, whole engine
+     - about 120,000
+     - about 225,000
+
+We keep ``LANES`` at 2. With one lane a slice would save about 11,300 cells and the engine would
+come nearer the estimate, but each row would take two passes, so throughput over the slices
+would halve and the resident latency would grow past 20 cycles. Both are fixed targets.
+
+The overrun has two causes. The plan's own registers (the ingress buffer, the feed registers,
+the park metadata, the capture and AXI data registers) come to about 15,700 flops at the top,
+twice what the first estimate allowed for. The combine lanes are about 11,300 cells each,
+because separate FP64, FP32 and BF16 adders with prefix carry networks replace the banned adder
+cells. A shared FP64 and dual FP32 datapath would bring a lane near 8,000 cells, and remains the
+main saving still open.
