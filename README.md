@@ -15,7 +15,7 @@ subset at 900 MHz, as four identical `rae_slice` partitions under the top, with 
 **Status: not signed off.** Both levels are synthesized at full size and placed on their
 floorplans. The slice meets timing at placement; the top does not yet. No level has a clock
 tree, routing, GDS or a full `signoff` run. The cell count is well over the specification's
-estimate. What is open is listed below and in `signoff/pending` and `tb/pending`.
+estimate. What is open is listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
