@@ -34,7 +34,7 @@ view.max_hier()
 view.zoom_fit()
 
 # CELL AND MACRO OUTLINES
-# Show only the outlines, the top metals and the pins: the picture is for the floorplan.
+# Outlines, pins, the M1 rails and the M4 and M7 straps: the picture is for the floorplan.
 layout = view.cellview(0).layout()
 for layer in view.each_layer():
     layer.visible = False
@@ -43,8 +43,7 @@ for layer in view.each_layer():
     if info is None:
         continue
     name = info.name or ""
-    if name.startswith("OUTLINE") or name in ("M4.PIN", "M5.PIN", "M6.PIN") or name.startswith("M7") \
-            or name.startswith("M8") or name.startswith("M9") or name == "M6" or name == "M5":
+    if name.startswith("OUTLINE") or name.endswith(".PIN") or name in ("M1", "M4", "M7"):
         layer.visible = True
 
 box = view.cellview(0).cell.dbbox()
