@@ -491,10 +491,10 @@ first placement, its placement with registered ports, and the top's first placem
      - 136.9 x 76.7 um at 53.9%
    * - top cells, synthesized, slices apart
      - about 22,000
-     - 56,641 (15,703 flops)
+     - 56,641 (15,703 flops) at first, 45,171 (15,916 flops) after the first round of changes
    * - top core
      - 307 x 219 um
-     - 383.5 x 273.8 um at 52.0%
+     - 382.4 x 273.2 um at 52.0%
    * - placed cells, whole engine
      - about 120,000
      - about 225,000

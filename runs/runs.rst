@@ -49,3 +49,13 @@ final density overflow. No run has reached routing yet, so there is no DRC count
      - not routed
      - 51,678 and 8,994 taps, slices and macros included
      - 54,874
+   * - :doc:`top-second-placement`
+     - ``rae``
+     - placement
+     - -77.9
+     - -3,151.7
+     - +0.1
+     - 0.10 (target)
+     - not routed
+     - 51,640 and 9,008 taps, slices and macros included
+     - 

@@ -21,9 +21,9 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "rae_slice"
-lef = "build/flow/rae_slice/results/asap7/rae_slice/base/rae_slice.lef"
+lef = "build/flow/rae_slice/abstract/rae_slice.lef"
 gds = "build/flow/rae_slice/results/asap7/rae_slice/base/6_final.gds"
-lib = { slow = "build/flow/rae_slice/results/asap7/rae_slice/base/rae_slice_slow.lib", fast = "build/flow/rae_slice/results/asap7/rae_slice/base/rae_slice_fast.lib", typical = "build/flow/rae_slice/results/asap7/rae_slice/base/rae_slice_typ.lib" }
+lib = { slow = "build/flow/rae_slice/abstract/rae_slice_slow.lib", fast = "build/flow/rae_slice/abstract/rae_slice_fast.lib", typical = "build/flow/rae_slice/abstract/rae_slice_typ.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

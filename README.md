@@ -10,7 +10,7 @@ BF16 addition with round to nearest even. The design is built in ASAP7 on a yiel
 subset at 900 MHz, as four identical `rae_slice` partitions under the top, with 16
 `fakeregfile_128x64` macros.
 
-![The top after placement: four slices in a 2 x 2 grid, park banks in the north and south bands, ingress in the west band](runs/top-first-placement.png)
+![The top after placement: four slices in a 2 x 2 grid, park banks in the north and south bands, ingress in the west band](runs/top-second-placement.png)
 
 **Status: not signed off.** Both levels are synthesized at full size and placed on their
 floorplans. The slice meets timing at placement; the top does not yet. No level has a clock
@@ -21,15 +21,15 @@ estimate. What is open is listed below and in `signoff/pending`.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 900 MHz, WNS >= 0 after sign-off | slice placed WNS +34.4 ps, TNS 0; top placed WNS -273.8 ps | runs/slice-registered-ports, runs/top-first-placement (commits fd26ef8 and earlier) |
+| core clock at SS, 0.63 V, 100 C | 900 MHz, WNS >= 0 after sign-off | slice placed WNS +34.4 ps, TNS 0; top placed WNS -77.9 ps, TNS -3.15 ns | runs/slice-registered-ports (commit f9668c1), runs/top-second-placement |
 | updates per cycle, consecutive lines | >= 1.0 | 1.000 | bench `+test=workload`, commit fd26ef8 |
 | cycles per update to one line | <= 4 | 4.000 | bench `+test=workload`, commit fd26ef8 |
 | resident latency, flit to record | <= 20 cycles | 16 | bench `+test=workload`, commit fd26ef8 |
 | banned-cell instances | 0 at both levels | 0 in both synthesized netlists | `scripts/cell_usage.py`, same runs |
 | SLVT share | <= 32% | slice 22.2%, top 14.7% (synthesized) | `scripts/cell_usage.py`, same runs |
-| starting utilization | slice 54%, top 52% | 53.9% (136.9 x 76.7 um core), 52.0% (383.5 x 273.8 um core) | floorplan logs of the same runs |
+| starting utilization | slice 54%, top 52% | 53.9% (136.9 x 76.7 um core), 52.0% (382.4 x 273.2 um core) | floorplan logs of the same runs |
 | channels between slices | at most 12 um | 10 um | `flow/rae/config.mk`, same runs |
-| placed cells | about 120,000 | about 225,000 (4 x 41,200 per slice with taps, 60,700 at the top with taps) | same runs |
+| placed cells | about 120,000 | about 225,000 (4 x 41,200 per slice with taps, 60,600 at the top with taps) | runs/slice-registered-ports, runs/top-second-placement |
 | static IR drop | at most 3% per rail | not run | |
 | hold at FF, setup and hold after the tree | met | not run | |
 
@@ -67,7 +67,8 @@ module, Python 3, and rumur (Debian package) for `make model`.
 
 ## Open items
 
-- The top's placed timing (-273.8 ps on the first run) is being closed in the RTL.
+- The top's placed timing (-77.9 ps on its second run) misses the goal of about -56 ps; the
+  feeder outputs toward the slice pins need a register.
 - The cell count is about 1.9 times the specification's estimate. The registers that the plan
   itself calls for, and combine lanes of about 11,300 cells each, set it. LANES stays at 2,
   because LANES = 1 would miss the locked throughput and latency goals.
