@@ -55,7 +55,7 @@ The test command is `make ci` (`.ci/run` calls it). It runs, in two streams side
 for `rae` and `--only lock,design,bench` for `rae_slice`; the slice through global placement with
 the flow's own checks, the floorplan and scan check, the cell list and `signoff run --early`;
 then the slice's abstract, the top's synthesis and `signoff run --early` on it. It ends with one
-line `ci: N passed, M failed` and takes about 45 minutes on 15 cores.
+line `ci: N passed, M failed` and took 29 minutes on 15 cores from a clean checkout.
 
 Other targets: `make slice-place`, `make slice-abstract`, `make top-place` (each stage is
 redone when the content of its inputs changes), `make model` (the Murphi models, outside CI),
