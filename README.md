@@ -65,6 +65,20 @@ Tools needed: `signoff` (the project's sign-off command), OpenROAD-flow-scripts 
 platform, Yosys, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout with its Python
 module, Python 3, and rumur (Debian package) for `make model`.
 
+## Own checks, and how each was seen to fail
+
+| check | seen to fail on |
+|---|---|
+| `scripts/cell_usage.py` (banned cells, SLVT share) | a copy of a netlist with NAND4xp25, AOI31xp33 and DLLx1 put in (3 banned instances, exit 1), and a scratch netlist at 41.5% SLVT |
+| `scripts/check_floorplan.tcl` (utilization, keep-outs, pin sides and layers, macro and slice orientation, channels, scan flops, routing layers) | a run with `IO_PLACER_V=M4` and `CORE_UTILIZATION=25` (three items failed) |
+| `scripts/ci_flow.sh` log checks | an SDC with a misspelled port (`scan_enable`, STA-0366), a floating M6 shape (PSM-0069), a supply pin on no net (FLW-0931) |
+| `tests/fourstate` (no unknown control output after reset) | no reset applied (304 cycles unknown), and `axi_rvalid` forced unknown for three cycles |
+| `tests/unit/combine_lane` | one wrong expected value (77 passed, 1 failed) |
+| `model/run.sh` (Murphi) | 15 variants, each with one rule switched off, each failing with its expected message |
+| top-level bench | ten faults put into a throw-away behavioural engine, and mutants of the RTL on scratch copies |
+
+None of these faulty inputs is committed.
+
 ## Open items
 
 - The top's placed timing (-77.9 ps on its second run) misses the goal of about -56 ps; the
