@@ -310,6 +310,14 @@ Order and outcome where requests meet
   under one set and written back under another.
 - Configuration writes take effect on the shadow set in arrival order, and never overtake an
   earlier commit.
+- No record of a packet taken after a flush or commit comes out on ``cpl_*`` before the
+  barrier's record.
+- A line is never read from the host while a write-back of it has no response yet.
+- A new ``awvalid`` never rises while an older W beat is pending, and a new ``wvalid`` never
+  rises while an older AW is pending.
+- A credit returned in cycle t covers flits from cycle t+1 on.
+- Updates that arrive after a failed fill may complete with status 3 if they are taken before
+  the line is read again; those parked behind the failed fill always do.
 - Between barriers, updates to different slices are served in any order. The engine never
   stops taking flits while it has credits out, and all its internal buffers (park slots, table
   entries, completion queues) are reserved so that no full buffer stops a fill or a replay.
