@@ -871,6 +871,12 @@ module rae_tb;
   task automatic test_park();
     logic [13:0] tag;
     logic [41:0] used[28];
+    logic [41:0] fresh[6];
+    logic [41:0] south[16];
+    logic [13:0] south_tags[$];
+    logic [13:0] hot_tag;
+    int reads;
+    longint start;
     logic [41:0] hot;
     logic [41:0] parked[4];
     logic [41:0] every_entry[4][32];
@@ -881,19 +887,31 @@ module rae_tb;
     // The table is empty after reset, so every line below is dirty and the eviction order is the use order.
     note("least recently used lines are evicted first, in every slice");
     for (int slice = 0; slice < 4; slice++) begin
+      scoreboard.start_write_log();
       for (int n = 0; n < 28; n++) begin
         used[n] = line_in_slice(slice, n == 0 ? 42'h0000_0004_4000 + 42'(slice * 'h400) : used[n - 1] + 42'd1);
         update_random(used[n], tag);
       end
       wait_quiet(2000, "28 lines in one slice");
+      repeat (100) @(posedge clk);
+      scoreboard.stop_write_log();
+      if (scoreboard.writes_logged() != 0) begin
+        fail($sformatf("slice %0d: %0d write-backs while 28 lines left the 4 free entries of watermark 4", slice,
+                       scoreboard.writes_logged()));
+      end
+      reads = host.reads_done;
       for (int n = 0; n < 5; n++) begin
         update_random(used[n], tag);
       end
       wait_quiet(1000, "five lines used again");
+      if (host.reads_done != reads) begin
+        fail($sformatf("slice %0d: %0d fills for five of 28 resident lines", slice, host.reads_done - reads));
+      end
       scoreboard.start_write_log();
       line = used[27];
       for (int n = 0; n < 6; n++) begin
         line = line_in_slice(slice, line + 42'd1);
+        fresh[n] = line;
         update_random(line, tag);
       end
       wait_quiet(2000, "six new lines");
@@ -910,6 +928,17 @@ module rae_tb;
                          scoreboard.written_at(index), used[index + 5]));
         end
       end
+
+      // The six least recently used lines made room, and the other 28 stay resident.
+      reads = host.reads_done;
+      for (int n = 0; n < 28; n++) begin
+        update_random(n < 22 ? used[n < 5 ? n : n + 6] : fresh[n - 22], tag);
+      end
+      wait_quiet(2000, "28 resident lines used again");
+      if (host.reads_done != reads) begin
+        fail($sformatf("slice %0d: %0d fills for the 28 lines that watermark 4 keeps resident", slice,
+                       host.reads_done - reads));
+      end
     end
 
     note("70 updates to one line behind a slow fill");
@@ -919,6 +948,40 @@ module rae_tb;
       update_random(hot, tag);
     end
     wait_quiet(3000, "70 updates behind a slow fill");
+
+    // Slices 0 and 1 share one park bank, which fills up behind one slow line. The updates that find no slot
+    // wait in the ingress buffer and must not hold up slices 2 and 3 behind them.
+    note("slices 2 and 3 keep going while the park bank of slices 0 and 1 is full");
+    for (int n = 0; n < 16; n++) begin
+      south[n] = line_in_slice(2 + n % 2, n < 2 ? 42'h0000_0004_0c00 : south[n - 2] + 42'd1);
+      update_random(south[n], tag);
+    end
+    wait_quiet(2000, "lines of slices 2 and 3 resident");
+    hot = line_in_slice(0, 42'h0000_0004_0800);
+    host.set_read_latency(hot, 2000);
+    start = cycle;
+    update_random(hot, hot_tag);
+    for (int n = 1; n < 66; n++) begin
+      update_random(hot, tag);
+    end
+    south_tags.delete();
+    for (int n = 0; n < 200; n++) begin
+      update_random(south[n % 16], tag);
+      south_tags.push_back(tag);
+    end
+    while (south_tags.size() > 0 && !scoreboard.has_status(int'(hot_tag))) begin
+      while (south_tags.size() > 0 && scoreboard.has_status(int'(south_tags[0]))) begin
+        void'(south_tags.pop_front());
+      end
+      @(posedge clk);
+    end
+    if (south_tags.size() > 0) begin
+      fail($sformatf("%0d of 200 updates to slices 2 and 3 still open when the slow fill arrived", south_tags.size()));
+    end else begin
+      note($sformatf("200 updates to slices 2 and 3 done %0d cycles after the slow miss, its fill takes 2000",
+                     cycle - start));
+    end
+    wait_quiet(4000, "full park bank");
 
     note("all four slices parking at once, two per bank");
     for (int slice = 0; slice < 4; slice++) begin
