@@ -12,6 +12,13 @@ export RAE_TIMING_SDC = $(RAE_ROOT)/constraints/rae_flow.sdc
 export HOLD_SLACK_MARGIN = 5
 export TNS_END_PERCENT ?= 5
 
+# GLOBAL ROUTE
+# FastRoute's layer assignment put the runs across the slices on M3 and M5, under the slices'
+# obstructions (947 of 1,134 guides there in a trial on the third placement, 5 on M7). CUGR
+# put all of them on M7.
+export PRE_GLOBAL_ROUTE_TCL = $(RAE_FLOW)/rae/grt_layers.tcl
+export GLOBAL_ROUTE_ARGS = -use_cugr -verbose
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(RAE_FLOW)/rae/power_layers.tcl
 export POST_FINAL_REPORT_TCL = $(RAE_FLOW)/final_timing.tcl

@@ -1,3 +1,5 @@
+source $::env(RAE_FLOW)/rae/gate_split.tcl
+
 # CLOCK WIRES
 # The platform estimates clock wires at 51 ohm/um, while the tree is routed on M5 at about 19.
 set_wire_rc -clock -layer M5
