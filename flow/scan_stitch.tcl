@@ -224,6 +224,11 @@ foreach entry [lsort -integer -index 0 $keyed] {
 
 # WIRING
 set stitched 0
+set scan_out_buffers 0
+set scan_out_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+if {$scan_out_master eq "NULL"} {
+  utl::error FLW 975 "Scan stitch: no BUFx2_ASAP7_75t_R master for the scan_out buffers"
+}
 set ties {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set run $chain_run($chain)
@@ -281,15 +286,26 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $load disconnect
     $load connect $previous
   } else {
-    set old [$output getNet]
+    # The port buffering before placement saw a constant here and left it bare, so a buffer
+    # goes in front of the port, at the core edge nearest to it, for the placer to legalize.
+    set port_net [$output getNet]
     if {$driver ne "NULL"} {
       $driver disconnect
     }
-    $output disconnect
-    $output connect $previous
-    if {$old ne "NULL" && ![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
-      odb::dbNet_destroy $old
+    if {$port_net eq "NULL"} {
+      set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+      $output connect $port_net
     }
+    set buffer [odb::dbInst_create $block $scan_out_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    lassign [scan_center $output] x y
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$scan_out_master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$scan_out_master getHeight])}]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    incr scan_out_buffers
   }
 }
 
@@ -334,4 +350,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts $report "$chain $length $first $last $through"
 }
 close $report
-utl::info FLW 973 "Scan stitch: $stitched flops in $chains chains, longest $longest, report $report_name"
+utl::info FLW 973 "Scan stitch: $stitched flops in $chains chains, longest $longest, $scan_out_buffers scan_out buffers, report $report_name"
