@@ -1,9 +1,10 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all test ci model lane-unit fourstate bench-slice bench-top
+.PHONY: all test ci model lane-unit fourstate bench-slice bench-top signoff own-checks flat-timing
 
-all: top-place
+# Every level to GDS with its hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC).
+all: top-final slice-views
 
 # FLOW STAGES
 -include flow/*.mk
@@ -30,6 +31,31 @@ bench-slice:
 
 ci:
 	bash scripts/ci.sh
+
+# Both levels rebuilt to GDS, the sign-off command at each level, then the project's own checks.
+# The command's verdict stands in each report.json; an own check that fails stops the run.
+signoff: all
+	signoff run signoff/rae_slice.toml --out build/signoff/rae_slice
+	signoff run signoff/rae.toml --out build/signoff/rae
+	$(MAKE) own-checks
+
+own-checks: scan-shift-slice-final scan-shift-top-final flat-timing
+	$(call flow_cells,rae_slice,6_final)
+	$(call flow_cells,rae,6_final)
+	$(call flow_checks,rae_slice,6_final)
+	$(call flow_checks,rae,6_final)
+	python3 scripts/ir_split.py --slice build/signoff/rae_slice/report.json --top build/signoff/rae/report.json
+
+# Flat timing of the top with its slices, both modes at SS and FF.
+FLAT_DIR := build/flat
+flat-timing: $(rae_final_STAMP) $(rae_slice_final_STAMP)
+	mkdir -p $(FLAT_DIR)
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP=$(call flow_results,rae) FLAT_SLICE=$(call flow_results,rae_slice) \
+	      FLAT_REPORT=$(FLAT_DIR)/$${mode}_$$corner.rpt sta -no_init -exit scripts/flat_timing.tcl || exit 1; \
+	  done; \
+	done
 
 # SCAN
 # Shift through every chain of a level's netlist, placed or final. scripts/scan_shift/run.sh
