@@ -246,10 +246,14 @@ module rae_tb;
   // COMPLETION BACK-PRESSURE
   int ready_percent = 100;
   bit completion_hold = 1'b0;
+  int completion_openings = 0;   // cycles of cpl_ready high while held
   longint last_credit = 0;
 
   always @(posedge clk) begin
-    cpl_ready <= !completion_hold && int'($urandom_range(99)) < ready_percent;
+    cpl_ready <= (!completion_hold || completion_openings > 0) && int'($urandom_range(99)) < ready_percent;
+    if (completion_openings > 0) begin
+      completion_openings--;
+    end
     if (rx_credit) begin
       last_credit = cycle;
     end
@@ -1196,6 +1200,8 @@ module rae_tb;
     logic [41:0] line;
     logic [41:0] dirty[20];
     int reads;
+    longint start;
+    longint written;
 
     cycle_limit = 25000;
 
@@ -1290,6 +1296,34 @@ module rae_tb;
     if (host.reads_done != reads) begin
       fail($sformatf("%0d lines fetched again after an idle write-back", host.reads_done - reads));
     end
+
+    // The fill takes longer than the interval, so the replay makes the line dirty in a slice that has
+    // already been idle for the whole interval, and the write-back must not wait for another one.
+    note("idle write-back of a line made dirty by its replay after the interval");
+    line = line_in_slice(2, 42'h0000_0006_0400);
+    host.set_read_latency(line, 150);
+    update_random(line, tag);
+    start = cycle;
+    while (scoreboard.writes_open_of(line) == 0) begin
+      @(posedge clk);
+      if (cycle - start > 1000) begin
+        give_up($sformatf("line %h was not written back after its replay", line));
+      end
+    end
+    written = cycle;
+    wait_quiet(1000, "write-back after the replay");
+    if (scoreboard.record_cycle_of(int'(tag)) - scoreboard.taken_cycle_of(int'(tag)) <= 40) begin
+      fail($sformatf("the update of line %h completed %0d cycles after it was taken, within the interval, so the case was not reached",
+                     line, scoreboard.record_cycle_of(int'(tag)) - scoreboard.taken_cycle_of(int'(tag))));
+    end
+    note($sformatf("update completed %0d cycles after its take, write-back started %0d cycles after its record",
+                   scoreboard.record_cycle_of(int'(tag)) - scoreboard.taken_cycle_of(int'(tag)),
+                   written - scoreboard.record_cycle_of(int'(tag))));
+    if (written - scoreboard.record_cycle_of(int'(tag)) > 30) begin
+      fail($sformatf("line %h written back %0d cycles after the record of its replayed update, the slice idle since its take",
+                     line, written - scoreboard.record_cycle_of(int'(tag))));
+    end
+    host.clear_failures();
     configure_and_commit(42'd4, 64'd0);
     wait_quiet(1000, "idle interval off");
   endtask
@@ -1392,6 +1426,29 @@ module rae_tb;
     host_defaults();
     configure_and_commit(42'd4, 64'd0);
     wait_quiet(1000, "idle interval off");
+
+    // Each opening moves every waiting record one place on, so one record leaves the slice and the
+    // slice takes one more update, whose record arrives while the rest are still held.
+    note("single cycles of cpl_ready while the records of one line are backed up, in every slice");
+    for (int slice = 0; slice < 4; slice++) begin
+      line = line_in_slice(slice, 42'h0000_0007_3000 + 42'(slice * 'h10));
+      update_random(line, tag);
+      wait_quiet(1000, "resident line");
+      completion_hold = 1'b1;
+      for (int n = 0; n < 12; n++) begin
+        update_random(line, tag);
+      end
+      while (requests.size() > 0 || sender.pending() > 0) begin
+        @(posedge clk);
+      end
+      repeat (60) @(posedge clk);
+      for (int opening = 0; opening < 4; opening++) begin
+        completion_openings = 1;
+        repeat (30) @(posedge clk);
+      end
+      completion_hold = 1'b0;
+      wait_quiet(1000, "records after single openings");
+    end
   endtask
 
   // RESET AND CREDITS
@@ -1757,7 +1814,7 @@ module rae_tb;
   // FILL CASES
   // Twenty misses, five per slice, behind a slow host that holds 16 reads at most. Hits to resident lines
   // sent behind them must complete before any fill returns.
-  task automatic test_fill_cases();
+  task automatic case_twenty_misses();
     logic [13:0] tag;
     logic [41:0] warm[4];
     logic [41:0] missed[20];
@@ -1766,7 +1823,6 @@ module rae_tb;
     int open;
     int reads;
 
-    cycle_limit = 6000;
     note("twenty misses behind a slow host, with hits to resident lines behind them");
     for (int slice = 0; slice < 4; slice++) begin
       warm[slice] = line_in_slice(slice, 42'h0000_000A_0000 + 42'(slice * 'h10));
@@ -1814,6 +1870,94 @@ module rae_tb;
     end
     host.read_capacity = 0;
     host.clear_failures();
+  endtask
+
+  // An invalid update to a line being fetched completes after the update that fetches it, so it waits
+  // for the fill. Updates to the other slices that arrive behind it must not wait with it. The filler
+  // updates sent ahead of it put it in a different ingress buffer place in each round.
+  task automatic case_pass_held_packet();
+    localparam int ROUNDS = 12;
+    localparam int STREAM = 30;
+    logic [13:0] tag;
+    logic [13:0] missed;
+    logic [13:0] held;
+    logic [13:0] passing[$];
+    logic [41:0] resident[4][3];
+    logic [41:0] slow;
+    logic [3:0] op;
+    logic [1:0] fmt;
+    int blocked;
+    int other;
+    longint last;
+    longint margin;
+    string what;
+
+    note("updates to three slices pass an invalid update that waits for a slow miss in the fourth");
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int n = 0; n < 3; n++) begin
+        resident[slice][n] = line_in_slice(slice, n == 0 ? 42'h0000_000A_2000 + 42'(slice * 'h10)
+                                                         : resident[slice][n - 1] + 42'd1);
+        update_random(resident[slice][n], tag);
+      end
+    end
+    wait_quiet(1000, "resident lines");
+
+    queue_depth = 8;
+    margin = -1;
+    for (int fillers = 0; fillers < ROUNDS; fillers++) begin
+      blocked = fillers % 4;
+      what = $sformatf("updates behind a held packet of slice %0d and %0d fillers", blocked, fillers);
+      slow = line_in_slice(blocked, 42'h0000_000A_3000 + 42'(fillers * 'h10));
+      host.set_read_latency(slow, 150);
+      passing.delete();
+
+      update_random(slow, missed);
+      for (int n = 0; n < fillers; n++) begin
+        update_random(resident[(blocked + 1) % 4][n % 3], tag);
+        passing.push_back(tag);
+      end
+      stimulus::invalid_pair(op, fmt);
+      update(slow, op, fmt, held);
+      for (int n = 0; n < STREAM; n++) begin
+        other = n < STREAM / 3 ? (blocked + 1) % 4 : (blocked + 1 + n % 3) % 4;
+        update_random(resident[other][(n / 3) % 3], tag);
+        passing.push_back(tag);
+      end
+      wait_quiet(1000, what);
+
+      if (scoreboard.record_cycle_of(int'(held)) <= scoreboard.record_cycle_of(int'(missed))) begin
+        fail($sformatf("%s: invalid update record at cycle %0d, before the record of the miss at %0d", what,
+                       scoreboard.record_cycle_of(int'(held)), scoreboard.record_cycle_of(int'(missed))));
+      end
+      last = 0;
+      foreach (passing[index]) begin
+        if (scoreboard.record_cycle_of(int'(passing[index])) > scoreboard.record_cycle_of(int'(missed))) begin
+          fail($sformatf("%s: record of update %0d (tag %0d) at cycle %0d, after the slow miss completed at %0d",
+                         what, index, passing[index], scoreboard.record_cycle_of(int'(passing[index])),
+                         scoreboard.record_cycle_of(int'(missed))));
+          break;
+        end
+        if (scoreboard.record_cycle_of(int'(passing[index])) > last) begin
+          last = scoreboard.record_cycle_of(int'(passing[index]));
+        end
+      end
+      if (margin < 0 || scoreboard.record_cycle_of(int'(missed)) - last < margin) begin
+        margin = scoreboard.record_cycle_of(int'(missed)) - last;
+      end
+      host.clear_failures();
+    end
+    queue_depth = 2;
+    note($sformatf("the updates that pass ended at least %0d cycles before the slow miss completed", margin));
+  endtask
+
+  task automatic test_fill_cases();
+    cycle_limit = 8000;
+    if (selected("twenty_misses")) begin
+      case_twenty_misses();
+    end
+    if (selected("pass_held_packet")) begin
+      case_pass_held_packet();
+    end
   endtask
 
   // HOT LINE AFTER ITS FILL
