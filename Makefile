@@ -48,11 +48,11 @@ own-checks: scan-shift-slice-final scan-shift-top-final flat-timing
 
 # Flat timing of the top with its slices, both modes at SS and FF.
 FLAT_DIR := build/flat
-flat-timing: $(rae_final_STAMP) $(rae_slice_final_STAMP)
+flat-timing: $(rae_final_STAMP) $(rae_slice_eco_STAMP)
 	mkdir -p $(FLAT_DIR)
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP=$(call flow_results,rae) FLAT_SLICE=$(call flow_results,rae_slice) \
+	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP=$(call flow_results,rae) FLAT_SLICE=$(call flow_results_of,rae_slice,6_final) \
 	      FLAT_REPORT=$(FLAT_DIR)/$${mode}_$$corner.rpt sta -no_init -exit scripts/flat_timing.tcl || exit 1; \
 	  done; \
 	done
@@ -62,20 +62,20 @@ flat-timing: $(rae_final_STAMP) $(rae_slice_final_STAMP)
 # takes any other netlist with its chain report.
 .PHONY: scan-shift-slice scan-shift-top scan-shift-slice-final scan-shift-top-final
 scan_netlist = $(call flow_orfs,$(1),run RUN_SCRIPT=$(abspath flow/write_netlist.tcl) \
-  RUN_LOG_NAME_STEM=write_netlist_$(2) NETLIST_SOURCE=$(2))
+  RUN_LOG_NAME_STEM=write_netlist_$(2) NETLIST_SOURCE=$(2) FLOW_VARIANT=$(call flow_variant,$(1),$(2)))
 
 # $(1) stage database
 define scan_shift_slice
 	$(call scan_netlist,rae_slice,$(1))
 	bash scripts/scan_shift/run.sh rae_slice $(call flow_results,rae_slice)/scan_chains.rpt \
-	  build/scan/shift/rae_slice_$(1) $(call flow_results,rae_slice)/$(1).v
+	  build/scan/shift/rae_slice_$(1) $(call flow_results_of,rae_slice,$(1))/$(1).v
 endef
 
 define scan_shift_top
 	$(call scan_netlist,rae_slice,$(1))
 	$(call scan_netlist,rae,$(1))
 	bash scripts/scan_shift/run.sh rae $(call flow_results,rae)/scan_chains.rpt build/scan/shift/rae_$(1) \
-	  $(call flow_results,rae)/$(1).v $(call flow_results,rae_slice)/$(1).v
+	  $(call flow_results,rae)/$(1).v $(call flow_results_of,rae_slice,$(1))/$(1).v
 endef
 
 scan-shift-slice: $(rae_slice_place_STAMP)
@@ -84,7 +84,7 @@ scan-shift-slice: $(rae_slice_place_STAMP)
 scan-shift-top: $(rae_place_STAMP)
 	$(call scan_shift_top,3_place)
 
-scan-shift-slice-final: $(rae_slice_final_STAMP)
+scan-shift-slice-final: $(rae_slice_eco_STAMP)
 	$(call scan_shift_slice,6_final)
 
 scan-shift-top-final: $(rae_final_STAMP)

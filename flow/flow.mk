@@ -20,6 +20,11 @@ flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 
+# The slice's final database is the one that its ECO stage wrote, in a variant of its own.
+# $(1) level, $(2) stage database
+flow_variant = $(if $(and $(filter rae_slice,$(1)),$(filter 6_final,$(2))),eco,base)
+flow_results_of = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(call flow_variant,$(1),$(2))
+
 # STAGE STAMPS
 # A stage's key hashes the content of its inputs, the key of the stage before it and the
 # variables given on make's command line. Its stamp is named by that key, so a stage is redone
@@ -42,14 +47,14 @@ endef
 # the cell list on the synthesized netlist and on that stage's.
 define flow_checks
 	$(call flow_orfs,$(1),run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) \
-	  RUN_LOG_NAME_STEM=check_floorplan_$(2) CHECK_SOURCE=$(2))
+	  RUN_LOG_NAME_STEM=check_floorplan_$(2) CHECK_SOURCE=$(2) FLOW_VARIANT=$(call flow_variant,$(1),$(2)))
 endef
 
 define flow_cells
 	$(call flow_orfs,$(1),run RUN_SCRIPT=$(abspath flow/write_netlist.tcl) \
-	  RUN_LOG_NAME_STEM=write_netlist_$(2) NETLIST_SOURCE=$(2))
+	  RUN_LOG_NAME_STEM=write_netlist_$(2) NETLIST_SOURCE=$(2) FLOW_VARIANT=$(call flow_variant,$(1),$(2)))
 	python3 scripts/cell_usage.py $(call flow_results,$(1))/1_2_yosys.v --top $(1)
-	python3 scripts/cell_usage.py $(call flow_results,$(1))/$(2).v --top $(1)
+	python3 scripts/cell_usage.py $(call flow_results_of,$(1),$(2))/$(2).v --top $(1)
 endef
 
 define flow_timing

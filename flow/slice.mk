@@ -27,6 +27,31 @@ $(eval $(call flow_stage,rae_slice,route,rae_slice_grt,,do-5_2_route NUM_CORES=$
 $(eval $(call flow_stage,rae_slice,final,rae_slice_route,$(SLICE_FINAL_INPUTS),do-5_3_fillcell do-5_route do-5_route.sdc \
   do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
 
+# ECO
+# The last misses of the routed slice are mended on its final database in a variant of its
+# own: clock drivers and cells on failing paths move to a faster Vt of the same footprint,
+# which leaves every wire in place. The final report and GDS are then written again there.
+SLICE_ECO_DIR := $(FLOW_BUILD)/rae_slice/results/asap7/rae_slice/eco
+SLICE_ECO_RUN = $(call flow_orfs,rae_slice,run RUN_SCRIPT=$(abspath flow/eco.tcl) FLOW_VARIANT=eco \
+  ECO_SPEF=$(abspath $(call flow_results,rae_slice))/6_final.spef ECO_CLOCK_SLEW=54 ECO_SETUP_MARGIN=1 $(1))
+
+rae_slice_eco_KEY := $(call flow_hash,flow/eco.tcl,$(rae_slice_final_KEY) $(MAKEOVERRIDES))
+rae_slice_eco_STAMP := $(FLOW_BUILD)/rae_slice/stamps/eco.$(rae_slice_eco_KEY)
+$(rae_slice_eco_STAMP): $(rae_slice_final_STAMP)
+	rm -f $(FLOW_BUILD)/rae_slice/stamps/eco.*
+	rm -rf $(SLICE_ECO_DIR)
+	mkdir -p $(SLICE_ECO_DIR)
+	cp $(call flow_results,rae_slice)/6_final.odb $(SLICE_ECO_DIR)/6_eco_in.odb
+	cp $(call flow_results,rae_slice)/6_final.sdc $(SLICE_ECO_DIR)/6_eco_in.sdc
+	cp $(call flow_results,rae_slice)/5_route.sdc $(SLICE_ECO_DIR)/5_route.sdc
+	cp $(call flow_results,rae_slice)/2_1_floorplan.odb $(call flow_results,rae_slice)/scan_chains.rpt $(SLICE_ECO_DIR)/
+	$(call SLICE_ECO_RUN,RUN_LOG_NAME_STEM=eco_clock CORNERS=typ ECO_STEP=clock ECO_SOURCE=6_eco_in ECO_RESULT=6_eco_clock)
+	$(call SLICE_ECO_RUN,RUN_LOG_NAME_STEM=eco_setup ECO_STEP=setup ECO_SOURCE=6_eco_clock ECO_RESULT=6_1_fill)
+	$(call flow_orfs,rae_slice,FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds)
+	touch $@
+
+slice-eco: $(rae_slice_eco_STAMP)
+
 # ABSTRACT
 # The top starts from the placed slice: its LEF and a timing view for each corner, each written
 # in a session of its own. Clocks are ideal before the tree, so the views carry no insertion
@@ -45,18 +70,18 @@ $(rae_slice_abstract_STAMP): $(rae_slice_place_STAMP)
 # HAND-OFF VIEWS
 # The same views from the routed database, with its extracted parasitics and built tree, into
 # the folder that the top reads. They replace the placed abstract there.
-rae_slice_views_KEY := $(call flow_hash,flow/abstract.tcl constraints/rae_slice_views.sdc,$(rae_slice_final_KEY) $(MAKEOVERRIDES))
+rae_slice_views_KEY := $(call flow_hash,flow/abstract.tcl constraints/rae_slice_views.sdc,$(rae_slice_eco_KEY) $(MAKEOVERRIDES))
 rae_slice_views_STAMP := $(FLOW_BUILD)/rae_slice/stamps/views.$(rae_slice_views_KEY)
-$(rae_slice_views_STAMP): $(rae_slice_final_STAMP)
+$(rae_slice_views_STAMP): $(rae_slice_eco_STAMP)
 	rm -f $(FLOW_BUILD)/rae_slice/stamps/views.*
 	for corner in slow fast typ; do \
-	  $(call flow_orfs,rae_slice,run RUN_SCRIPT=$(abspath flow/abstract.tcl) RUN_LOG_NAME_STEM=views_$$corner \
+	  $(call flow_orfs,rae_slice,run RUN_SCRIPT=$(abspath flow/abstract.tcl) RUN_LOG_NAME_STEM=views_$$corner FLOW_VARIANT=eco \
 	    CORNERS=$$corner ABSTRACT_SOURCE=6_final ABSTRACT_SDC=constraints/rae_slice_views.sdc \
 	    ABSTRACT_DIR=$(abspath $(FLOW_BUILD)/rae_slice/abstract)) || exit 1; \
 	done
 	touch $@
 
-.PHONY: slice-cts slice-grt slice-route slice-final slice-views
+.PHONY: slice-cts slice-grt slice-route slice-final slice-eco slice-views
 
 slice-synth: $(rae_slice_synth_STAMP)
 slice-floorplan: $(rae_slice_floorplan_STAMP)

@@ -3,8 +3,8 @@ design = "designs/rae_slice.json"
 
 [files]
 synth = "build/flow/rae_slice/results/asap7/rae_slice/base/1_2_yosys.v"
-odb = "build/flow/rae_slice/results/asap7/rae_slice/base/6_final.odb"
-gds = "build/flow/rae_slice/results/asap7/rae_slice/base/6_final.gds"
+odb = "build/flow/rae_slice/results/asap7/rae_slice/eco/6_final.odb"
+gds = "build/flow/rae_slice/results/asap7/rae_slice/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -24,5 +24,5 @@ export PRE_FINAL_REPORT_TCL = $(RAE_FLOW)/rae/power_layers.tcl
 export POST_FINAL_REPORT_TCL = $(RAE_FLOW)/final_timing.tcl
 
 # GDS
-# The slices are merged from the routed slice's own GDS.
-export ADDITIONAL_GDS = $(abspath $(WORK_HOME)/../rae_slice/results/asap7/rae_slice/base/6_final.gds)
+# The slices are merged from the GDS that the slice's ECO stage wrote.
+export ADDITIONAL_GDS = $(abspath $(WORK_HOME)/../rae_slice/results/asap7/rae_slice/eco/6_final.gds)
