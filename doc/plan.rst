@@ -352,6 +352,12 @@ Power
 - Each park bank puts 10 mW into a block of about 34 x 34 um, the densest load at the top.
 - Static IR drop is held to 3% per rail. Since the drops of the two levels add, the budget is
   split into 1.0% inside a slice and 2.0% at the top.
+- The top is fed from flip-chip bumps of 16 um on its M9 straps. Each rail has a bump every
+  40 um in x and y, and the two rails are offset by 20 um in both, which gives 70 VDD and 54
+  VSS bumps on the 393 x 282 um die. The first VDD bump is centred at (8.16, 20) um and the
+  first VSS bump at (26.16, 40) um, each on a strap of its own rail. The top's IR analysis
+  feeds each bump at three points on its strap, 6 um apart, under the pad. A slice is fed
+  over its M6 pins, as it is at the top.
 
 Floorplan
 ---------
