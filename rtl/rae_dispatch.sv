@@ -318,23 +318,58 @@ module rae_dispatch
 
   // COUNTER UPDATES
   // Whether a count is zero is kept in a flop of its own, so that the pick starts from flops.
+  // Launch is the latest term of the counts, so each count is formed with and without it and
+  // the launch only selects between the two.
   logic [SLICES-1:0]      table_return;
   logic [SLICES-1:0]      park_release;
+  logic [SLICES-1:0][5:0] table_credit_kept;       // without this cycle's launch
+  logic [SLICES-1:0][6:0] outstanding_kept;
+  logic [1:0][6:0]        park_credit_kept;
+  logic [1:0][1:0]        park_launches;
   logic [SLICES-1:0][5:0] table_credit_next;
-  logic [1:0][6:0]        park_credit_next;
+  logic [SLICES-1:0]      table_available_next;
   logic [SLICES-1:0][6:0] outstanding_next;
+  logic [SLICES-1:0]      slice_idle_next;
+  logic [1:0][6:0]        park_credit_next;
+  logic [1:0]             park_available_next;
 
   assign table_return = in_taken & ~in_taken_allocated;
   assign park_release = in_taken & ~in_taken_parked;
 
   always_comb begin
     for (int unsigned s = 0; s < SLICES; s++) begin
-      table_credit_next[s] = table_credit[s] - 6'(launch[s]) + 6'(table_return[s]) + 6'(in_freed[s]);
-      outstanding_next[s] = outstanding[s] + 7'(launch[s]) - 7'(update_completed[s]);
+      table_credit_kept[s] = table_credit[s] + 6'(table_return[s]) + 6'(in_freed[s]);
+      outstanding_kept[s] = outstanding[s] - 7'(update_completed[s]);
+      if (launch[s]) begin
+        table_credit_next[s] = table_credit_kept[s] - 6'd1;
+        table_available_next[s] = table_credit_kept[s] != 6'd1;
+        outstanding_next[s] = outstanding_kept[s] + 7'd1;
+        slice_idle_next[s] = outstanding_kept[s] == 7'h7f;
+      end else begin
+        table_credit_next[s] = table_credit_kept[s];
+        table_available_next[s] = table_credit_kept[s] != 6'd0;
+        outstanding_next[s] = outstanding_kept[s];
+        slice_idle_next[s] = outstanding_kept[s] == 7'd0;
+      end
     end
     for (int unsigned b = 0; b < 2; b++) begin
-      park_credit_next[b] = park_credit[b] - 7'(launch[2*b]) - 7'(launch[2*b+1])
-                          + 7'(park_release[2*b]) + 7'(park_release[2*b+1]) + 7'(park_slot_freed[b]);
+      park_credit_kept[b] = park_credit[b] + 7'(park_release[2*b]) + 7'(park_release[2*b+1])
+                          + 7'(park_slot_freed[b]);
+      park_launches[b] = 2'(launch[2*b]) + 2'(launch[2*b+1]);
+      case (park_launches[b])
+        2'd0: begin
+          park_credit_next[b] = park_credit_kept[b];
+          park_available_next[b] = park_credit_kept[b] != 7'd0;
+        end
+        2'd1: begin
+          park_credit_next[b] = park_credit_kept[b] - 7'd1;
+          park_available_next[b] = park_credit_kept[b] != 7'd1;
+        end
+        default: begin
+          park_credit_next[b] = park_credit_kept[b] - 7'd2;
+          park_available_next[b] = park_credit_kept[b] != 7'd2;
+        end
+      endcase
     end
   end
 
@@ -353,13 +388,13 @@ module rae_dispatch
     end else begin
       for (int unsigned s = 0; s < SLICES; s++) begin
         table_credit[s] <= table_credit_next[s];
-        table_available[s] <= table_credit_next[s] != 6'd0;
+        table_available[s] <= table_available_next[s];
         outstanding[s] <= outstanding_next[s];
-        slice_idle[s] <= outstanding_next[s] == 7'd0;
+        slice_idle[s] <= slice_idle_next[s];
       end
       for (int unsigned b = 0; b < 2; b++) begin
         park_credit[b] <= park_credit_next[b];
-        park_available[b] <= park_credit_next[b] != 7'd0;
+        park_available[b] <= park_available_next[b];
       end
     end
   end
