@@ -70,6 +70,16 @@ the global router's overflow after routing. DRC is the detailed router's count.
      - not routed
      - 54,569 and 9,027 taps, slices and macros included
      - 
+   * - :doc:`top-fourth-placement`
+     - ``rae``
+     - placement
+     - -121.4
+     - -6,134.9
+     - +0.1
+     - 0.10 (target)
+     - not routed
+     - 58,455 and 9,131 taps, slices and macros included
+     - 
    * - :doc:`slice-first-route`
      - ``rae_slice``
      - routed, extracted
