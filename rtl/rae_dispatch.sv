@@ -325,7 +325,7 @@ module rae_dispatch
   logic [SLICES-1:0][5:0] table_credit_kept;       // without this cycle's launch
   logic [SLICES-1:0][6:0] outstanding_kept;
   logic [1:0][6:0]        park_credit_kept;
-  logic [1:0][1:0]        park_launches;
+  logic [1:0]             park_launched;          // at most one launch a cycle
   logic [SLICES-1:0][5:0] table_credit_next;
   logic [SLICES-1:0]      table_available_next;
   logic [SLICES-1:0][6:0] outstanding_next;
@@ -335,6 +335,8 @@ module rae_dispatch
 
   assign table_return = in_taken & ~in_taken_allocated;
   assign park_release = in_taken & ~in_taken_parked;
+  assign park_launched[0] = launch[0] || launch[1];
+  assign park_launched[1] = launch[2] || launch[3];
 
   always_comb begin
     for (int unsigned s = 0; s < SLICES; s++) begin
@@ -355,21 +357,13 @@ module rae_dispatch
     for (int unsigned b = 0; b < 2; b++) begin
       park_credit_kept[b] = park_credit[b] + 7'(park_release[2*b]) + 7'(park_release[2*b+1])
                           + 7'(park_slot_freed[b]);
-      park_launches[b] = 2'(launch[2*b]) + 2'(launch[2*b+1]);
-      case (park_launches[b])
-        2'd0: begin
-          park_credit_next[b] = park_credit_kept[b];
-          park_available_next[b] = park_credit_kept[b] != 7'd0;
-        end
-        2'd1: begin
-          park_credit_next[b] = park_credit_kept[b] - 7'd1;
-          park_available_next[b] = park_credit_kept[b] != 7'd1;
-        end
-        default: begin
-          park_credit_next[b] = park_credit_kept[b] - 7'd2;
-          park_available_next[b] = park_credit_kept[b] != 7'd2;
-        end
-      endcase
+      if (park_launched[b]) begin
+        park_credit_next[b] = park_credit_kept[b] - 7'd1;
+        park_available_next[b] = park_credit_kept[b] != 7'd1;
+      end else begin
+        park_credit_next[b] = park_credit_kept[b];
+        park_available_next[b] = park_credit_kept[b] != 7'd0;
+      end
     end
   end
 
