@@ -17,6 +17,7 @@ export TNS_END_PERCENT ?= 5
 # obstructions (947 of 1,134 guides there in a trial on the third placement, 5 on M7). CUGR
 # put all of them on M7.
 export PRE_GLOBAL_ROUTE_TCL = $(RAE_FLOW)/rae/grt_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(RAE_FLOW)/rae/grt_post.tcl
 export GLOBAL_ROUTE_ARGS = -use_cugr -verbose
 
 # FINAL REPORT
