@@ -9,9 +9,11 @@ stands, inside the same bench (``designs/rae_slice.json``).
 Mutants
 -------
 
-``signoff run signoff/rae.toml --only lock,design,bench,mutants`` on commit be25d60 caught 28
-of 30 mutants drawn from all logic (93%, bar 85%) and 18 of 20 drawn from control logic (90%,
-bar 70%). Four survived. The RTL around each was read to find what it changes at the ports:
+``signoff run signoff/rae.toml --only lock,design,bench,mutants,coverage`` on commit b21a821
+caught 29 of 30 mutants drawn from all logic (96.7%, bar 85%) and 18 of 20 drawn from control
+logic (90%, bar 70%). Mutant 12 was set aside by the tool's own rule and redrawn. Mutants 18,
+102 and 107 survived, as they did on commit be25d60, where mutant 12 survived as well. The RTL
+around each was read to find what it changes at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -45,3 +47,11 @@ The bench's earlier survivors in dispatch (an older update in the same slice) an
 completion FIFO (head valid) fell to three cases added on commit be25d60: updates that pass
 an invalid update held for a fill, single ``cpl_ready`` openings while a line's records are
 backed up, and the idle write-back of a line made dirty by its replay.
+
+Coverage
+--------
+
+The same run on commit b21a821 covered 1,374 of 1,374 lines and 493 of 493 branches of the top
+(100%), with no coverage pragma and no exclusion. The slice's own run
+(``signoff run signoff/rae_slice.toml --only lock,design,bench,coverage``, slice RTL unchanged
+since commit be25d60) covered 579 of 579 lines and 266 of 266 branches.

@@ -23,8 +23,8 @@ step() {
 function_stream() {
   step lock signoff lock
   step unit_combine_lane bash tests/unit/combine_lane/run.sh
-  step signoff_rae_function signoff run signoff/rae.toml --only lock,design,bench,mutants -j 6 --out build/signoff/rae.ci
-  step signoff_slice_function signoff run signoff/rae_slice.toml --only lock,design,bench -j 6 --out build/signoff/rae_slice.ci
+  step signoff_rae_function signoff run signoff/rae.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/rae.ci
+  step signoff_slice_function signoff run signoff/rae_slice.toml --only lock,design,bench,coverage -j 6 --out build/signoff/rae_slice.ci
 }
 
 # FLOW STREAM
