@@ -80,6 +80,16 @@ the global router's overflow after routing. DRC is the detailed router's count.
      - not routed
      - 58,455 and 9,131 taps, slices and macros included
      - 
+   * - :doc:`top-fifth-placement`
+     - ``rae``
+     - placement
+     - -136.3
+     - -6,319.2
+     - -9.8 (ideal clock)
+     - 0.10 (target)
+     - not routed
+     - 56,970 and 9,131 taps, slices and macros included
+     - 
    * - :doc:`slice-first-route`
      - ``rae_slice``
      - routed, extracted
