@@ -105,7 +105,7 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit b21a821. The runs above it on the top and every later run use that
-RTL; the slice's RTL has not changed since commit 06cafc6. The last two changes were the
+RTL; the slice's RTL has not changed since commit d97ae43. The last two changes were the
 registered ``out_*`` hop and top reset (commit 06cafc6, from the third placement's worst path)
 and dispatch's counts split around the launch (commits 5cb7ed7 and b21a821, from the fourth
 placement's). A later RTL change needs a reason from a report, a review or a failing test, and
