@@ -100,6 +100,16 @@ the global router's overflow after routing. DRC is the detailed router's count.
      - 0
      - 44,854 and 1,511 taps
      - 6,422
+   * - :doc:`slice-second-route`
+     - ``rae_slice``
+     - routed, ECO stage, sign-off
+     - -2.1
+     - -2.1
+     - -1.3
+     - 0 (global route)
+     - 0
+     - 44,454
+     - 6,379 (59.6% of the core)
 
 RTL freeze
 ----------

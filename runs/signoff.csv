@@ -1,0 +1,22 @@
+name,figure,value
+rae_slice,bench_cycles,6530
+rae_slice,bench_hot_fill_cycles_per_update,4
+rae_slice,bench_hot_fill_late_cycles_per_update,4
+rae_slice,bench_random_line_updates_per_cycle,0.773
+rae_slice,bench_resident_latency_cycles,17
+rae_slice,bench_same_line_cycles_per_update,4
+rae_slice,bench_spread_updates_per_cycle,1
+rae_slice,bench_workload_end_ns,2589.3
+rae_slice,bench_workload_start_ns,784.5
+rae_slice,cell_area_um2,5772.95
+rae_slice,core_area_um2,10699.7
+rae_slice,die_area_um2,11170
+rae_slice,excepted_endpoints,0
+rae_slice,exceptions,2
+rae_slice,hold_slack_ns,-0.001256
+rae_slice,period_ns,1.111
+rae_slice,power_mw,23.0674
+rae_slice,setup_slack_ns,-0.002055
+rae_slice,synth_cells,40841
+rae_slice,timed_endpoints,27496
+rae_slice,wire_length_um,239237
