@@ -12,6 +12,11 @@ export RAE_TIMING_SDC = $(RAE_ROOT)/constraints/rae_flow.sdc
 export HOLD_SLACK_MARGIN = 5
 export TNS_END_PERCENT ?= 5
 
+# Repair after the tree stops after this many iterations (clock_trunk.tcl), and global routing
+# adds none of its own, while the clock gates' enables fail by far more than repair can take.
+export TOP_REPAIR_ITERATIONS = 150
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # GLOBAL ROUTE
 # FastRoute's layer assignment put the runs across the slices on M3 and M5, under the slices'
 # obstructions (947 of 1,134 guides there in a trial on the third placement, 5 on M7). CUGR

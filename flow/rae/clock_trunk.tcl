@@ -426,4 +426,13 @@ foreach corner $::env(CORNERS) {
 }
 detailed_placement
 
+# REPAIR LIMIT
+# At the fifth placement, repair after the tree ran for 45 minutes and took setup only from
+# -352 to -273 ps, on 20,262 failing endpoints led by the feeders' clock gate enables. The
+# shared repair gets a fixed number of iterations here.
+rename repair_timing_helper orfs_repair_timing_helper
+proc repair_timing_helper {args} {
+  orfs_repair_timing_helper -max_iterations $::env(TOP_REPAIR_ITERATIONS) {*}$args
+}
+
 source $::env(RAE_FLOW)/cts_repair.tcl
