@@ -426,6 +426,12 @@ foreach corner $::env(CORNERS) {
 }
 detailed_placement
 
+# SCAN ENABLE
+# Both sign-off modes hold scan_en by case analysis, so no check times its own paths, while the
+# flow leaves it free to repair the shift paths. Its paths to the clock gates' SE pins then led
+# the misses after the tree (-686 ps before repair), so repair leaves them alone.
+set_false_path -from [get_ports scan_en]
+
 # REPAIR LIMIT
 # At the fifth placement, repair after the tree ran for 45 minutes and took setup only from
 # -352 to -273 ps, on 20,262 failing endpoints led by the feeders' clock gate enables. The
