@@ -10,36 +10,39 @@ BF16 addition with round to nearest even. The design is built in ASAP7 on a yiel
 subset at 900 MHz, as four identical `rae_slice` partitions under the top, with 16
 `fakeregfile_128x64` macros.
 
-![The top after its third placement: four slices in a 2 x 2 grid, park banks in the north and south bands, ingress in the west band](runs/top-third-placement.png)
+![The top after its fifth placement: four slices in a 2 x 2 grid, park banks in the north and south bands, ingress in the west band](runs/top-fifth-placement.png)
 
 **Status: not signed off.** Both levels are synthesized at full size, scan-stitched and placed
-on their floorplans. The slice is routed to GDS with its hand-off views, and its full
-`signoff run` leaves four items open: setup 3.2 ps short at SS, nine clock pins over the slew
-limit, `scan_out` ports without buffers, and no recorded figures yet. The top is placed but misses setup by
-252.5 ps, on a valid-to-ready loop through the top that the RTL must cut, and has no clock
-tree or routing yet. What is open is listed below and in `signoff/pending`.
+on their floorplans, and the RTL is frozen at commit b21a821. The slice is routed to GDS, passed
+through its ECO stage and signed off in full: 24 checks pass, and three items stay open, all
+small (setup 2.1 ps and hold 1.3 ps short on one endpoint each, nine clock pins at 64.0 ps of
+slew, and the loads of one 101-load net at up to 0.345 ns of slew). The top is placed 136.3 ps
+short of setup at SS, and its clock tree and routing are the next step. What is open is listed
+below and in `signoff/pending`.
 
 ## Targets and measured results
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 900 MHz, WNS >= 0 after sign-off | slice routed and extracted: setup WNS -3.2 ps, TNS -3.3 ps; top placed: WNS -252.5 ps | runs/slice-first-route, runs/top-third-placement (RTL of commit ed80649) |
-| hold at FF | met | slice routed: +1.2 ps in `signoff` (the flow's report: -0.4 ps) | runs/slice-first-route |
-| updates per cycle, consecutive lines | >= 1.0 | 1.000 | bench `+test=workload`, commit ed80649 |
-| cycles per update to one line | <= 4 | 4.000; 4.000 on a hot line after its fill | bench `+test=workload` and `+test=hot_fill`, commit ed80649 |
-| resident latency, flit to record | <= 20 cycles | 17 | bench `+test=workload`, commit ed80649 |
-| coverage, lines and branches | >= 90% | 100% and 100% at both levels | `signoff run --only coverage`, commit 330561e |
-| banned-cell instances | 0 at both levels | 0 (slice final netlist, top placed netlist) | `scripts/cell_usage.py`, same runs |
-| SLVT share | <= 32% | slice 15.6% (final), top 5.9% (placed) | `scripts/cell_usage.py`, same runs |
-| starting utilization | slice 54%, top 52% | 54%, 52.0% | floorplan logs and `scripts/check_floorplan.tcl`, same runs |
-| channels between slices | at most 12 um | 10.0 um | `scripts/check_floorplan.tcl`, runs/top-third-placement |
-| scan chains | about 1,000 flops at most | slice 8 of at most 823, top 48 of at most 884 | `scan_chains.rpt` of the same runs |
-| placed cells | about 120,000 | about 249,000 (4 x 46,400 per slice with taps, 63,600 at the top with taps) | runs/slice-first-route, runs/top-third-placement |
-| static IR drop | at most 3% per rail (slice 1.0%, top 2.0%) | slice 0.76% VDD, 0.80% VSS (fed over its M6 pins); top not routed | `signoff run` of the slice, runs/slice-first-route |
-| power | reported | slice 23.1 mW at TT on the `workload` run | `signoff run` of the slice, runs/slice-first-route |
-| scan shift | every chain shifts | slice final netlist: 8 chains pass | `make scan-shift-slice-final`, runs/slice-first-route |
+| core clock at SS, 0.63 V, 100 C | 900 MHz, WNS >= 0 after sign-off | slice, sign-off after its ECO stage: setup WNS -2.1 ps on 1 endpoint; top placed: WNS -136.3 ps | runs/slice-second-route, runs/top-fifth-placement (RTL b21a821) |
+| hold at FF | met | slice, sign-off: -1.3 ps on 1 endpoint | runs/slice-second-route |
+| clock pin slew at TT | at most 60 ps | slice: 64.0 ps on 9 of 6,584 pins | runs/slice-second-route |
+| updates per cycle, consecutive lines | >= 1.0 | 1.000 | bench `+test=workload`, commit b21a821 |
+| cycles per update to one line | <= 4 | 4.000; 4.000 on a hot line after its fill | bench `+test=workload` and `+test=hot_fill`, commit b21a821 |
+| resident latency, flit to record | <= 20 cycles | 17 | bench `+test=workload`, commit b21a821 |
+| coverage, lines and branches | >= 90% | top 100% and 100% (commit b21a821), slice 100% and 100% | `signoff run --only coverage`, doc/verification.rst |
+| mutants caught | bars of the locked limits | 96.7% of all (bar 85%), 90% of control (bar 70%) | `signoff run --only mutants`, commit b21a821, doc/verification.rst |
+| banned-cell instances | 0 at both levels | 0 (slice final netlist, top placed netlist) | `scripts/cell_usage.py`, runs/slice-second-route, runs/top-fifth-placement |
+| SLVT share | <= 32% | slice 15.7% (final), top 7.1% (placed) | `scripts/cell_usage.py`, same runs |
+| starting utilization | slice 54%, top 52% | 53.9%, 52.0% | `scripts/check_floorplan.tcl`, same runs |
+| channels between slices | at most 12 um | 10.0 um | `scripts/check_floorplan.tcl`, runs/top-fifth-placement |
+| scan chains | about 1,000 flops at most | slice 8 of at most 823, top 48 of at most 917 | `scan_chains.rpt` of the same runs |
+| placed cells | about 120,000 | about 235,000 (4 x 44,454 in the slices, 56,970 at the top) | runs/slice-second-route, runs/top-fifth-placement |
+| static IR drop | at most 3% per rail (slice 1.0%, top 2.0%) | slice 0.76% (fed over its M6 pins); top not routed | `signoff run` of the slice, runs/slice-second-route |
+| power | reported | slice 23.1 mW at TT on the `workload` run | `signoff run` of the slice, runs/slice-second-route |
+| scan shift | every chain shifts | slice final netlist: 8 chains pass | `make scan-shift-slice-final`, runs/slice-second-route |
 
-## Layout of the repository## Layout of the repository
+## Layout of the repository
 
 | folder | contents |
 |---|---|
@@ -57,19 +60,32 @@ tree or routing yet. What is open is listed below and in `signoff/pending`.
 ## Building and testing
 
 The test command is `make ci` (`.ci/run` calls it). It runs, in two streams side by side:
-`signoff lock`; the combine lane's unit bench; `signoff run --only lock,design,bench,mutants`
-for `rae` and `--only lock,design,bench` for `rae_slice`; the slice through global placement with
-the flow's own checks, the floorplan and scan check, the cell list and `signoff run --early`;
-then the slice's abstract, the top's synthesis and `signoff run --early` on it. It ends with one
-line `ci: N passed, M failed`. From a clean checkout it took 36 minutes on 15 cores that other
-flows were loading, the flow stream being the longer (slice to global placement in 27 minutes).
+`signoff lock`; the combine lane's unit bench; `signoff run --only lock,design,bench,mutants,coverage`
+for `rae` and `--only lock,design,bench,coverage` for `rae_slice`; the slice through global
+placement with the flow's own checks, the floorplan and scan check, the cell list and
+`signoff run --early`; then the slice's abstract, the top's synthesis and `signoff run --early`
+on it. It ends with one line `ci: N passed, M failed`. Coverage joined the list at the RTL
+freeze. An earlier clean-checkout run without it took 36 minutes on 15 cores that other flows
+were loading, the flow stream being the longer.
 
-Other targets: `make slice-place`, `make slice-views` (the slice through the clock tree,
-routing, fill, GDS and its hand-off views), `make top-place`, `make top-final` (the top to GDS,
-on the routed slice's views), `make scan-shift-slice-final` and `make scan-shift-top-final`
-(the shift simulation on a final netlist), `make model` (the Murphi models, outside CI),
+`make` builds both levels to GDS with the slice's hand-off views (GDS, LEF, one Liberty view a
+corner, netlist, SPEF, SDC). `make signoff` does the same from a clean checkout, then runs
+`signoff run` at both levels and the project's own checks (`make own-checks`: the scan shift
+through both final netlists, flat timing across the hierarchy, the cell list and the floorplan
+and scan check on both final databases, and the IR split).
+
+Other targets: `make slice-place`, `make slice-final` (the slice through the clock tree,
+routing, fill and GDS), `make slice-eco` (the ECO stage on the routed slice, whose database is
+the slice's final one), `make slice-views`, `make top-place`, `make top-grt`, `make top-final`
+(the top to GDS, on the slice's views), `make scan-shift-slice-final` and
+`make scan-shift-top-final`, `make flat-timing`, `make model` (the Murphi models, outside CI),
 `make lane-unit`, `make fourstate`. Each flow stage is redone when the content of its inputs
-changes, and `FLOW_BUILD` in the environment moves the whole build.
+changes, and `FLOW_BUILD` in the environment moves the whole build. `SLICE_ROUTE_CORES` and
+`TOP_ROUTE_CORES` in the environment give detailed routing more threads (4 by default); the
+runs in runs/ name the count they used.
+
+`scripts/bumps.py` writes the top's bump feed points into `signoff/rae.toml`, from the bump
+array that doc/plan.rst gives.
 
 Tools needed: `signoff` (the project's sign-off command), OpenROAD-flow-scripts with its asap7
 platform, Yosys, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout with its Python
@@ -94,20 +110,30 @@ None of these faulty inputs is committed.
 
 ## Open items
 
-- The top missed setup by 252.5 ps at its third placement (goal: about -56 ps), because the
-  slice's `out_*` stream was accepted combinationally at the top and `out_kind` reached
-  `out_ready` of the same slice through about 540 ps of logic (runs/top-third-placement).
-  Commit 06cafc6 adds a registered hop with a skid register on each `out_*` stream and a
-  registered top reset; it passes the bench and mutants but has not been placed yet.
-- The top has no clock tree, routing, GDS, IR figure or sign-off run. Trials of its clock tree
-  on an earlier placement left about 400 ps of setup misses and showed the clock gates clocked
-  250 to 350 ps ahead of their registers, because several gates drive 580 to 600 registers.
-- The slice misses setup by 3.2 ps after extraction, and an ECO stage on the routed database
-  has not been written. Nine clock pins on one leaf of the slice are at up to 65.7 ps of slew
-  at TT (limit 60 ps), and the scan stitch leaves the `scan_out` ports unbuffered.
-- Detailed routing is slow: 143 minutes for the slice at 8 threads on a loaded machine.
-- Flat timing across the hierarchy and the IR split wait for a routed top.
+- The top is placed 136.3 ps short of setup at SS (goal at placement: about -56 ps). The
+  worst paths run from dispatch's pick through the launch into its reservation counts, and
+  dispatch is stretched between the ingress in the west column and the feeders by the slices
+  (runs/top-fifth-placement). Registering the slices' reports and the launch at dispatch would
+  cut them, at a cycle of latency on the launch path. That change is not made.
+- The top's clock tree balances every register to about 660 ps at SS, with about 850 delay
+  buffers in front of clock gates. Its first try left 20,262 endpoints failing, led by the scan
+  enable's paths to the split clock gates (-686 ps before repair), which no sign-off mode times.
+  Repair then ran for 45 minutes and took setup only to -273 ps. The flow now leaves the scan
+  enable's own paths out of repair and gives repair 150 iterations, with none in global routing.
+- The top has no routing, GDS, IR figure or sign-off run yet. Global routing with CUGR on the
+  fourth placement left 53 of overflow once M1 was named as its lowest layer.
+- The slice's sign-off leaves setup 2.1 ps and hold 1.3 ps short on one endpoint each, nine
+  clock pins at 64.0 ps of slew at TT (limit 60) and 21 data pins at SS (32 at FF) up to
+  0.345 ns (limit 0.32), the loads of one 101-load net (runs/slice-second-route). A second
+  version of the ECO stage, tried on the routed slice, mends setup and hold in the flow's
+  report. It is not in the flow yet, since it changes the slice's views and so the top's clock
+  tree. The clock leaf and the 101-load net need a routing ECO that splits them.
+- Four mutants of the RTL survive the bench. Three change nothing at the ports, and one (the
+  write-back idle counter) shows only after 131,072 idle cycles, beyond the bench's time budget
+  (doc/verification.rst).
+- Detailed routing is slow: 127 minutes for the slice at 10 threads.
+- Flat timing across the hierarchy, the IR split and the top's scan shift on its final netlist
+  wait for a routed top.
 - The cell count is about twice the specification's estimate. The registers that the plan
   itself calls for, and combine lanes of about 11,300 cells each, set it. LANES stays at 2,
   because LANES = 1 would miss the locked throughput and latency goals.
-- RTL freeze has not been declared, because the top's timing still calls for RTL changes.
