@@ -6,6 +6,10 @@ foreach corner $::env(CORNERS) {
 }
 set block [ord::get_db_block]
 
+# The edits change no constraint, and the slew step below tightens one for itself, so the
+# constraints are written out as read.
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_RESULT).sdc
+
 # Footprint-only edits keep every pin where it was, so the routing and the extracted
 # parasitics stand and no wire has to be redone.
 proc eco_faster_twin {master_name} {
@@ -26,6 +30,49 @@ proc eco_faster_twin {master_name} {
     }
   }
   return ""
+}
+
+proc eco_slower_twin {master_name} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master_name -> stem flavor]} {
+    return ""
+  }
+  set next [expr {$flavor eq "SL" ? "L" : "R"}]
+  set name "$stem$next"
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return ""
+    }
+  }
+  return [expr {[[ord::get_db] findMaster $name] ne "NULL" ? $name : ""}]
+}
+
+proc eco_output_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne "NULL"} {
+        set worst [expr {min($worst, [get_property $pin slack_max])}]
+      }
+    }
+  }
+  return $worst
+}
+
+proc eco_path_insts {path} {
+  set insts {}
+  foreach point [get_property $path points] {
+    set cell [get_cells -of_objects [get_property $point pin]]
+    if {$cell eq ""} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend insts $inst
+  }
+  return [lsort -unique $insts]
 }
 
 proc eco_clock_pins_over {limit} {
@@ -82,6 +129,49 @@ if {$::env(ECO_STEP) eq "clock"} {
       [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
       [worst_slack -corner $corner -min]]
   }
+  # HOLD
+  # The cells that drive a short path's endpoint, back to its first cell of more than one
+  # input, move to a slower Vt where their setup slack allows it. This comes first and in one
+  # pass, since reading a hold path once cells have been swapped stops the tool.
+  set fast [lindex $::env(CORNERS) end]
+  set endpoints {}
+  foreach path [find_timing_paths -corner $fast -path_delay min -group_path_count 50 -endpoint_path_count 1 \
+                  -slack_max $::env(ECO_HOLD_MARGIN)] {
+    lappend endpoints [sta::sta_to_db_pin [get_property $path endpoint]]
+  }
+  set changed 0
+  foreach iterm $endpoints {
+    for {set depth 0} {$depth < 8} {incr depth} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        break
+      }
+      set inst [[$net getFirstOutput] getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+        break
+      }
+      set to [eco_slower_twin [$master getName]]
+      if {$to ne "" && [eco_output_slack $inst] > $::env(ECO_HOLD_SETUP_SLACK)} {
+        $inst swapMaster [[ord::get_db] findMaster $to]
+        incr changed
+        break
+      }
+      set inputs {}
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend inputs $input
+        }
+      }
+      if {[llength $inputs] != 1} {
+        break
+      }
+      set iterm [lindex $inputs 0]
+    }
+  }
+  utl::info FLW 989 [format "ECO hold: %d endpoints under %s ps, %d cells to a slower Vt, hold WNS %.1f ps" \
+    [llength $endpoints] $::env(ECO_HOLD_MARGIN) $changed [worst_slack -corner $fast -min]]
+
   set swapped 0
   for {set round 0} {$round < 10} {incr round} {
     set paths [find_timing_paths -corner $slow -path_delay max -group_path_count 20 -endpoint_path_count 1 \
@@ -91,16 +181,7 @@ if {$::env(ECO_STEP) eq "clock"} {
     }
     set changed 0
     foreach path $paths {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        set cell [get_cells -of_objects $pin]
-        if {$cell eq ""} {
-          continue
-        }
-        set inst [$block findInst [get_full_name $cell]]
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
-          continue
-        }
+      foreach inst [eco_path_insts $path] {
         set to [eco_faster_twin [[$inst getMaster] getName]]
         if {$to ne ""} {
           $inst swapMaster [[ord::get_db] findMaster $to]
@@ -115,6 +196,40 @@ if {$::env(ECO_STEP) eq "clock"} {
       break
     }
   }
+  # DATA PIN SLEW
+  # Drivers of nets with a pin over the slew target move to a faster Vt.
+  set_max_transition $::env(ECO_DATA_SLEW) [current_design]
+  for {set round 0} {$round < 3} {incr round} {
+    with_output_to_variable report {report_check_types -max_slew -violators -digits 4}
+    set drivers {}
+    foreach line [split $report "\n"] {
+      if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+          continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+          dict set drivers [[[$net getFirstOutput] getInst] getName] 1
+        }
+      }
+    }
+    set changed 0
+    foreach name [dict keys $drivers] {
+      set inst [$block findInst $name]
+      set to [eco_faster_twin [[$inst getMaster] getName]]
+      if {$to ne ""} {
+        $inst swapMaster [[ord::get_db] findMaster $to]
+        incr changed
+      }
+    }
+    utl::info FLW 988 "ECO slew round $round: [dict size $drivers] drivers over $::env(ECO_DATA_SLEW) ps\
+      ([join [lrange [dict keys $drivers] 0 4] {, }]), $changed to a faster Vt"
+    if {!$changed} {
+      break
+    }
+  }
+
   foreach corner $::env(CORNERS) {
     utl::info FLW 986 [format "ECO after, %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \
       [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
@@ -123,4 +238,3 @@ if {$::env(ECO_STEP) eq "clock"} {
 }
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_RESULT).odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_RESULT).sdc

@@ -29,11 +29,15 @@ $(eval $(call flow_stage,rae_slice,final,rae_slice_route,$(SLICE_FINAL_INPUTS),d
 
 # ECO
 # The last misses of the routed slice are mended on its final database in a variant of its
-# own: clock drivers and cells on failing paths move to a faster Vt of the same footprint,
-# which leaves every wire in place. The final report and GDS are then written again there.
+# own: cells in front of short hold endpoints move to a slower Vt, and clock drivers, cells on
+# failing setup paths and drivers of nets over the slew target to a faster one, always of the
+# same footprint, which leaves every wire in place. The final report and GDS are then written
+# again there. The setup margin of 5 ps covers the flow's extraction reading the slice's port
+# paths about 4 ps better than sign-off's.
 SLICE_ECO_DIR := $(FLOW_BUILD)/rae_slice/results/asap7/rae_slice/eco
 SLICE_ECO_RUN = $(call flow_orfs,rae_slice,run RUN_SCRIPT=$(abspath flow/eco.tcl) FLOW_VARIANT=eco \
-  ECO_SPEF=$(abspath $(call flow_results,rae_slice))/6_final.spef ECO_CLOCK_SLEW=54 ECO_SETUP_MARGIN=1 $(1))
+  ECO_SPEF=$(abspath $(call flow_results,rae_slice))/6_final.spef ECO_CLOCK_SLEW=54 ECO_SETUP_MARGIN=5 \
+  ECO_DATA_SLEW=310 ECO_HOLD_MARGIN=3 ECO_HOLD_SETUP_SLACK=20 $(1))
 
 rae_slice_eco_KEY := $(call flow_hash,flow/eco.tcl,$(rae_slice_final_KEY) $(MAKEOVERRIDES))
 rae_slice_eco_STAMP := $(FLOW_BUILD)/rae_slice/stamps/eco.$(rae_slice_eco_KEY)
