@@ -90,6 +90,16 @@ the global router's overflow after routing. DRC is the detailed router's count.
      - not routed
      - 56,970 and 9,131 taps, slices and macros included
      - 
+   * - :doc:`top-first-clock-tree`
+     - ``rae``
+     - clock tree, repair (second try)
+     - -272.2
+     - 
+     - -60.1 (repair running when stopped)
+     - 17,561, then 53 (fourth placement, trial)
+     - not routed
+     - 
+     - 
    * - :doc:`slice-first-route`
      - ``rae_slice``
      - routed, extracted
