@@ -89,5 +89,6 @@ Diagnosis. The three open items are small, and all lie where a Vt swap cannot re
 Next. A second version of the ECO stage, tried on this database, reads hold paths and moves
 the cells in front of each short endpoint to a slower Vt (hold +2.6 ps in the flow's report),
 takes a setup margin of 5 ps (setup +5.4 ps) and swaps the drivers of nets over 310 ps of slew.
-It is not in the flow yet, since it changes the views that the top's clock tree was built on.
-The clock leaf and the 101-load net need a routing ECO that splits them.
+It is in the flow from commit e1c6dfe but has not been through the final report and sign-off;
+since it changes the slice's views, the top's clock tree follows it. The clock leaf and the
+101-load net need a routing ECO that splits them.

@@ -17,8 +17,9 @@ on their floorplans, and the RTL is frozen at commit b21a821. The slice is route
 through its ECO stage and signed off in full: 24 checks pass, and three items stay open, all
 small (setup 2.1 ps and hold 1.3 ps short on one endpoint each, nine clock pins at 64.0 ps of
 slew, and the loads of one 101-load net at up to 0.345 ns of slew). The top is placed 136.3 ps
-short of setup at SS, and its clock tree and routing are the next step. What is open is listed
-below and in `signoff/pending`.
+short of setup at SS. Its clock tree has been built twice but misses setup by 272 ps after
+repair, led by its clock gates, and it is not routed yet. What is open is listed below and in
+`signoff/pending`.
 
 ## Targets and measured results
 
@@ -115,21 +116,25 @@ None of these faulty inputs is committed.
   dispatch is stretched between the ingress in the west column and the feeders by the slices
   (runs/top-fifth-placement). Registering the slices' reports and the launch at dispatch would
   cut them, at a cycle of latency on the launch path. That change is not made.
-- The top's clock tree balances every register to about 660 ps at SS, with about 850 delay
-  buffers in front of clock gates. Its first try left 20,262 endpoints failing, led by the scan
-  enable's paths to the split clock gates (-686 ps before repair), which no sign-off mode times.
-  Repair then ran for 45 minutes and took setup only to -273 ps. The flow now leaves the scan
-  enable's own paths out of repair and gives repair 150 iterations, with none in global routing.
+- The top's clock tree balances every register to about 660 ps at SS (647 to 745 ps), with
+  about 850 delay buffers in front of clock gates (runs/top-first-clock-tree). After repair it
+  misses setup by 272.2 ps on 3,714 endpoints, led by the feeders' clock gates, whose enable is
+  dispatch's launch and which are clocked ahead of their registers by the tree below them. The
+  spread of arrivals leaves 15,545 hold misses at FF, and hold repair was still running when
+  the runs were stopped. The scan enable's own paths, which no sign-off mode times, are left
+  out of repair, and repair after the tree is limited, with none in global routing.
 - The top has no routing, GDS, IR figure or sign-off run yet. Global routing with CUGR on the
-  fourth placement left 53 of overflow once M1 was named as its lowest layer.
+  fourth placement left 53 of overflow once M1 was named as its lowest layer, against 17,561
+  before.
 - The slice's sign-off leaves setup 2.1 ps and hold 1.3 ps short on one endpoint each, nine
   clock pins at 64.0 ps of slew at TT (limit 60) and 21 data pins at SS (32 at FF) up to
-  0.345 ns (limit 0.32), the loads of one 101-load net (runs/slice-second-route). A second
-  version of the ECO stage, tried on the routed slice, mends setup and hold in the flow's
-  report. It is not in the flow yet, since it changes the slice's views and so the top's clock
-  tree. The clock leaf and the 101-load net need a routing ECO that splits them.
-- Four mutants of the RTL survive the bench. Three change nothing at the ports, and one (the
-  write-back idle counter) shows only after 131,072 idle cycles, beyond the bench's time budget
+  0.345 ns (limit 0.32), the loads of one 101-load net (runs/slice-second-route). The second
+  version of the ECO stage (commit e1c6dfe), tried on the routed slice, mends setup and hold
+  in the flow's report, but has not been through sign-off. The clock leaf and the 101-load net
+  need a routing ECO that splits them.
+- Three mutants of the RTL survive the bench, and the sign-off command sets a fourth aside by
+  its own rule. Two of the survivors change nothing at the ports, and one (the write-back idle
+  counter) shows only after 131,072 idle cycles, beyond the bench's time budget
   (doc/verification.rst).
 - Detailed routing is slow: 127 minutes for the slice at 10 threads.
 - Flat timing across the hierarchy, the IR split and the top's scan shift on its final netlist
