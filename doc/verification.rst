@@ -43,6 +43,13 @@ around each was read to find what it changes at the ports:
      - No port can see it after reset. Slot 0 already holds the touched entry, or the shift
        from below covers it. It differs only from the all-zero state that no reset leaves.
 
+The slice's own sign-off run draws its mutants from the slice's RTL alone. On the database of
+runs/slice-eco-second-version it caught 28 of 30 (93.3%) and 19 of 20 in control logic (95%).
+Its three survivors have not yet been read through or answered with a test:
+``u_table.match[1]`` stuck at 0 in ``lookup & match[e]`` (line table, line 359),
+``u_table.failed[22]`` stuck at 0 (line table, line 362), and ``slice_rst_n`` stuck at 1 in
+``table_freed & slice_rst_n`` (slice, line 119).
+
 The bench's earlier survivors in dispatch (an older update in the same slice) and in the
 completion FIFO (head valid) fell to three cases added on commit be25d60: updates that pass
 an invalid update held for a fill, single ``cpl_ready`` openings while a line's records are

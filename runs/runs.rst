@@ -120,6 +120,16 @@ the global router's overflow after routing. DRC is the detailed router's count.
      - 0
      - 44,454
      - 6,379 (59.6% of the core)
+   * - :doc:`slice-eco-second-version`
+     - ``rae_slice``
+     - ECO stage, second version, sign-off
+     - +5.4
+     - 0.0
+     - +2.7
+     - 0 (global route)
+     - 0
+     - 44,454
+     - 6,379 (59.6% of the core)
 
 RTL freeze
 ----------

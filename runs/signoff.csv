@@ -13,10 +13,10 @@ rae_slice,core_area_um2,10699.7
 rae_slice,die_area_um2,11170
 rae_slice,excepted_endpoints,0
 rae_slice,exceptions,2
-rae_slice,hold_slack_ns,-0.001256
+rae_slice,hold_slack_ns,0.002726
 rae_slice,period_ns,1.111
-rae_slice,power_mw,23.0674
-rae_slice,setup_slack_ns,-0.002055
+rae_slice,power_mw,23.0676
+rae_slice,setup_slack_ns,0.005422
 rae_slice,synth_cells,40841
 rae_slice,timed_endpoints,27496
 rae_slice,wire_length_um,239237

@@ -14,9 +14,9 @@ subset at 900 MHz, as four identical `rae_slice` partitions under the top, with 
 
 **Status: not signed off.** Both levels are synthesized at full size, scan-stitched and placed
 on their floorplans, and the RTL is frozen at commit b21a821. The slice is routed to GDS, passed
-through its ECO stage and signed off in full: 24 checks pass, and three items stay open, all
-small (setup 2.1 ps and hold 1.3 ps short on one endpoint each, nine clock pins at 64.0 ps of
-slew, and the loads of one 101-load net at up to 0.345 ns of slew). The top is placed 136.3 ps
+through its ECO stage and signed off in full: setup and hold are met at every corner, and two
+items stay open, nine clock pins at 64.0 ps of slew (limit 60) and the loads of one 101-load
+net at up to 0.343 ns (limit 0.32). The top is placed 136.3 ps
 short of setup at SS. Its clock tree has been built twice but misses setup by 272 ps after
 repair, led by its clock gates, and it is not routed yet. What is open is listed below and in
 `signoff/pending`.
@@ -25,9 +25,10 @@ repair, led by its clock gates, and it is not routed yet. What is open is listed
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 900 MHz, WNS >= 0 after sign-off | slice, sign-off after its ECO stage: setup WNS -2.1 ps on 1 endpoint; top placed: WNS -136.3 ps | runs/slice-second-route, runs/top-fifth-placement (RTL b21a821) |
-| hold at FF | met | slice, sign-off: -1.3 ps on 1 endpoint | runs/slice-second-route |
-| clock pin slew at TT | at most 60 ps | slice: 64.0 ps on 9 of 6,584 pins | runs/slice-second-route |
+| core clock at SS, 0.63 V, 100 C | 900 MHz, WNS >= 0 after sign-off | slice, sign-off after its ECO stage: setup WNS +5.4 ps; top placed: WNS -136.3 ps, after its clock tree -272.2 ps (not routed) | runs/slice-eco-second-version, runs/top-fifth-placement, runs/top-first-clock-tree (RTL b21a821) |
+| hold at FF | met | slice, sign-off: +2.7 ps; top after its clock tree: 15,545 endpoints short, repair unfinished | runs/slice-eco-second-version, runs/top-first-clock-tree |
+| clock pin slew at TT | at most 60 ps | slice: 64.0 ps on 9 of 6,584 pins | runs/slice-eco-second-version |
+| data pin slew | at most the Liberty limit, 0.32 ns | slice: 0.343 ns at FF on 31 loads of one net | runs/slice-eco-second-version |
 | updates per cycle, consecutive lines | >= 1.0 | 1.000 | bench `+test=workload`, commit b21a821 |
 | cycles per update to one line | <= 4 | 4.000; 4.000 on a hot line after its fill | bench `+test=workload` and `+test=hot_fill`, commit b21a821 |
 | resident latency, flit to record | <= 20 cycles | 17 | bench `+test=workload`, commit b21a821 |
@@ -39,8 +40,8 @@ repair, led by its clock gates, and it is not routed yet. What is open is listed
 | channels between slices | at most 12 um | 10.0 um | `scripts/check_floorplan.tcl`, runs/top-fifth-placement |
 | scan chains | about 1,000 flops at most | slice 8 of at most 823, top 48 of at most 917 | `scan_chains.rpt` of the same runs |
 | placed cells | about 120,000 | about 235,000 (4 x 44,454 in the slices, 56,970 at the top) | runs/slice-second-route, runs/top-fifth-placement |
-| static IR drop | at most 3% per rail (slice 1.0%, top 2.0%) | slice 0.76% (fed over its M6 pins); top not routed | `signoff run` of the slice, runs/slice-second-route |
-| power | reported | slice 23.1 mW at TT on the `workload` run | `signoff run` of the slice, runs/slice-second-route |
+| static IR drop | at most 3% per rail (slice 1.0%, top 2.0%) | slice 0.76% (fed over its M6 pins); top not routed | `signoff run` of the slice, runs/slice-eco-second-version |
+| power | reported | slice 23.1 mW at TT on the `workload` run | `signoff run` of the slice, runs/slice-eco-second-version |
 | scan shift | every chain shifts | slice final netlist: 8 chains pass | `make scan-shift-slice-final`, runs/slice-second-route |
 
 ## Layout of the repository
@@ -126,13 +127,14 @@ None of these faulty inputs is committed.
 - The top has no routing, GDS, IR figure or sign-off run yet. Global routing with CUGR on the
   fourth placement left 53 of overflow once M1 was named as its lowest layer, against 17,561
   before.
-- The slice's sign-off leaves setup 2.1 ps and hold 1.3 ps short on one endpoint each, nine
-  clock pins at 64.0 ps of slew at TT (limit 60) and 21 data pins at SS (32 at FF) up to
-  0.345 ns (limit 0.32), the loads of one 101-load net (runs/slice-second-route). The second
-  version of the ECO stage (commit e1c6dfe), tried on the routed slice, mends setup and hold
-  in the flow's report, but has not been through sign-off. The clock leaf and the 101-load net
-  need a routing ECO that splits them.
-- Three mutants of the RTL survive the bench, and the sign-off command sets a fourth aside by
+- The slice's sign-off, after the second version of its ECO stage (commit e1c6dfe), meets
+  setup (+5.4 ps) and hold (+2.7 ps), and leaves nine clock pins at 64.0 ps of slew at TT
+  (limit 60) and 10 data pins at SS (31 at FF) up to 0.343 ns (limit 0.32), all loads of one
+  101-load net (runs/slice-eco-second-version). Both need a routing ECO that splits the net.
+  The top's clock tree runs above were built on the views of the first version, so the top
+  rebuilds from its clock tree on the new views.
+- Three mutants of the slice's own draw survive and are not yet answered (doc/verification.rst).
+- Three mutants of the top's draw survive the bench, and the sign-off command sets a fourth aside by
   its own rule. Two of the survivors change nothing at the ports, and one (the write-back idle
   counter) shows only after 131,072 idle cycles, beyond the bench's time budget
   (doc/verification.rst).
