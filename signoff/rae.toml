@@ -27,9 +27,41 @@ lib = { slow = "build/flow/rae_slice/abstract/rae_slice_slow.lib", fast = "build
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched on the database after synthesis"
+reason = "scan flops are swapped in and stitched on the database after synthesis, and the top's chains run through the slices' chains, whose scan_in pins the stitching drives"
+
+# CONSTANT OUTPUTS AND UNREAD INPUTS
+# The interface's fixed fields (Interface, AXI manager port and completion port).
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_arlock", "axi_awlen", "axi_awsize", "axi_awburst", "axi_awlock"]
+reason = "every access is one beat of a whole 64-byte line: length 0, size 64 bytes, incrementing burst, normal access"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_wstrb", "axi_wlast"]
+reason = "a write-back writes the whole line in its single beat"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]"]
+reason = "addresses are of 64-byte lines, so their low six bits are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["cpl_data[86]", "cpl_data[87]", "cpl_data[88]", "cpl_data[89]", "cpl_data[90]", "cpl_data[91]", "cpl_data[92]", "cpl_data[93]", "cpl_data[94]", "cpl_data[95]", "cpl_data[96]", "cpl_data[97]", "cpl_data[98]", "cpl_data[99]", "cpl_data[100]", "cpl_data[101]", "cpl_data[102]", "cpl_data[103]", "cpl_data[104]", "cpl_data[105]", "cpl_data[106]", "cpl_data[107]", "cpl_data[108]", "cpl_data[109]", "cpl_data[110]", "cpl_data[111]", "cpl_data[112]", "cpl_data[113]", "cpl_data[114]", "cpl_data[115]", "cpl_data[116]", "cpl_data[117]", "cpl_data[118]", "cpl_data[119]", "cpl_data[120]", "cpl_data[121]", "cpl_data[122]", "cpl_data[123]", "cpl_data[124]", "cpl_data[125]", "cpl_data[126]", "cpl_data[127]"]
+reason = "the completion record fills bits 0 to 85 of cpl_data; bits 86 to 127 are reserved and read as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "only bit 1 of a response is read: OKAY and EXOKAY count as success, SLVERR and DECERR as an error"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast"]
+reason = "every read is a single beat (length 0), so its one beat is always the last"
 
 # BUMPS (written by scripts/bumps.py)
 [power]
