@@ -27,9 +27,9 @@ lib = { slow = "build/flow/rae_slice/abstract/rae_slice_slow.lib", fast = "build
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched on the database after synthesis, and the top's chains run through the slices' chains, whose scan_in pins the stitching drives"
+reason = "scan flops are swapped in and stitched on the database after synthesis"
 
 # CONSTANT OUTPUTS AND UNREAD INPUTS
 # The interface's fixed fields (Interface, AXI manager port and completion port).
