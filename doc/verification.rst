@@ -51,6 +51,16 @@ as above, and ``in_kind == IN_FLUSH`` (slice input, line 204), which the tool se
 commit b21a821 and here counted as a survivor because its proof left an empty log. The cause
 of that is not known. Coverage was 1,390 of 1,390 lines and 501 of 501 branches.
 
+The change to dispatch after the sixth placement (a copy of the launch register for the pick,
+and the barrier's pick written as its eligibility) was run the same way on its working tree:
+the bench passes with the same figures (1.000, 4.000, 18 cycles), 28 of 30 mutants caught
+(93.3%) and 18 of 20 in control logic (90%), with the same four survivors as on commit
+3820bb9, and coverage passes. ``scripts/module_equiv.sh 3820bb9 rae_dispatch`` proves the new
+dispatch equal to the old one at every output and every register it kept, cycle for cycle;
+with the barrier's entry register loaded from the barrier's own eligibility instead of the
+pick, the same script fails on its eight bits, which differ when the entries' age order is
+not a strict order, a state that the ingress never makes.
+
 The slice's own sign-off run draws its mutants from the slice's RTL alone and puts each one
 into all four slices of the top's bench. ``signoff run signoff/rae_slice.toml --only
 lock,design,bench,mutants`` on commit 8b24126 caught 28 of 30 (93.3%) and 19 of 20 in control

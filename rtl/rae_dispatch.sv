@@ -74,8 +74,15 @@ module rae_dispatch
   // The counts take a launch at the end of the cycle in which it loads the feeder, one cycle
   // after its pick. Its own slice cannot be picked in that cycle, because the feeder is not
   // free, but the other slice of the bank can, and the bank must then hold a second slot.
-  assign bank_launching[0] = launch[0] || launch[1];
-  assign bank_launching[1] = launch[2] || launch[3];
+  // The launch register drives the feeders' clock gates across the die, so the pick and the
+  // counts read a copy of it that stays with dispatch. The copy is held inverted, in
+  // launch_held_n, so that synthesis does not merge the two registers.
+  logic [SLICES-1:0] launch_held;
+  logic [SLICES-1:0] launch_held_n;
+
+  assign launch_held = ~launch_held_n;
+  assign bank_launching[0] = launch_held[0] || launch_held[1];
+  assign bank_launching[1] = launch_held[2] || launch_held[3];
 
   always_comb begin
     for (int unsigned b = 0; b < 2; b++) begin
@@ -140,7 +147,7 @@ module rae_dispatch
   always_comb begin
     for (int unsigned s = 0; s < SLICES; s++) begin
       feed_leaving[s] = feed_countdown[s] == 2'd1;
-      feed_free[s] = !launch[s] && (!feed_occupied[s] || feed_countdown[s] != 2'd0);
+      feed_free[s] = !launch_held[s] && (!feed_occupied[s] || feed_countdown[s] != 2'd0);
     end
   end
 
@@ -150,7 +157,7 @@ module rae_dispatch
       feed_countdown <= '0;
     end else begin
       for (int unsigned s = 0; s < SLICES; s++) begin
-        feed_occupied[s] <= launch[s] || (feed_occupied[s] && !feed_leaving[s]);
+        feed_occupied[s] <= launch_held[s] || (feed_occupied[s] && !feed_leaving[s]);
         if (new_started[s]) begin
           feed_countdown[s] <= 2'd2;
         end else if (feed_countdown[s] != 2'd0) begin
@@ -258,7 +265,13 @@ module rae_dispatch
   assign pick_window = |(pick & update_window);
   assign pick_config = |(pick & is_config);
   assign pick_config_ok = |(pick & is_config & entry_index_ok);
-  assign pick_barrier = |(pick & is_barrier);
+  // A barrier is eligible only with no older entry at all, so nothing older can be eligible
+  // or waiting, and its pick is its eligibility. Written so, it needs neither the slices'
+  // readiness nor the other entries' eligibility.
+  logic [DEPTH-1:0] barrier_pick;
+
+  assign barrier_pick = is_barrier & ~leave & ~older_any & {DEPTH{all_idle && !barrier_active}};
+  assign pick_barrier = |barrier_pick;
   assign pick_commit = |(pick & is_commit);
 
   // BARRIER
@@ -334,12 +347,14 @@ module rae_dispatch
     if (!rst_n) begin
       leave <= '0;
       launch <= '0;
+      launch_held_n <= '1;
       config_write <= 1'b0;
       config_commit <= 1'b0;
       record_valid <= 1'b0;
     end else begin
       leave <= barrier_post ? barrier_entry : (pick_barrier ? '0 : pick);
       launch <= pick_update_ok ? SLICES'(1) << pick_slice : '0;
+      launch_held_n <= ~(pick_update_ok ? SLICES'(1) << pick_slice : '0);
       config_write <= pick_config_ok;
       config_commit <= barrier_post && barrier_commit;
       record_valid <= record_valid_next;
@@ -406,8 +421,8 @@ module rae_dispatch
 
   always_comb begin
     for (int unsigned s = 0; s < SLICES; s++) begin
-      table_credit_next[s] = table_credit[s] + 6'(table_return[s]) + 6'(freed[s]) - 6'(launch[s]);
-      outstanding_next[s] = outstanding[s] - 7'(completed[s]) + 7'(launch[s]);
+      table_credit_next[s] = table_credit[s] + 6'(table_return[s]) + 6'(freed[s]) - 6'(launch_held[s]);
+      outstanding_next[s] = outstanding[s] - 7'(completed[s]) + 7'(launch_held[s]);
     end
     for (int unsigned b = 0; b < 2; b++) begin
       park_credit_next[b] = park_credit[b] + 7'(park_release[2*b]) + 7'(park_release[2*b+1])

@@ -180,3 +180,13 @@ is listed here.
   501 branches (``signoff run --only lock,design,bench,mutants,coverage`` on the change's own
   checkout). The sixth placement follows from it; the routed top of runs/top-first-route is
   of the earlier RTL.
+- The next change keeps dispatch's pick out of the wire to the feeders. The reason is the
+  sixth placement's worst paths (runs/top-sixth-placement): from ``u_dispatch.launch[3]``,
+  whose register the placer had drawn towards the feeders' clock gates, 150 ps of wire back
+  into the pick, and on into the barrier and record registers (-102.2 ps). The pick and the
+  counts now read a copy of the launch register, held inverted so that synthesis keeps both,
+  and the barrier's pick is written as its eligibility, which needs no other entry and no
+  slice readiness: a barrier is eligible only with no older entry at all. Behaviour is
+  unchanged: ``scripts/module_equiv.sh 3820bb9 rae_dispatch`` proves the module equal to its
+  earlier version, and the bench, mutants and coverage give the figures of commit 3820bb9
+  (doc/verification.rst).
