@@ -446,7 +446,11 @@ south    40 um  south park bank, feeder muxes and row receivers
   keep-out on either side it needs 39.6 um, so the band is 40 um. The bank sits to one side of
   the place where its band's row buses cross to the slice ports, so that the buses do not run
   over the macros, which block M1 to M4. The rest of the 237 um length holds the feeder muxes,
-  row receivers, park metadata and, in the north band, completion.
+  row receivers, park metadata and, in the north band, completion. The macros stand against
+  the core's outer edge, which leaves a corridor of 18.5 um (north) and 20.5 um (south)
+  between them and the slices for the band's east-west buses. Centred in the band they left
+  10 um there, and the global router sent the feed rows of slice 1 round the die
+  (runs/top-first-route).
 - West. The capture registers (577), the buffer (8 x 576) and the feed registers (4 x 576) are
   7,489 flops, 2,730 um2. At 52% over the band's 219 um they need 24 um, and decode, hash and
   the dispatch selection bring it to about 35 um.

@@ -1,7 +1,7 @@
 TOP_SYNTH_INPUTS := $(FLOW_RTL) $(filter-out %_views.sdc,$(wildcard constraints/rae_*.sdc)) flow/rae/config.mk \
   scripts/dont_use.py
 TOP_FLOORPLAN_INPUTS := flow/scan_swap.tcl flow/supply_check.tcl flow/rae/floorplan.tcl flow/rae/macros.tcl flow/rae/pdn.tcl
-TOP_PLACE_INPUTS := flow/rae/pins.tcl flow/scan_stitch.tcl
+TOP_PLACE_INPUTS := flow/rae/pins.tcl flow/scan_stitch.tcl flow/rae/global_place_post.tcl flow/rae/gate_split.tcl
 
 # The top's synthesis reads the slice's timing view, so it follows the slice's abstract.
 $(eval $(call flow_stage,rae,synth,rae_slice_abstract,$(TOP_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth))
@@ -14,7 +14,7 @@ $(eval $(call flow_stage,rae,place,rae_gp,,do-3_4_place_resized do-3_5_place_dp 
 # carries the settings of all later stages. The tree allows for the slices' insertion delay,
 # so it waits for the routed slice's views, and the final stage merges the routed slice's GDS.
 # Detailed routing may take more threads (TOP_ROUTE_CORES in the environment).
-TOP_CTS_INPUTS := flow/rae/backend.mk flow/rae/gate_split.tcl flow/rae/cts.tcl flow/rae/clock_trunk.tcl flow/cts_repair.tcl
+TOP_CTS_INPUTS := flow/rae/backend.mk flow/rae/scan_block_first.tcl flow/rae/gate_split.tcl flow/rae/cts.tcl flow/rae/clock_trunk.tcl flow/cts_repair.tcl
 TOP_FINAL_INPUTS := flow/rae/power_layers.tcl flow/final_timing.tcl
 TOP_ROUTE_CORES ?= 4
 

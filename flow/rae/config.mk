@@ -32,7 +32,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIB) $(SLICE_ABSTRACT_DIR)/
 # SYNTHESIS
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# No FSM recoding: it re-encoded the feeders' source and row counters, whose registers then had
+# no partner in the RTL for sign-off's comparison (runs/top-first-route).
+export SYNTH_ARGS = -noabc -nofsm
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 
 # FLOORPLAN
@@ -50,7 +52,7 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(RAE_FLOW)/rae/pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(RAE_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(RAE_FLOW)/rae/global_place_post.tcl
 # The slices' chains are segments of the top's chains, so the stitch reads their lengths.
 export SCAN_BLOCK_CHAINS = $(SLICE_ABSTRACT_DIR)/../results/asap7/rae_slice/base/scan_chains.rpt
 export IO_PLACER_H = M4 M6

@@ -1,3 +1,4 @@
+source $::env(RAE_FLOW)/rae/scan_block_first.tcl
 source $::env(RAE_FLOW)/rae/gate_split.tcl
 
 # CLOCK WIRES

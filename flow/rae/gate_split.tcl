@@ -87,6 +87,7 @@ foreach inst [$block getInsts] {
   incr gate_copies $count
 }
 utl::info FLW 955 "Clock gates split: $split_gates, into $gate_copies more copies of at most $gate_limit registers"
-if {$gate_copies} {
+# After global placement the flow legalizes the copies in its own detailed placement.
+if {$gate_copies && !([info exists ::rae_gate_split_legalize] && !$::rae_gate_split_legalize)} {
   detailed_placement
 }

@@ -43,6 +43,10 @@ foreach slice $slices location [list [list $x_west $y_north] [list $x_east $y_no
 # the band's row crossing, where the slices' row streams meet at the channel, so the row buses
 # never run over the macros, which block M1 to M4. Two back-to-back pairs face their pins
 # outwards and share a logic channel between the pairs.
+# The macros stand against the core's outer edge, above the north band and below the south
+# band, so that the band's east-west wiring passes between them and the slices in a corridor
+# of about 18 um. Standing in the band's middle, they left 10 um there, and the global router
+# sent the feed nets of slice 1 round the die (runs/top-first-route).
 set banks [dict create]
 foreach macro [lsort -command $by_name $park_macros] {
   set bank [join [lrange [split [$macro getName] .] 0 end-3] .]
@@ -61,14 +65,15 @@ set macro_height [ord::dbu_to_microns [[[lindex $park_macros 0] getMaster] getHe
 set cluster_width [expr {4 * $macro_width + $pair_gap}]
 set x_start [expr {$x_middle - $crossing_gap - $cluster_width}]
 
-set band_north [expr {($y_north + $slice_height + [ord::dbu_to_microns [$core yMax]]) / 2.0}]
-set band_south [expr {([ord::dbu_to_microns [$core yMin]] + $y_south) / 2.0}]
-foreach bank [lsort [dict keys $banks]] band_middle [list $band_north $band_south] {
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set y_bank_north [expr {$core_bottom + floor(($core_top - $macro_height - $core_bottom) / $y_grid) * $y_grid}]
+set y_bank_south $core_bottom
+foreach bank [lsort [dict keys $banks]] y [list $y_bank_north $y_bank_south] {
   set macros [dict get $banks $bank]
   if {[llength $macros] != 4} {
     utl::error FLW 923 "Expected four macros in $bank, found [llength $macros]"
   }
-  set y [expr {round(($band_middle - $macro_height / 2.0) / $y_grid) * $y_grid}]
   set x $x_start
   foreach macro $macros orientation {R0 MY R0 MY} {
     set x [expr {ceil($x / $site_width) * $site_width}]
