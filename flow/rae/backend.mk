@@ -12,12 +12,11 @@ export RAE_TIMING_SDC = $(RAE_ROOT)/constraints/rae_flow.sdc
 export HOLD_SLACK_MARGIN = 5
 export TNS_END_PERCENT ?= 5
 
-# Repair after the tree stops after this many iterations (clock_trunk.tcl), and global routing
-# adds none of its own, while the clock gates' enables fail by far more than repair can take.
-# On the second tree, setup repair took -670 to -390 ps in its first 30 iterations and to -266
-# in the next 150, at about three a minute, and the iteration limit did not stop it. The first
-# full pass of the top repairs only slew, capacitance and fanout, ahead of global routing, and
-# leaves setup and hold to the ECO stage on the routed database.
+# Repair after the tree stops after this many iterations (clock_trunk.tcl), and the flow's own
+# repair at global routing is off. On the second tree, setup repair in the tree's session took
+# -670 to -390 ps in its first 30 iterations and to -266 in the next 150, at about three a
+# minute, and the iteration limit did not stop it. Slew, setup and hold are repaired instead
+# in a fresh session ahead of global routing (grt_layers.tcl), where setup repair takes minutes.
 export TOP_REPAIR_ITERATIONS = 0
 export TOP_HOLD_BUFFER_PERCENT = 0
 export SKIP_INCREMENTAL_REPAIR = 1

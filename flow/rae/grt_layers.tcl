@@ -1,10 +1,18 @@
-# ELECTRICAL REPAIR
-# The clock tree stage repairs nothing on the top (backend.mk). The gate copies' enable nets
-# reach some 55 gates each, so slew, capacitance and fanout are repaired here, in a fresh
-# session, and the new buffers are legalized before routing. Hold follows (hold_fix.tcl).
+# ELECTRICAL AND SETUP REPAIR
+# The clock tree stage repairs nothing on the top (backend.mk). Slew, capacitance and fanout,
+# then setup, are repaired here, in a fresh session, and the new cells are legalized before
+# routing. Hold follows (hold_fix.tcl).
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design_helper
+
+# SETUP REPAIR
+# In this fresh session setup repair is quick: on the sixth placement's tree, repair_design took
+# setup from -510.0 to -166.0 ps in a minute, sizing and Vt swaps alone to -72.0 ps in five, and
+# one full round with buffering to -37.8 ps in one more (a probe on that database, 4 threads).
+# Sizing goes first so that buffers go only where sizing could not close the path.
+repair_timing -setup -sequence "vt_swap,sizeup,swap" -max_passes 3 -repair_tns 20
+repair_timing -setup -max_passes 3 -repair_tns 20
 detailed_placement
 source $::env(RAE_FLOW)/rae/hold_fix.tcl
 check_placement -verbose
