@@ -242,9 +242,19 @@ module rae_host_port
 
   assign r_capture = axi_rvalid && axi_rready;
 
+  // The beat registers load in every cycle in which a beat may be taken: while the register is
+  // empty (axi_rready) and a read is outstanding. A beat comes only for an outstanding read, so
+  // the beat taken is always loaded, and whatever else is loaded is never read, since the
+  // registers are read only while r_full is set. The gate's enable thus comes from flops alone:
+  // from axi_rvalid it had a wire along the east band to some 28 copies of the gate in front of
+  // the 384 data registers, and the placed top missed by 100 ps there (runs/top-seventh-placement).
+  logic r_load;
+
+  assign r_load = axi_rready && read_count != 5'd0;
+
   rae_clock_gate u_r_gate (
     .clk(clk),
-    .enable(r_capture),
+    .enable(r_load),
     .scan_en(scan_en),
     .gated_clk(r_data_clk)
   );
