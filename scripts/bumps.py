@@ -6,16 +6,16 @@ import sys
 
 # BUMP ARRAY
 # Each rail has a bump every 40 um in both directions, the two rails offset by 20 um in x and y.
-# A bump sits on an M9 strap of its own rail. The straps are 1.6 um wide at a 20 um pitch, VSS
-# centred at 6.16 um and VDD at 8.16 um (flow/rae/pdn.tcl on the top's core).
+# A bump sits on an M9 strap of its own rail. The straps are 2.0 um wide at a 10 um pitch, VSS
+# centred at 6.16 um and VDD at 8.56 um (flow/rae/pdn.tcl on the top's core).
 PITCH = 40.0
 PAD = 16.0
 POINTS_UNDER_PAD = (-6.0, 0.0, 6.0)
 RAILS = {
-    "VDD": {"x0": 8.16, "y0": 20.0},
+    "VDD": {"x0": 8.56, "y0": 20.0},
     "VSS": {"x0": 26.16, "y0": 40.0},
 }
-DIE = (392.904, 281.88)
+DIE = (393.012, 281.88)
 MARGIN = PAD / 2 + 2.0
 
 BEGIN = "# BUMPS (written by scripts/bumps.py)"

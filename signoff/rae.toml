@@ -65,6 +65,6 @@ reason = "every read is a single beat (length 0), so its one beat is always the 
 
 # BUMPS (written by scripts/bumps.py)
 [power]
-sources.VDD = [["M9", 8.16, 14.00], ["M9", 8.16, 20.00], ["M9", 8.16, 26.00], ["M9", 8.16, 54.00], ["M9", 8.16, 60.00], ["M9", 8.16, 66.00], ["M9", 8.16, 94.00], ["M9", 8.16, 100.00], ["M9", 8.16, 106.00], ["M9", 8.16, 134.00], ["M9", 8.16, 140.00], ["M9", 8.16, 146.00], ["M9", 8.16, 174.00], ["M9", 8.16, 180.00], ["M9", 8.16, 186.00], ["M9", 8.16, 214.00], ["M9", 8.16, 220.00], ["M9", 8.16, 226.00], ["M9", 8.16, 254.00], ["M9", 8.16, 260.00], ["M9", 8.16, 266.00], ["M9", 48.16, 14.00], ["M9", 48.16, 20.00], ["M9", 48.16, 26.00], ["M9", 48.16, 54.00], ["M9", 48.16, 60.00], ["M9", 48.16, 66.00], ["M9", 48.16, 94.00], ["M9", 48.16, 100.00], ["M9", 48.16, 106.00], ["M9", 48.16, 134.00], ["M9", 48.16, 140.00], ["M9", 48.16, 146.00], ["M9", 48.16, 174.00], ["M9", 48.16, 180.00], ["M9", 48.16, 186.00], ["M9", 48.16, 214.00], ["M9", 48.16, 220.00], ["M9", 48.16, 226.00], ["M9", 48.16, 254.00], ["M9", 48.16, 260.00], ["M9", 48.16, 266.00], ["M9", 88.16, 14.00], ["M9", 88.16, 20.00], ["M9", 88.16, 26.00], ["M9", 88.16, 54.00], ["M9", 88.16, 60.00], ["M9", 88.16, 66.00], ["M9", 88.16, 94.00], ["M9", 88.16, 100.00], ["M9", 88.16, 106.00], ["M9", 88.16, 134.00], ["M9", 88.16, 140.00], ["M9", 88.16, 146.00], ["M9", 88.16, 174.00], ["M9", 88.16, 180.00], ["M9", 88.16, 186.00], ["M9", 88.16, 214.00], ["M9", 88.16, 220.00], ["M9", 88.16, 226.00], ["M9", 88.16, 254.00], ["M9", 88.16, 260.00], ["M9", 88.16, 266.00], ["M9", 128.16, 14.00], ["M9", 128.16, 20.00], ["M9", 128.16, 26.00], ["M9", 128.16, 54.00], ["M9", 128.16, 60.00], ["M9", 128.16, 66.00], ["M9", 128.16, 94.00], ["M9", 128.16, 100.00], ["M9", 128.16, 106.00], ["M9", 128.16, 134.00], ["M9", 128.16, 140.00], ["M9", 128.16, 146.00], ["M9", 128.16, 174.00], ["M9", 128.16, 180.00], ["M9", 128.16, 186.00], ["M9", 128.16, 214.00], ["M9", 128.16, 220.00], ["M9", 128.16, 226.00], ["M9", 128.16, 254.00], ["M9", 128.16, 260.00], ["M9", 128.16, 266.00], ["M9", 168.16, 14.00], ["M9", 168.16, 20.00], ["M9", 168.16, 26.00], ["M9", 168.16, 54.00], ["M9", 168.16, 60.00], ["M9", 168.16, 66.00], ["M9", 168.16, 94.00], ["M9", 168.16, 100.00], ["M9", 168.16, 106.00], ["M9", 168.16, 134.00], ["M9", 168.16, 140.00], ["M9", 168.16, 146.00], ["M9", 168.16, 174.00], ["M9", 168.16, 180.00], ["M9", 168.16, 186.00], ["M9", 168.16, 214.00], ["M9", 168.16, 220.00], ["M9", 168.16, 226.00], ["M9", 168.16, 254.00], ["M9", 168.16, 260.00], ["M9", 168.16, 266.00], ["M9", 208.16, 14.00], ["M9", 208.16, 20.00], ["M9", 208.16, 26.00], ["M9", 208.16, 54.00], ["M9", 208.16, 60.00], ["M9", 208.16, 66.00], ["M9", 208.16, 94.00], ["M9", 208.16, 100.00], ["M9", 208.16, 106.00], ["M9", 208.16, 134.00], ["M9", 208.16, 140.00], ["M9", 208.16, 146.00], ["M9", 208.16, 174.00], ["M9", 208.16, 180.00], ["M9", 208.16, 186.00], ["M9", 208.16, 214.00], ["M9", 208.16, 220.00], ["M9", 208.16, 226.00], ["M9", 208.16, 254.00], ["M9", 208.16, 260.00], ["M9", 208.16, 266.00], ["M9", 248.16, 14.00], ["M9", 248.16, 20.00], ["M9", 248.16, 26.00], ["M9", 248.16, 54.00], ["M9", 248.16, 60.00], ["M9", 248.16, 66.00], ["M9", 248.16, 94.00], ["M9", 248.16, 100.00], ["M9", 248.16, 106.00], ["M9", 248.16, 134.00], ["M9", 248.16, 140.00], ["M9", 248.16, 146.00], ["M9", 248.16, 174.00], ["M9", 248.16, 180.00], ["M9", 248.16, 186.00], ["M9", 248.16, 214.00], ["M9", 248.16, 220.00], ["M9", 248.16, 226.00], ["M9", 248.16, 254.00], ["M9", 248.16, 260.00], ["M9", 248.16, 266.00], ["M9", 288.16, 14.00], ["M9", 288.16, 20.00], ["M9", 288.16, 26.00], ["M9", 288.16, 54.00], ["M9", 288.16, 60.00], ["M9", 288.16, 66.00], ["M9", 288.16, 94.00], ["M9", 288.16, 100.00], ["M9", 288.16, 106.00], ["M9", 288.16, 134.00], ["M9", 288.16, 140.00], ["M9", 288.16, 146.00], ["M9", 288.16, 174.00], ["M9", 288.16, 180.00], ["M9", 288.16, 186.00], ["M9", 288.16, 214.00], ["M9", 288.16, 220.00], ["M9", 288.16, 226.00], ["M9", 288.16, 254.00], ["M9", 288.16, 260.00], ["M9", 288.16, 266.00], ["M9", 328.16, 14.00], ["M9", 328.16, 20.00], ["M9", 328.16, 26.00], ["M9", 328.16, 54.00], ["M9", 328.16, 60.00], ["M9", 328.16, 66.00], ["M9", 328.16, 94.00], ["M9", 328.16, 100.00], ["M9", 328.16, 106.00], ["M9", 328.16, 134.00], ["M9", 328.16, 140.00], ["M9", 328.16, 146.00], ["M9", 328.16, 174.00], ["M9", 328.16, 180.00], ["M9", 328.16, 186.00], ["M9", 328.16, 214.00], ["M9", 328.16, 220.00], ["M9", 328.16, 226.00], ["M9", 328.16, 254.00], ["M9", 328.16, 260.00], ["M9", 328.16, 266.00], ["M9", 368.16, 14.00], ["M9", 368.16, 20.00], ["M9", 368.16, 26.00], ["M9", 368.16, 54.00], ["M9", 368.16, 60.00], ["M9", 368.16, 66.00], ["M9", 368.16, 94.00], ["M9", 368.16, 100.00], ["M9", 368.16, 106.00], ["M9", 368.16, 134.00], ["M9", 368.16, 140.00], ["M9", 368.16, 146.00], ["M9", 368.16, 174.00], ["M9", 368.16, 180.00], ["M9", 368.16, 186.00], ["M9", 368.16, 214.00], ["M9", 368.16, 220.00], ["M9", 368.16, 226.00], ["M9", 368.16, 254.00], ["M9", 368.16, 260.00], ["M9", 368.16, 266.00]]
+sources.VDD = [["M9", 8.56, 14.00], ["M9", 8.56, 20.00], ["M9", 8.56, 26.00], ["M9", 8.56, 54.00], ["M9", 8.56, 60.00], ["M9", 8.56, 66.00], ["M9", 8.56, 94.00], ["M9", 8.56, 100.00], ["M9", 8.56, 106.00], ["M9", 8.56, 134.00], ["M9", 8.56, 140.00], ["M9", 8.56, 146.00], ["M9", 8.56, 174.00], ["M9", 8.56, 180.00], ["M9", 8.56, 186.00], ["M9", 8.56, 214.00], ["M9", 8.56, 220.00], ["M9", 8.56, 226.00], ["M9", 8.56, 254.00], ["M9", 8.56, 260.00], ["M9", 8.56, 266.00], ["M9", 48.56, 14.00], ["M9", 48.56, 20.00], ["M9", 48.56, 26.00], ["M9", 48.56, 54.00], ["M9", 48.56, 60.00], ["M9", 48.56, 66.00], ["M9", 48.56, 94.00], ["M9", 48.56, 100.00], ["M9", 48.56, 106.00], ["M9", 48.56, 134.00], ["M9", 48.56, 140.00], ["M9", 48.56, 146.00], ["M9", 48.56, 174.00], ["M9", 48.56, 180.00], ["M9", 48.56, 186.00], ["M9", 48.56, 214.00], ["M9", 48.56, 220.00], ["M9", 48.56, 226.00], ["M9", 48.56, 254.00], ["M9", 48.56, 260.00], ["M9", 48.56, 266.00], ["M9", 88.56, 14.00], ["M9", 88.56, 20.00], ["M9", 88.56, 26.00], ["M9", 88.56, 54.00], ["M9", 88.56, 60.00], ["M9", 88.56, 66.00], ["M9", 88.56, 94.00], ["M9", 88.56, 100.00], ["M9", 88.56, 106.00], ["M9", 88.56, 134.00], ["M9", 88.56, 140.00], ["M9", 88.56, 146.00], ["M9", 88.56, 174.00], ["M9", 88.56, 180.00], ["M9", 88.56, 186.00], ["M9", 88.56, 214.00], ["M9", 88.56, 220.00], ["M9", 88.56, 226.00], ["M9", 88.56, 254.00], ["M9", 88.56, 260.00], ["M9", 88.56, 266.00], ["M9", 128.56, 14.00], ["M9", 128.56, 20.00], ["M9", 128.56, 26.00], ["M9", 128.56, 54.00], ["M9", 128.56, 60.00], ["M9", 128.56, 66.00], ["M9", 128.56, 94.00], ["M9", 128.56, 100.00], ["M9", 128.56, 106.00], ["M9", 128.56, 134.00], ["M9", 128.56, 140.00], ["M9", 128.56, 146.00], ["M9", 128.56, 174.00], ["M9", 128.56, 180.00], ["M9", 128.56, 186.00], ["M9", 128.56, 214.00], ["M9", 128.56, 220.00], ["M9", 128.56, 226.00], ["M9", 128.56, 254.00], ["M9", 128.56, 260.00], ["M9", 128.56, 266.00], ["M9", 168.56, 14.00], ["M9", 168.56, 20.00], ["M9", 168.56, 26.00], ["M9", 168.56, 54.00], ["M9", 168.56, 60.00], ["M9", 168.56, 66.00], ["M9", 168.56, 94.00], ["M9", 168.56, 100.00], ["M9", 168.56, 106.00], ["M9", 168.56, 134.00], ["M9", 168.56, 140.00], ["M9", 168.56, 146.00], ["M9", 168.56, 174.00], ["M9", 168.56, 180.00], ["M9", 168.56, 186.00], ["M9", 168.56, 214.00], ["M9", 168.56, 220.00], ["M9", 168.56, 226.00], ["M9", 168.56, 254.00], ["M9", 168.56, 260.00], ["M9", 168.56, 266.00], ["M9", 208.56, 14.00], ["M9", 208.56, 20.00], ["M9", 208.56, 26.00], ["M9", 208.56, 54.00], ["M9", 208.56, 60.00], ["M9", 208.56, 66.00], ["M9", 208.56, 94.00], ["M9", 208.56, 100.00], ["M9", 208.56, 106.00], ["M9", 208.56, 134.00], ["M9", 208.56, 140.00], ["M9", 208.56, 146.00], ["M9", 208.56, 174.00], ["M9", 208.56, 180.00], ["M9", 208.56, 186.00], ["M9", 208.56, 214.00], ["M9", 208.56, 220.00], ["M9", 208.56, 226.00], ["M9", 208.56, 254.00], ["M9", 208.56, 260.00], ["M9", 208.56, 266.00], ["M9", 248.56, 14.00], ["M9", 248.56, 20.00], ["M9", 248.56, 26.00], ["M9", 248.56, 54.00], ["M9", 248.56, 60.00], ["M9", 248.56, 66.00], ["M9", 248.56, 94.00], ["M9", 248.56, 100.00], ["M9", 248.56, 106.00], ["M9", 248.56, 134.00], ["M9", 248.56, 140.00], ["M9", 248.56, 146.00], ["M9", 248.56, 174.00], ["M9", 248.56, 180.00], ["M9", 248.56, 186.00], ["M9", 248.56, 214.00], ["M9", 248.56, 220.00], ["M9", 248.56, 226.00], ["M9", 248.56, 254.00], ["M9", 248.56, 260.00], ["M9", 248.56, 266.00], ["M9", 288.56, 14.00], ["M9", 288.56, 20.00], ["M9", 288.56, 26.00], ["M9", 288.56, 54.00], ["M9", 288.56, 60.00], ["M9", 288.56, 66.00], ["M9", 288.56, 94.00], ["M9", 288.56, 100.00], ["M9", 288.56, 106.00], ["M9", 288.56, 134.00], ["M9", 288.56, 140.00], ["M9", 288.56, 146.00], ["M9", 288.56, 174.00], ["M9", 288.56, 180.00], ["M9", 288.56, 186.00], ["M9", 288.56, 214.00], ["M9", 288.56, 220.00], ["M9", 288.56, 226.00], ["M9", 288.56, 254.00], ["M9", 288.56, 260.00], ["M9", 288.56, 266.00], ["M9", 328.56, 14.00], ["M9", 328.56, 20.00], ["M9", 328.56, 26.00], ["M9", 328.56, 54.00], ["M9", 328.56, 60.00], ["M9", 328.56, 66.00], ["M9", 328.56, 94.00], ["M9", 328.56, 100.00], ["M9", 328.56, 106.00], ["M9", 328.56, 134.00], ["M9", 328.56, 140.00], ["M9", 328.56, 146.00], ["M9", 328.56, 174.00], ["M9", 328.56, 180.00], ["M9", 328.56, 186.00], ["M9", 328.56, 214.00], ["M9", 328.56, 220.00], ["M9", 328.56, 226.00], ["M9", 328.56, 254.00], ["M9", 328.56, 260.00], ["M9", 328.56, 266.00], ["M9", 368.56, 14.00], ["M9", 368.56, 20.00], ["M9", 368.56, 26.00], ["M9", 368.56, 54.00], ["M9", 368.56, 60.00], ["M9", 368.56, 66.00], ["M9", 368.56, 94.00], ["M9", 368.56, 100.00], ["M9", 368.56, 106.00], ["M9", 368.56, 134.00], ["M9", 368.56, 140.00], ["M9", 368.56, 146.00], ["M9", 368.56, 174.00], ["M9", 368.56, 180.00], ["M9", 368.56, 186.00], ["M9", 368.56, 214.00], ["M9", 368.56, 220.00], ["M9", 368.56, 226.00], ["M9", 368.56, 254.00], ["M9", 368.56, 260.00], ["M9", 368.56, 266.00]]
 sources.VSS = [["M9", 26.16, 34.00], ["M9", 26.16, 40.00], ["M9", 26.16, 46.00], ["M9", 26.16, 74.00], ["M9", 26.16, 80.00], ["M9", 26.16, 86.00], ["M9", 26.16, 114.00], ["M9", 26.16, 120.00], ["M9", 26.16, 126.00], ["M9", 26.16, 154.00], ["M9", 26.16, 160.00], ["M9", 26.16, 166.00], ["M9", 26.16, 194.00], ["M9", 26.16, 200.00], ["M9", 26.16, 206.00], ["M9", 26.16, 234.00], ["M9", 26.16, 240.00], ["M9", 26.16, 246.00], ["M9", 66.16, 34.00], ["M9", 66.16, 40.00], ["M9", 66.16, 46.00], ["M9", 66.16, 74.00], ["M9", 66.16, 80.00], ["M9", 66.16, 86.00], ["M9", 66.16, 114.00], ["M9", 66.16, 120.00], ["M9", 66.16, 126.00], ["M9", 66.16, 154.00], ["M9", 66.16, 160.00], ["M9", 66.16, 166.00], ["M9", 66.16, 194.00], ["M9", 66.16, 200.00], ["M9", 66.16, 206.00], ["M9", 66.16, 234.00], ["M9", 66.16, 240.00], ["M9", 66.16, 246.00], ["M9", 106.16, 34.00], ["M9", 106.16, 40.00], ["M9", 106.16, 46.00], ["M9", 106.16, 74.00], ["M9", 106.16, 80.00], ["M9", 106.16, 86.00], ["M9", 106.16, 114.00], ["M9", 106.16, 120.00], ["M9", 106.16, 126.00], ["M9", 106.16, 154.00], ["M9", 106.16, 160.00], ["M9", 106.16, 166.00], ["M9", 106.16, 194.00], ["M9", 106.16, 200.00], ["M9", 106.16, 206.00], ["M9", 106.16, 234.00], ["M9", 106.16, 240.00], ["M9", 106.16, 246.00], ["M9", 146.16, 34.00], ["M9", 146.16, 40.00], ["M9", 146.16, 46.00], ["M9", 146.16, 74.00], ["M9", 146.16, 80.00], ["M9", 146.16, 86.00], ["M9", 146.16, 114.00], ["M9", 146.16, 120.00], ["M9", 146.16, 126.00], ["M9", 146.16, 154.00], ["M9", 146.16, 160.00], ["M9", 146.16, 166.00], ["M9", 146.16, 194.00], ["M9", 146.16, 200.00], ["M9", 146.16, 206.00], ["M9", 146.16, 234.00], ["M9", 146.16, 240.00], ["M9", 146.16, 246.00], ["M9", 186.16, 34.00], ["M9", 186.16, 40.00], ["M9", 186.16, 46.00], ["M9", 186.16, 74.00], ["M9", 186.16, 80.00], ["M9", 186.16, 86.00], ["M9", 186.16, 114.00], ["M9", 186.16, 120.00], ["M9", 186.16, 126.00], ["M9", 186.16, 154.00], ["M9", 186.16, 160.00], ["M9", 186.16, 166.00], ["M9", 186.16, 194.00], ["M9", 186.16, 200.00], ["M9", 186.16, 206.00], ["M9", 186.16, 234.00], ["M9", 186.16, 240.00], ["M9", 186.16, 246.00], ["M9", 226.16, 34.00], ["M9", 226.16, 40.00], ["M9", 226.16, 46.00], ["M9", 226.16, 74.00], ["M9", 226.16, 80.00], ["M9", 226.16, 86.00], ["M9", 226.16, 114.00], ["M9", 226.16, 120.00], ["M9", 226.16, 126.00], ["M9", 226.16, 154.00], ["M9", 226.16, 160.00], ["M9", 226.16, 166.00], ["M9", 226.16, 194.00], ["M9", 226.16, 200.00], ["M9", 226.16, 206.00], ["M9", 226.16, 234.00], ["M9", 226.16, 240.00], ["M9", 226.16, 246.00], ["M9", 266.16, 34.00], ["M9", 266.16, 40.00], ["M9", 266.16, 46.00], ["M9", 266.16, 74.00], ["M9", 266.16, 80.00], ["M9", 266.16, 86.00], ["M9", 266.16, 114.00], ["M9", 266.16, 120.00], ["M9", 266.16, 126.00], ["M9", 266.16, 154.00], ["M9", 266.16, 160.00], ["M9", 266.16, 166.00], ["M9", 266.16, 194.00], ["M9", 266.16, 200.00], ["M9", 266.16, 206.00], ["M9", 266.16, 234.00], ["M9", 266.16, 240.00], ["M9", 266.16, 246.00], ["M9", 306.16, 34.00], ["M9", 306.16, 40.00], ["M9", 306.16, 46.00], ["M9", 306.16, 74.00], ["M9", 306.16, 80.00], ["M9", 306.16, 86.00], ["M9", 306.16, 114.00], ["M9", 306.16, 120.00], ["M9", 306.16, 126.00], ["M9", 306.16, 154.00], ["M9", 306.16, 160.00], ["M9", 306.16, 166.00], ["M9", 306.16, 194.00], ["M9", 306.16, 200.00], ["M9", 306.16, 206.00], ["M9", 306.16, 234.00], ["M9", 306.16, 240.00], ["M9", 306.16, 246.00], ["M9", 346.16, 34.00], ["M9", 346.16, 40.00], ["M9", 346.16, 46.00], ["M9", 346.16, 74.00], ["M9", 346.16, 80.00], ["M9", 346.16, 86.00], ["M9", 346.16, 114.00], ["M9", 346.16, 120.00], ["M9", 346.16, 126.00], ["M9", 346.16, 154.00], ["M9", 346.16, 160.00], ["M9", 346.16, 166.00], ["M9", 346.16, 194.00], ["M9", 346.16, 200.00], ["M9", 346.16, 206.00], ["M9", 346.16, 234.00], ["M9", 346.16, 240.00], ["M9", 346.16, 246.00]]
 # END OF BUMPS

@@ -9,14 +9,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # which join the slices' M6 pins; an M8 and M9 mesh that carries power only, whose M9 straps
 # are the supply pins. The M6 to M7 and M8 to M9 vias get a cut pitch, since pdngen's default
 # arrays break the deck's via spacing.
+# Each park macro draws 7.5 mW in 281 um2, and its current reaches the bumps, 40 um apart, over
+# M8 and M9. With straps of 1.6 um at a 20 um pitch the macros dropped 3.49% from the bumps
+# (macros and slices alone), and sign-off read 3.74% on the routed top (runs/top-first-route);
+# with straps of 2.0 um (the layers' widest) at a 10 um pitch, 1.51%.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 0.4 -pitch 10.0 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 0.4 -pitch 10.0 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
