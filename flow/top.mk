@@ -13,13 +13,15 @@ $(eval $(call flow_stage,rae,place,rae_gp,,do-3_4_place_resized do-3_5_place_dp 
 # Each stage starts from the database that the stage before it saved, and the clock tree stage
 # carries the settings of all later stages. The tree allows for the slices' insertion delay,
 # so it waits for the routed slice's views, and the final stage merges the routed slice's GDS.
-# Detailed routing may take more threads (TOP_ROUTE_CORES in the environment).
+# Global and detailed routing may take more threads (TOP_GRT_CORES and TOP_ROUTE_CORES in the
+# environment): the global-route stage spends most of its time in two rounds of pin access.
 TOP_CTS_INPUTS := flow/rae/backend.mk flow/rae/scan_block_first.tcl flow/rae/gate_split.tcl flow/rae/cts.tcl flow/rae/clock_trunk.tcl flow/cts_repair.tcl
 TOP_FINAL_INPUTS := flow/rae/power_layers.tcl flow/final_timing.tcl
 TOP_ROUTE_CORES ?= 4
+TOP_GRT_CORES ?= 4
 
 $(eval $(call flow_stage,rae,cts,rae_place,$(TOP_CTS_INPUTS),do-4_1_cts do-4_cts))
-$(eval $(call flow_stage,rae,grt,rae_cts,flow/rae/grt_layers.tcl flow/rae/hold_fix.tcl flow/rae/grt_post.tcl,do-5_1_grt))
+$(eval $(call flow_stage,rae,grt,rae_cts,flow/rae/grt_layers.tcl flow/rae/hold_fix.tcl flow/rae/grt_post.tcl,do-5_1_grt NUM_CORES=$(TOP_GRT_CORES)))
 $(eval $(call flow_stage,rae,route,rae_grt,,do-5_2_route NUM_CORES=$(TOP_ROUTE_CORES)))
 $(eval $(call flow_stage,rae,final,rae_route,$(TOP_FINAL_INPUTS),do-5_3_fillcell do-5_route do-5_route.sdc \
   do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))

@@ -68,3 +68,39 @@ lead their top chains (``flow/rae/scan_block_first.tcl``)::
 
 These come before any repair, at placement parasitics: setup -313.1 ps against -502.5 ps on the
 sixth placement's tree, with the TNS down from -66,793.7 to -17,452.4 ps.
+
+Global route
+------------
+
+The global-route stage (``make top-grt``) with setup repair in its own session
+(``flow/rae/grt_layers.tcl``) and the list of long routes (``flow/rae/grt_post.tcl``)::
+
+    repair_design             Inserted 147 buffers in 65 nets                      51 s
+    repair_timing (sizing)    then one round with buffers: 29 endpoints left,
+                              Unable to repair all setup violations
+    hold fix                  Hold pass 0: 8930 endpoints under 8.0 ps, 5380 given delay cells
+                              Hold pass 1: 3588 endpoints under 8.0 ps, 52 given delay cells
+                              After the hold fix at slow: setup WNS -59.6 ps, hold WNS 12.7 ps
+                              After the hold fix at fast: setup WNS 102.1 ps, hold WNS 2.5 ps
+    pin access                21.0 min at 4 threads
+    global route (CUGR)       Total wire overflow: 217, Bottleneck: (2, 340, 392)
+    long routes               474 run more than 100 um and twice past their pins' half perimeter
+                              net27359   1181.6 um routed, 266.3 um half perimeter, 5 pins
+                              net23006   1005.5 um routed, 115.5 um half perimeter, 2 pins
+                              net26345    980.4 um routed, 146.2 um half perimeter, 2 pins
+
+The guides of the twenty longest (read from ``5_1_grt.odb``) run round the die. Most join two
+points of the south band at y 53 to 55 um, between x 75 to 113 um and x 194 to 228 um (feed
+rows of slice 3 and their repeaters, ``u_slice3/in_data[115]`` among them): the direct route
+passes the south bank at x 138 to 182 um, where the corridor above the macros is 20.5 um. Others
+join the west column at x 47 to 49 um to the vertical channel at x 194 to 195 um, at y 80 to
+85 um, which the 10 um horizontal channel should carry, and the fill acknowledgements
+(``fill_ack_entry``) reach all four slices from one driver.
+
+Diagnosis. Standing against the edge, the banks leave one corridor of about 20 um where they
+stood in the middle with two of 10 and 10.7 um: the band's height for east-west wiring over the
+bank's 43.5 um is no greater than before. Since M7 runs north-south and the slices hold M1 to
+M6, the two bands and the horizontal channel are the top's only east-west routes, and they are
+short of tracks at the banks and in the channel. This database was not routed further; the next
+placement lays the macros flat (8.4 um of the band's height instead of 33.6) and widens the
+channels to 11.9 um.

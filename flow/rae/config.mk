@@ -41,7 +41,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 0.714
 export CORE_MARGIN = 2.16
-export SLICE_CHANNEL = 10
+# Channels just under the limit of 12 um: the horizontal one is the only east-west route
+# between the bands, and at 10 um the global router sent nets from the west column to the
+# vertical channel round the die (runs/top-seventh-placement).
+export SLICE_CHANNEL = 11.9
 export PRE_FLOORPLAN_TCL = $(RAE_FLOW)/rae/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(RAE_FLOW)/rae/macros.tcl
 export MACRO_PLACE_HALO = 2 2

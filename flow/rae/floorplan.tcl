@@ -7,7 +7,7 @@ source $::env(RAE_FLOW)/scan_swap.tcl
 # OUTLINE
 # Cells, park macros and the four slices over the core, as CORE_UTILIZATION counts them, with
 # the scan flops that the swap above has just put in. The core is about 1.4:1. Each band around
-# the 2 x 2 slice grid must hold a park macro on end, so a core too small for that grows, and the
+# the 2 x 2 slice grid must hold a park macro by its longer side, so a core too small for that grows, and the
 # utilization falls below the target.
 eliminate_dead_logic
 set block [ord::get_db_block]
