@@ -100,6 +100,26 @@ the global router's overflow after routing. DRC is the detailed router's count.
      - not routed
      - 57,273 and 9,131 taps, slices and macros included
      - 
+   * - :doc:`top-seventh-placement`
+     - ``rae``
+     - placement (commit bcb2efd, park macros on end against the edge)
+     - -100.0
+     - -2,813.9
+     - -8.3 (ideal clock)
+     - 0.10 (target)
+     - not routed
+     - 59,355 and 12,935 fixed (taps, slices and macros)
+     - 
+   * - :doc:`top-seventh-placement`
+     - ``rae``
+     - clock tree, slew, setup and hold repair (placement parasitics), global route
+     - -59.6
+     - 0.0
+     - +2.5
+     - 217 (global route, CUGR); 474 nets routed round
+     - not routed
+     - 
+     - 
    * - :doc:`top-first-clock-tree`
      - ``rae``
      - clock tree, repair (second try)

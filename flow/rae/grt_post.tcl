@@ -13,7 +13,7 @@ gets $stream
 while {[gets $stream line] >= 0} {
   if {[llength $line] != 4 || [lindex $line 0] ne "grt:"} {
     close $stream
-    utl::error FLW 961 "Unread line in $wire_file: $line"
+    utl::error FLW 601 "Unread line in $wire_file: $line"
   }
   lassign $line tool name length pins
   set net [$block findNet $name]
@@ -45,7 +45,7 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 if {$routed == 0} {
-  utl::error FLW 962 "No routed signal net read from $wire_file"
+  utl::error FLW 602 "No routed signal net read from $wire_file"
 }
 set detours [lsort -real -decreasing -index 0 $detours]
 set long 0
@@ -55,10 +55,10 @@ foreach detour $detours {
     incr long
   }
 }
-utl::info FLW 963 [format "Global routes of %d signal nets read; %d run more than 100 um and twice past their pins' half perimeter" $routed $long]
+utl::info FLW 603 [format "Global routes of %d signal nets read; %d run more than 100 um and twice past their pins' half perimeter" $routed $long]
 foreach detour [lrange $detours 0 19] {
   lassign $detour excess name length span pins
-  utl::info FLW 964 [format "  %-50s %8.1f um routed, %7.1f um half perimeter, %d pins" $name $length $span $pins]
+  utl::info FLW 604 [format "  %-50s %8.1f um routed, %7.1f um half perimeter, %d pins" $name $length $span $pins]
 }
 
 # DETAILED ROUTE LAYERS

@@ -38,7 +38,7 @@ set block [ord::get_db_block]
 set report_name $::env(RESULTS_DIR)/scan_chains.rpt
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 if {$buffer_master eq "NULL"} {
-  utl::error FLW 980 "Scan segments: no BUFx2_ASAP7_75t_R master"
+  utl::error FLW 610 "Scan segments: no BUFx2_ASAP7_75t_R master"
 }
 set turned 0
 set buffers 0
@@ -53,12 +53,12 @@ foreach line $lines {
     continue
   }
   if {![regexp {^(.*)/scan_in\[(\d+)\]$} $through -> instance_name block_chain]} {
-    utl::error FLW 981 "Scan segments: unread block pin $through in $report_name"
+    utl::error FLW 611 "Scan segments: unread block pin $through in $report_name"
   }
   set instance [$block findInst $instance_name]
   set first_flop [$block findInst $first]
   if {$instance eq "NULL" || $first_flop eq "NULL"} {
-    utl::error FLW 982 "Scan segments: chain $chain names $instance_name or $first, not in the design"
+    utl::error FLW 612 "Scan segments: chain $chain names $instance_name or $first, not in the design"
   }
   set block_in [$instance findITerm "scan_in\[$block_chain\]"]
   set block_out [$instance findITerm "scan_out\[$block_chain\]"]
@@ -68,10 +68,10 @@ foreach line $lines {
   set out_net [$block_out getNet]
   set port [scan_first_port_load $out_net]
   if {$port eq "NULL" || [$port getName] ne "scan_out\[$chain\]"} {
-    utl::error FLW 983 "Scan segments: $instance_name/scan_out\[$block_chain\] does not reach scan_out\[$chain\]"
+    utl::error FLW 613 "Scan segments: $instance_name/scan_out\[$block_chain\] does not reach scan_out\[$chain\]"
   }
   if {[$tail_net getFirstOutput] eq "NULL"} {
-    utl::error FLW 984 "Scan segments: the net into $through has no driver"
+    utl::error FLW 614 "Scan segments: the net into $through has no driver"
   }
 
   # The slice's scan_in pin back on the scan_in port's net, and its scan_out pin on the run.
@@ -106,7 +106,7 @@ foreach line $lines {
   }
   incr turned
 }
-utl::info FLW 985 "Scan segments: $turned slice chains now lead their chains, $buffers new scan_out buffers"
+utl::info FLW 615 "Scan segments: $turned slice chains now lead their chains, $buffers new scan_out buffers"
 if {$buffers} {
   detailed_placement
 }
