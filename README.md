@@ -88,8 +88,11 @@ the slice's final one), `make slice-views`, `make top-place`, `make top-grt`, `m
 `make scan-shift-top-final`, `make flat-timing`, `make model` (the Murphi models, outside CI),
 `make lane-unit`, `make fourstate`. Each flow stage is redone when the content of its inputs
 changes, and `FLOW_BUILD` in the environment moves the whole build. `SLICE_ROUTE_CORES` and
-`TOP_ROUTE_CORES` in the environment give detailed routing more threads (4 by default); the
-runs in runs/ name the count they used.
+`TOP_ROUTE_CORES` in the environment give detailed routing more threads, and `TOP_GRT_CORES`
+the top's global-route stage, whose pin access takes most of it (4 by default); the runs in
+runs/ name the count they used. `scripts/module_equiv.sh REVISION MODULE` proves a module equal,
+cycle for cycle, to its version at an earlier commit, for RTL changes after the freeze that only
+restructure logic.
 
 `scripts/bumps.py` writes the top's bump feed points into `signoff/rae.toml`, from the bump
 array that doc/plan.rst gives.
@@ -103,7 +106,9 @@ module, Python 3, and rumur (Debian package) for `make model`.
 | check | seen to fail on |
 |---|---|
 | `scripts/cell_usage.py` (banned cells, SLVT share) | a copy of a netlist with NAND4xp25, AOI31xp33 and DLLx1 put in (3 banned instances, exit 1), and a scratch netlist at 41.5% SLVT |
-| `scripts/check_floorplan.tcl` (utilization, keep-outs, pin sides and layers, macro and slice orientation, channels, scan flops and chain lengths, routing layers) | a run with `IO_PLACER_V=M4` and `CORE_UTILIZATION=25` (three items failed), and a database without its chain report |
+| `scripts/check_floorplan.tcl` (utilization, keep-outs, pin sides and layers, macro and slice orientation, channels, scan flops and chain lengths, routing layers) | a run with `IO_PLACER_V=M4` and `CORE_UTILIZATION=25` (three items failed), a database without its chain report, and the seventh placement, whose park macros stand on end (`macros:park_banks`) |
+| `scripts/module_equiv.sh` (a module against its version at an earlier commit) | dispatch with the barrier's entry register loaded from the barrier's eligibility instead of the pick (8 points unproven) |
+| long-route list of the top's global-route stage (`flow/rae/grt_post.tcl`) | a wire-length file with one line it cannot read (the stage stops with an error) |
 | `scripts/scan_shift` (shift through every chain of a netlist at 100 MHz, inversions counted) | a slice netlist with one SI pin moved to skip a flop (chain 3: 61 bits wrong), the same on a top flop (chain 17), a chain report one flop short, a missing netlist |
 | `scripts/flat_timing.tcl` (both levels' final netlists and SPEF, each slice copy by path) | a missing top netlist (exit 1); on the routed top its first run stopped on two faults of its own, since fixed |
 | `scripts/ir_split.py` (slice and top drops against their shares of 3%) | a missing report (exit 1), and the routed top's drop (exit 1, 4.50% against 3%) |
