@@ -60,12 +60,32 @@ if {[dict size $banks] != 2} {
 set x_grid 0.432
 set y_grid 2.16
 set crossing_gap 15.0
-set macro_gap 4.32
+# The macros repeat every 43.2 um, a multiple of the M7 strap pitch (5.4 um, pdn.tcl), so each
+# sits alike under the straps. Each row starts where neither end of a macro's pin edge lies
+# under an M7 pair (its VSS and VDD straps cover 2.888 to 4.072 um past each multiple of 5.4 um
+# from the die's origin): under one, the supply vias above the corner pin left rdata_out[0] of
+# the first macro of each bank without an access point (DRT-0073, eighth placement).
+set macro_gap 9.6
+set m7_pitch 5.4
+set m7_pair {2.888 4.072}
 # Turned by 90 degrees, a macro's width is its master's height and the other way round.
 set macro_length [ord::dbu_to_microns [[[lindex $park_macros 0] getMaster] getHeight]]
 set macro_depth [ord::dbu_to_microns [[[lindex $park_macros 0] getMaster] getWidth]]
 set row_length [expr {4 * $macro_length + 3 * $macro_gap}]
 set x_start [expr {$x_middle - $crossing_gap - $row_length}]
+
+proc under_m7_pair {x pitch pair} {
+  set phase [expr {$x - floor($x / $pitch) * $pitch}]
+  return [expr {$phase > [lindex $pair 0] - 0.2 && $phase < [lindex $pair 1] + 0.2}]
+}
+set x_start [expr {floor($x_start / $x_grid) * $x_grid}]
+set tries 0
+while {[under_m7_pair $x_start $m7_pitch $m7_pair] || [under_m7_pair [expr {$x_start + $macro_length}] $m7_pitch $m7_pair]} {
+  set x_start [expr {$x_start + $x_grid}]
+  if {[incr tries] > 25} {
+    utl::error FLW 925 "No start for the park macro rows clear of the M7 straps"
+  }
+}
 
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_top [ord::dbu_to_microns [$core yMax]]
@@ -82,7 +102,7 @@ foreach bank [lsort [dict keys $banks]] y [list $y_bank_north $y_bank_south] ori
   # an unturned macro.
   set x $x_start
   foreach macro $macros {
-    set x [expr {ceil($x / $x_grid) * $x_grid}]
+    set x [expr {round($x / $x_grid) * $x_grid}]
     $macro setOrient $orientation
     $macro setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $macro setPlacementStatus FIRM
