@@ -120,6 +120,26 @@ the global router's overflow after routing. DRC is the detailed router's count.
      - not routed
      - 
      - 
+   * - :doc:`top-eighth-placement`
+     - ``rae``
+     - placement (commit 66a3d94, park macros flat, channels 11.9 um)
+     - -109.1
+     - -983.7
+     - -10.9 (ideal clock)
+     - 0.10 (target)
+     - not routed
+     - 59,589 and 12,318 fixed (taps, slices and macros)
+     - 
+   * - :doc:`top-eighth-placement`
+     - ``rae``
+     - clock tree, slew, setup and hold repair (placement parasitics); pin access failed
+     - -62.8
+     - 
+     - -30.9
+     - not reached (DRT-0073 on two macro pins)
+     - not routed
+     - 
+     - 
    * - :doc:`top-first-clock-tree`
      - ``rae``
      - clock tree, repair (second try)

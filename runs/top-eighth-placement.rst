@@ -50,3 +50,37 @@ buffered wire in all. The feeder's row output is a select of its sources, not a 
 the park bank's flag and the row share one cycle with two band crossings. Registering the
 feeder's row output costs a cycle of the resident latency (18 of 20 cycles now), and has not
 been done. The placed setup is 53 ps short of the goal of about -56 ps.
+
+Clock tree and global route
+---------------------------
+
+The tree stage (``make top-cts``)::
+
+    Registers at SS from 486.4 to 587.8 ps, nine in ten from 507.8 to 538.4 (mean 525.0)
+    slow: registers at 524.9 ps, slice registers at 536.6 (+11.7)
+    fast: registers at 323.3 ps, slice registers at 332.8 (+9.4)
+    slow: setup WNS -302.1 ps, TNS -17986.6 ps, hold WNS -68.6 ps, TNS -45366.4 ps
+    fast: setup WNS -84.6 ps, TNS -248.9 ps, hold WNS -64.1 ps, TNS -47581.5 ps
+
+The global-route stage at 12 threads (``TOP_GRT_CORES=12 make top-grt``)::
+
+    repair_design             Inserted 140 buffers in 59 nets                      52 s
+    repair_timing             1,329 failing endpoints at first, 3 at the end,
+                              Unable to repair all setup violations
+    hold fix                  Hold pass 0: 8628 endpoints under 8.0 ps, 4876 given delay cells
+                              Hold pass 1: 3835 endpoints under 8.0 ps, 40 given delay cells,
+                              3795 left short for lack of setup slack
+                              After the hold fix at slow: setup WNS -62.8 ps, hold WNS -0.8 ps
+                              After the hold fix at fast: setup WNS 125.3 ps, hold WNS -30.9 ps,
+                              TNS -621.0 ps
+    pin access                [ERROR DRT-0073] No access point for
+                              g_park\[0\].u_park_bank.g_macro\[0\].u_sram.u_macro/rdata_out[0]
+                              (and the same pin of the south bank's first macro)
+
+Diagnosis. ``rdata_out[0]`` is the corner pin at one end of a turned macro's pin edge, beside
+the end of a supply stripe of the macro's own M4 grid. In the first macro of each bank an M7
+VSS strap of the top grid ran right over it, with its M6 to M7 vias and the macro grid's
+stacked vias from M4 to M6 at the same place; in the other three macros of each bank, which sit
+at other offsets under the 5.4 um strap pitch, the pin was reached. The next floorplan
+(commit 401e4d5) puts the macros 43.2 um apart, eight strap pitches, so that all four sit alike,
+and starts each row where neither end of a pin edge lies under an M7 pair.
