@@ -61,6 +61,10 @@ with the barrier's entry register loaded from the barrier's own eligibility inst
 pick, the same script fails on its eight bits, which differ when the entries' age order is
 not a strict order, a state that the ingress never makes.
 
+The change to the host port's read beat registers (commit 039c33f) was run the same way on its
+own checkout: the bench passes with the same figures, 28 of 30 mutants caught and 18 of 20 in
+control logic, the same four survivors. Coverage was not run on that checkout.
+
 The slice's own sign-off run draws its mutants from the slice's RTL alone and puts each one
 into all four slices of the top's bench. ``signoff run signoff/rae_slice.toml --only
 lock,design,bench,mutants`` on commit 8b24126 caught 28 of 30 (93.3%) and 19 of 20 in control

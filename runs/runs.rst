@@ -230,3 +230,12 @@ is listed here.
   unchanged: ``scripts/module_equiv.sh 3820bb9 rae_dispatch`` proves the module equal to its
   earlier version, and the bench, mutants and coverage give the figures of commit 3820bb9
   (doc/verification.rst).
+- Commit 039c33f loads the host port's read beat registers whenever a beat may be taken
+  (``axi_rready`` with a read outstanding) instead of when one is taken. The reason is the
+  seventh placement's worst path (runs/top-seventh-placement, -100.0 ps): ``axi_rvalid``, with
+  its input budget of 500 ps, ran along the east band to the 28 copies of the beat registers'
+  clock gate. A beat comes only for an outstanding read, and the registers are read only while
+  a beat is held, so the values at the ports are unchanged; the registers themselves load more
+  often, so the module is not equal register for register and was not put to
+  ``scripts/module_equiv.sh``. The bench passes with the same figures, with 28 of 30 mutants
+  and 18 of 20 in control logic caught, the same four survivors (doc/verification.rst).

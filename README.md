@@ -19,17 +19,31 @@ full: setup and hold are met at every corner, and two items stay open, nine cloc
 The top of RTL b21a821 is routed to GDS with no routing violation and run through `signoff` in
 full: it fails by 2,057 ps of setup at SS, because the global router sent the feed nets of the
 north band round the die past the park macros, and its hold misses by 81 ps at FF
-(runs/top-first-route). The RTL
-was frozen at commit b21a821. One change has been made since, for that report: commit 3820bb9
-registers the pick, and the top of that RTL places 102.2 ps short (runs/top-sixth-placement;
-the change and its reason are listed under RTL freeze in runs/runs.rst). What is open is listed below and in
-`signoff/pending`.
+(runs/top-first-route). That routed top is still the latest.
+
+Since then the top's floorplan and flow have changed, and no later top has been routed yet. The
+park macros first stood against the core's edge (seventh placement): the global route still
+sent 474 nets round the die, since the bands' corridor past the macros stayed about 20 um. They
+now lie flat in a row against the edge with their pins towards the slices, which leaves 43.5
+and 44.8 um of band for east-west wiring, and the channels are 11.9 um (eighth placement). The
+clock gates are split after global placement, setup is repaired in the global-route stage, the
+slices' scan chains lead their top chains, the top grid's M8 and M9 straps are denser, and the
+global-route stage lists the routes that run furthest past their pins. The eighth placement
+reaches -109.1 ps placed and -62.8 ps after the tree and repair (placement parasitics), and
+stopped in pin access on one corner pin of two park macros (runs/top-eighth-placement); the
+ninth, with the macros spaced to the M7 straps, was still being built when this was written.
+
+The RTL was frozen at commit b21a821. Three changes have been made since, each for a placement
+report: commit 3820bb9 registers dispatch's pick (a cycle of latency), commit 7b4d736 gives the
+pick its own copy of the launch register (proved equal to the earlier dispatch by
+`scripts/module_equiv.sh`), and commit 039c33f loads the host port's read beat registers from
+flops (runs/runs.rst, RTL freeze). What is open is listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 900 MHz, WNS >= 0 after sign-off | slice, sign-off after its ECO stage: setup WNS +5.4 ps; top, sign-off: -2,056.9 ps (RTL b21a821, commit ce70748); top of RTL 3820bb9 placed: -102.2 ps | runs/slice-eco-second-version, runs/top-first-route, runs/top-sixth-placement |
+| core clock at SS, 0.63 V, 100 C | 900 MHz, WNS >= 0 after sign-off | slice, sign-off after its ECO stage: setup WNS +5.4 ps; top, sign-off: -2,056.9 ps (RTL b21a821, commit ce70748); top of commit 66a3d94 placed: -109.1 ps, after the tree and repair -62.8 ps (placement parasitics) | runs/slice-eco-second-version, runs/top-first-route, runs/top-eighth-placement |
 | hold at FF | met | slice, sign-off: +2.7 ps; top, sign-off: -80.5 ps | runs/slice-eco-second-version, runs/top-first-route |
 | clock pin slew at TT | at most 60 ps | slice: 64.0 ps on 9 of 6,584 pins; top: 87.6 ps on 19 of 17,650 pins | runs/slice-eco-second-version, runs/top-first-route |
 | data pin slew | at most the Liberty limit, 0.32 ns | slice: 0.343 ns at FF on 31 loads of one net | runs/slice-eco-second-version |
@@ -41,9 +55,9 @@ the change and its reason are listed under RTL freeze in runs/runs.rst). What is
 | banned-cell instances | 0 at both levels | 0 (both final netlists) | `scripts/cell_usage.py`, runs/slice-second-route, runs/top-first-route |
 | SLVT share | <= 32% | slice 15.7%, top 6.5% (final netlists) | `scripts/cell_usage.py`, same runs |
 | starting utilization | slice 54%, top 52% | 53.9%, 52.0% | `scripts/check_floorplan.tcl`, same runs |
-| channels between slices | at most 12 um | 10.0 um | `scripts/check_floorplan.tcl`, runs/top-fifth-placement |
+| channels between slices | at most 12 um | 11.868 and 11.900 um (10.0 on the routed top) | `scripts/check_floorplan.tcl`, runs/top-eighth-placement |
 | scan chains | about 1,000 flops at most | slice 8 of at most 823, top 48 of at most 917 | `scan_chains.rpt` of the same runs |
-| placed cells | about 120,000 | about 235,000 (4 x 44,454 in the slices, 56,970 at the top) | runs/slice-second-route, runs/top-fifth-placement |
+| placed cells | about 120,000 | about 237,000 (4 x 44,454 in the slices, 59,589 at the top) | runs/slice-second-route, runs/top-eighth-placement |
 | static IR drop | at most 3% per rail (slice 1.0%, top 2.0%) | slice 0.76% (fed over its M6 pins); top 3.74% on VDD, 3.21% on VSS (bump feed points); IR split fails, 4.50% in all | `signoff run`, `scripts/ir_split.py`, runs/slice-eco-second-version, runs/top-first-route |
 | power | reported | slice 23.1 mW, top 176.4 mW with its slices, at TT on the `workload` run | `signoff run`, runs/slice-eco-second-version, runs/top-first-route |
 | scan shift | every chain shifts | slice: 8 chains pass; top with its slices: 48 chains pass (final netlists) | `scripts/scan_shift`, runs/slice-second-route, runs/top-first-route |
@@ -122,33 +136,35 @@ None of these faulty inputs is committed.
 
 ## Open items
 
-- The routed top of RTL b21a821 misses setup by 2,056.9 ps at sign-off. The global router kept
-  its overflow at 85 by sending the feed nets of the north band round the die (up to 980 um of
-  wire, 148 fF), since the park macros in the middle of the band leave a corridor of 10 um
-  under them (runs/top-first-route). The floorplan needs the macros at the bands' outer ends
-  or a wider corridor, and the feeders held beside their slices, and the global route's long
-  nets need reading before detailed routing. Its routed clock spreads the top's registers
-  from 402 to 700 ps at SS.
-- The sign-off run of the routed top also leaves open: hold (-80.5 ps at FF), slew and
-  capacitance on the detoured nets, port skew in park bank 1, static IR drop at the south park
-  macros (3.74%, limit 2%), the slices' scan inputs in the equivalence check, 147 constant
-  outputs and 3 unread inputs not yet listed with reasons, the slice LEF held in the top's
-  database, and a comparison with the RTL that differs on 2,445 registers for a cause not yet
-  found (`signoff/pending`). There is no ECO stage for the top yet.
-- Commit 3820bb9 registers dispatch's pick (a cycle of latency) and places the top 102.2 ps
-  short, led by dispatch's own barrier and record registers (runs/top-sixth-placement). That
-  placement has no clock tree or routing yet. `make` on this checkout builds the top from that
-  RTL; the routed top and its sign-off are of commit ce70748.
+- The routed top of RTL b21a821 misses setup by 2,056.9 ps at sign-off, its feed nets routed
+  round the die (runs/top-first-route). Its sign-off run also leaves open hold (-80.5 ps at FF),
+  slew and capacitance on the detoured nets, port skew in park bank 1, static IR drop at the
+  south park macros (3.74%, limit 2%), the slices' scan inputs in the equivalence check, the
+  slice LEF held in the top's database, and a comparison with the RTL that differs on 2,445
+  registers (`signoff/pending`). Since then: the constant outputs and unread inputs are listed
+  with their reasons (structure passes on that netlist), the slices' chains lead their top
+  chains, synthesis no longer re-encodes the feeders' registers, and the grid's M8 and M9
+  straps are denser; none of this has been through a routed sign-off run yet.
+- No top of the new floorplan has been routed. The eighth placement stopped in pin access on
+  a corner pin of two park macros; the ninth spaces the macros to the M7 straps. Its long-route
+  list from the global-route stage is to be read before detailed routing.
+- The placed top misses setup by 109.1 ps (goal about -56 ps), led by the park bank's replay
+  flag through the feeder's row select to slice 1, two band crossings in one cycle. Registering
+  the feeder's row output would cost a cycle of latency (18 of 20 now) and has not been done.
+  After the tree and the repair of the global-route stage the top reads -62.8 ps at SS and
+  -30.9 ps of hold at FF with placement parasitics (runs/top-eighth-placement). There is no
+  ECO stage for the routed top yet.
 - The slice's sign-off, after the second version of its ECO stage (commit e1c6dfe), meets
   setup (+5.4 ps) and hold (+2.7 ps), and leaves nine clock pins at 64.0 ps of slew at TT
   (limit 60) and 10 data pins at SS (31 at FF) up to 0.343 ns (limit 0.32), all loads of one
   101-load net (runs/slice-eco-second-version). Both need a routing ECO that splits the net.
 - Of the slice's own draw of mutants, 29 of 30 are caught (20 of 20 in control logic). The survivor,
   a stuck term of a park flag, changes nothing at the ports (doc/verification.rst).
-- Four mutants of the top's draw survive the bench on commit 3820bb9. Three change nothing at the
-  ports, and one (the write-back idle counter) shows only after 131,072 idle cycles, beyond the
-  bench's time budget. The fourth was set aside by the sign-off command on commit b21a821 and
-  counted as a survivor here because its proof left an empty log (doc/verification.rst).
+- Four mutants of the top's draw survive the bench on commits 3820bb9, 7b4d736 and 039c33f.
+  Three change nothing at the ports, and one (the write-back idle counter) shows only after
+  131,072 idle cycles, beyond the bench's time budget. The fourth was set aside by the sign-off
+  command on commit b21a821 and counted as a survivor since, because its proof left an empty
+  log (doc/verification.rst).
 - Detailed routing is slow: 127 minutes for the slice at 10 threads, 137 minutes for the top at 13.
 - The cell count is about twice the specification's estimate. The registers that the plan
   itself calls for, and combine lanes of about 11,300 cells each, set it. LANES stays at 2,
