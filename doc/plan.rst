@@ -442,15 +442,19 @@ north    40 um  north park bank, feeder muxes and row receivers, completion
 south    40 um  south park bank, feeder muxes and row receivers
 =======  =====  ==================================================================
 
-- North and south. A park bank is four macros, 33.4 x 33.6 um as a block. With 3 um of
-  keep-out on either side it needs 39.6 um, so the band is 40 um. The bank sits to one side of
+- North and south. The plan took a park bank as four macros on end, 33.4 x 33.6 um as a
+  block, which with 3 um of keep-out on either side needs 39.6 um, so the band was planned at
+  40 um. The bank sits to one side of
   the place where its band's row buses cross to the slice ports, so that the buses do not run
   over the macros, which block M1 to M4. The rest of the 237 um length holds the feeder muxes,
-  row receivers, park metadata and, in the north band, completion. The macros stand against
-  the core's outer edge, which leaves a corridor of 18.5 um (north) and 20.5 um (south)
-  between them and the slices for the band's east-west buses. Centred in the band they left
-  10 um there, and the global router sent the feed rows of slice 1 round the die
-  (runs/top-first-route).
+  row receivers, park metadata and, in the north band, completion. The macros lie flat in a
+  row against the core's outer edge (R90 in the north band, R270 in the south), 43.2 um apart,
+  with their pins towards the slices, which leaves 43.5 um (north) and 44.8 um (south) of band
+  between them and the slices for the east-west buses. The bands and the horizontal channel
+  are the top's only east-west routes, since M7 runs north-south over the slices. Standing on
+  end, centred in the band or against its edge, the banks left about 20 um, and the global
+  router sent hundreds of feed nets round the die (runs/top-first-route,
+  runs/top-seventh-placement).
 - West. The capture registers (577), the buffer (8 x 576) and the feed registers (4 x 576) are
   7,489 flops, 2,730 um2. At 52% over the band's 219 um they need 24 um, and decode, hash and
   the dispatch selection bring it to about 35 um.
@@ -461,11 +465,13 @@ south    40 um  south park bank, feeder muxes and row receivers
 - The 3.5 um and 2.5 um left between the bands and the grid are keep-out around the slice
   abstracts.
 
-Channels between the slices are 10 um, against a limit of 12 um. The vertical channel carries
-the clock trunk and its buffers, ``rst_n`` and ``scan_en``. The horizontal channel gives the
-control signals between the west and east bands about 360 horizontal tracks on M4 and M6,
-since the top cannot cross a slice horizontally. The 2 um below the limit allow for rounding
-when the slice outline is corrected.
+Channels between the slices are 11.9 um, against a limit of 12 um (10 um up to the seventh
+placement, where nets from the west column to the vertical channel were routed round the die).
+The vertical channel carries the clock trunk and its buffers, ``rst_n`` and ``scan_en``. The
+horizontal channel gives the control signals between the west and east bands about 430
+horizontal tracks on M4 and M6 (360 at 10 um), since the top cannot cross a slice
+horizontally. The 0.1 um below the limit allows for the rounding of the slices' placement
+(11.868 and 11.900 um measured).
 
 Pins and routing layers
 ~~~~~~~~~~~~~~~~~~~~~~~
