@@ -140,6 +140,16 @@ the global router's overflow after routing. DRC is the detailed router's count.
      - not routed
      - 
      - 
+   * - :doc:`top-ninth-placement`
+     - ``rae``
+     - placement (commit 401e4d5, park macros spaced to the M7 straps)
+     - -77.7
+     - -962.1
+     - -10.3 (ideal clock)
+     - 0.10 (target)
+     - not routed
+     - 59,598 and 12,275 fixed (taps, slices and macros)
+     - 
    * - :doc:`top-first-clock-tree`
      - ``rae``
      - clock tree, repair (second try)

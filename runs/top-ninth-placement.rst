@@ -1,0 +1,39 @@
+Top, ninth placement
+====================
+
+The top of commit 401e4d5: as the eighth placement (runs/top-eighth-placement), with the park
+macros 43.2 um apart, eight M7 strap pitches, and each row started at x 20.736 um, where neither
+end of a macro's pin edge lies under an M7 supply pair. Slice views of
+runs/slice-eco-second-version.
+
+.. image:: top-ninth-placement.png
+   :width: 600
+
+Floorplan::
+
+    north bank  R90   x 20.736 to 183.936 um, y 270.00 to 278.36 um
+    south bank  R270  x 20.736 to 183.936 um, y   2.16 to  10.52 um
+    slices      R0 MY MX R180, channels 11.868 and 11.900 um
+
+From the logs::
+
+    global placement           Clock gates split: 184, into 932 more copies of at most 24 registers
+                               66.1 min, 4 threads
+    resize                     343 buffers on 158 nets
+    detailed placement         59,598 cells and 12,275 fixed (taps, slices, macros)
+
+From the flow's report (``timing_3_place.rpt``), ideal clock::
+
+    slow setup WNS -77.7 ps, TNS -962.1 ps, hold WNS 12.2 ps
+    fast setup WNS 122.1 ps, TNS 0.0 ps, hold WNS -10.3 ps
+
+    u_slice3/in_data[110] (rae_slice)     947.66 1025.36  -77.71 (VIOLATED)
+    u_slice1/in_data[40] (rae_slice)      954.40 1004.92  -50.52 (VIOLATED)
+    u_slice1/in_data[93] (rae_slice)      929.58  976.76  -47.18 (VIOLATED)
+    u_host_port.u_fill_row_gate.u_icg_split7/ENA (ICGx5_ASAP7_75t_L) 1026.66 1071.37 -44.71 (VIOLATED)
+    u_ingress.g_entry[6].u_gate.u_icg_split34/ENA (ICGx5_ASAP7_75t_L) 1023.57 1063.56 -39.99 (VIOLATED)
+
+The worst path runs as on the eighth placement, from the south park bank's
+``replay_valid[1]`` through the feeder's row select in the west column to slice 3's
+``in_data[110]``, with some 500 ps of buffered wire. ``scripts/check_floorplan.tcl`` passes on
+``3_place``. The placed setup is 22 ps short of the goal of about -56 ps.
