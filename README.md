@@ -30,8 +30,9 @@ clock gates are split after global placement, setup is repaired in the global-ro
 slices' scan chains lead their top chains, the top grid's M8 and M9 straps are denser, and the
 global-route stage lists the routes that run furthest past their pins. The eighth placement
 reaches -109.1 ps placed and -62.8 ps after the tree and repair (placement parasitics), and
-stopped in pin access on one corner pin of two park macros (runs/top-eighth-placement); the
-ninth, with the macros spaced to the M7 straps, was still being built when this was written.
+stopped in pin access on one corner pin of two park macros (runs/top-eighth-placement). The
+ninth, with the macros spaced to the M7 straps, places at -77.7 ps (runs/top-ninth-placement);
+its tree and global route were still running when this was written.
 
 The RTL was frozen at commit b21a821. Three changes have been made since, each for a placement
 report: commit 3820bb9 registers dispatch's pick (a cycle of latency), commit 7b4d736 gives the
@@ -43,7 +44,7 @@ flops (runs/runs.rst, RTL freeze). What is open is listed below and in `signoff/
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 900 MHz, WNS >= 0 after sign-off | slice, sign-off after its ECO stage: setup WNS +5.4 ps; top, sign-off: -2,056.9 ps (RTL b21a821, commit ce70748); top of commit 66a3d94 placed: -109.1 ps, after the tree and repair -62.8 ps (placement parasitics) | runs/slice-eco-second-version, runs/top-first-route, runs/top-eighth-placement |
+| core clock at SS, 0.63 V, 100 C | 900 MHz, WNS >= 0 after sign-off | slice, sign-off after its ECO stage: setup WNS +5.4 ps; top, sign-off: -2,056.9 ps (RTL b21a821, commit ce70748); top of commit 66a3d94 placed: -109.1 ps, after the tree and repair -62.8 ps (placement parasitics); top of commit 401e4d5 placed: -77.7 ps | runs/slice-eco-second-version, runs/top-first-route, runs/top-eighth-placement, runs/top-ninth-placement |
 | hold at FF | met | slice, sign-off: +2.7 ps; top, sign-off: -80.5 ps | runs/slice-eco-second-version, runs/top-first-route |
 | clock pin slew at TT | at most 60 ps | slice: 64.0 ps on 9 of 6,584 pins; top: 87.6 ps on 19 of 17,650 pins | runs/slice-eco-second-version, runs/top-first-route |
 | data pin slew | at most the Liberty limit, 0.32 ns | slice: 0.343 ns at FF on 31 loads of one net | runs/slice-eco-second-version |
@@ -148,9 +149,13 @@ None of these faulty inputs is committed.
 - No top of the new floorplan has been routed. The eighth placement stopped in pin access on
   a corner pin of two park macros; the ninth spaces the macros to the M7 straps. Its long-route
   list from the global-route stage is to be read before detailed routing.
-- The placed top misses setup by 109.1 ps (goal about -56 ps), led by the park bank's replay
-  flag through the feeder's row select to slice 1, two band crossings in one cycle. Registering
-  the feeder's row output would cost a cycle of latency (18 of 20 now) and has not been done.
+- The placed top misses setup by 77.7 ps (goal about -56 ps), led by the park bank's replay
+  flag through the feeder's row select to a slice, two band crossings in one cycle
+  (runs/top-ninth-placement). The feeder registers the fill offer a cycle ahead of its select;
+  the same for the replay offer, and for the bank's replays-owed flag that holds new updates
+  back, needs the message model to show that no update then passes a replay of its line, and
+  has not been done. Registering the feeder's row output instead would cost a cycle of latency
+  (18 of 20 now).
   After the tree and the repair of the global-route stage the top reads -62.8 ps at SS and
   -30.9 ps of hold at FF with placement parasitics (runs/top-eighth-placement). There is no
   ECO stage for the routed top yet.
