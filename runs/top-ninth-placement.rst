@@ -37,3 +37,24 @@ The worst path runs as on the eighth placement, from the south park bank's
 ``replay_valid[1]`` through the feeder's row select in the west column to slice 3's
 ``in_data[110]``, with some 500 ps of buffered wire. ``scripts/check_floorplan.tcl`` passes on
 ``3_place``. The placed setup is 22 ps short of the goal of about -56 ps.
+
+Clock tree
+----------
+
+The tree stage (``make top-cts``)::
+
+    Scan segments: 32 slice chains now lead their chains, 0 new scan_out buffers
+    Registers at SS from 519.7 to 594.2 ps, nine in ten from 540.1 to 579.3 (mean 558.4)
+    slow: registers at 558.3 ps, slice registers at 560.0 (+1.8)
+    fast: registers at 344.2 ps, slice registers at 346.9 (+2.7)
+    slow: setup WNS -358.2 ps, TNS -18134.8 ps, hold WNS -69.4 ps, TNS -51688.9 ps
+    fast: setup WNS -140.4 ps, TNS -847.0 ps, hold WNS -61.7 ps, TNS -51219.4 ps
+
+These come before any repair, at placement parasitics.
+
+``scripts/scan_shift/run.sh`` on the tree stage's netlist (``4_cts.v``, written by
+``flow/write_netlist.tcl``) with the slice's final netlist, after the slices' chains were
+turned to lead their top chains::
+
+    rae: 48 chains, 44026 scan flops, longest 918, 1046 cycles
+    SCAN SHIFT PASS: 48 chains, 1046 cycles at 10 ns
