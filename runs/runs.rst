@@ -150,6 +150,16 @@ the global router's overflow after routing. DRC is the detailed router's count.
      - not routed
      - 59,598 and 12,275 fixed (taps, slices and macros)
      - 
+   * - :doc:`top-ninth-placement`
+     - ``rae``
+     - clock tree, slew, setup and hold repair (placement parasitics); pin access failed
+     - -90.9
+     - 
+     - -33.4
+     - not reached (DRT-0073 on two macro pins)
+     - not routed
+     - 
+     - 
    * - :doc:`top-first-clock-tree`
      - ``rae``
      - clock tree, repair (second try)

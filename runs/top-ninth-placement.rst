@@ -58,3 +58,46 @@ turned to lead their top chains::
 
     rae: 48 chains, 44026 scan flops, longest 918, 1046 cycles
     SCAN SHIFT PASS: 48 chains, 1046 cycles at 10 ns
+
+Global route
+------------
+
+The global-route stage at 12 threads repaired setup and hold as before and then stopped in pin
+access on the same pins as on the eighth placement::
+
+    After the hold fix at slow: setup WNS -90.9 ps, hold WNS 2.4 ps, TNS 0.0 ps
+    After the hold fix at fast: setup WNS 133.3 ps, hold WNS -33.4 ps, TNS -960.6 ps
+    [ERROR DRT-0073] No access point for g_park\[0\].u_park_bank.g_macro\[0\].u_sram.u_macro/rdata_out[0]
+    [ERROR DRT-0073] No access point for g_park\[1\].u_park_bank.g_macro\[0\].u_sram.u_macro/rdata_out[0]
+
+Probes of pin access alone on the tree stage's database (``pin_access`` with M1 to M7, as the
+stage runs it, two to three minutes each at 12 threads; scratch scripts, not in the
+repository):
+
+.. list-table::
+   :header-rows: 1
+
+   * - change before pin access
+     - outcome
+   * - none
+     - the two errors above
+   * - the one cell below the north pin taken out
+     - the same
+   * - the supply vias within 0.5 um of the pins taken out
+     - the same
+   * - ``-via_in_pin_bottom_layer M3 -via_in_pin_top_layer M5``
+     - the same
+   * - the first macro of each bank moved by 12 or 24 nm in y, or by 24 nm in x
+     - errors on ``rdata_out[0]`` of the first and of the second macro of each bank
+
+Diagnosis. The router appears to report a pin once for each group of instances that sit alike
+on the tracks: with the macros 38.016 or 43.2 um apart, multiples of every track pitch, all
+four of a bank name only the first, and once the first is moved off that pattern the first and
+the second are named. So no turned macro reaches ``rdata_out[0]``. In the macro's LEF that pin is a 24 nm square in the corner (x 0 to 0.024,
+y 0.048 to 0.072), beside the end of a VSS stripe on M4 (x 0.048 to 8.312, y 0 to 0.096), and
+M1 to M3 are obstructed over the whole macro. Unturned, a wire leaves it westward on M4, its
+preferred direction; turned, the pin lies on the macro's long edge with the stripe's end
+24 nm away, and neither a via nor a wire on the preferred directions fits. The flat row is
+given up: the floorplan goes back to the seventh placement's banks on end against the core's
+edge, keeping the 11.9 um channels and the denser M8 and M9 straps, and the bands' east-west
+shortage there stays open.

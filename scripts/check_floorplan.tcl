@@ -305,8 +305,7 @@ if {$design eq "rae_slice"} {
   }
   result $ok macros:slices $detail
 
-  # Park macros: four in each band beyond the slices, all to one side of the band's row crossing,
-  # lying flat with their pins towards the slices (R90 in the north band, R270 in the south).
+  # Park macros: four in each band beyond the slices, all to one side of the band's row crossing.
   set north 0
   set south 0
   set crossing 0
@@ -314,16 +313,13 @@ if {$design eq "rae_slice"} {
     lassign [box $macro] x0 y0 x1 y1
     if {$y0 >= $outline_y1} {
       incr north
-      if {[$macro getOrient] ne "R90"} {
-        incr crossing
-      }
     } elseif {$y1 <= $outline_y0} {
       incr south
-      if {[$macro getOrient] ne "R270"} {
-        incr crossing
-      }
     }
     if {$x0 < $x_middle && $x1 > $x_middle} {
+      incr crossing
+    }
+    if {[$macro getOrient] ni {R0 MY}} {
       incr crossing
     }
   }

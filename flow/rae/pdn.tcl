@@ -33,10 +33,10 @@ define_pdn_grid -name slices -voltage_domains CORE -macro -cells rae_slice
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # PARK MACROS
-# Their supply pins are M4 stripes, which run north-south once the macros lie flat
-# (macros.tcl): M6 straps across each macro join them through stacked vias, and the M7 straps
-# above.
+# Their supply pins are M4 stripes: M5 and M6 straps over each macro join them to the M7 straps.
 define_pdn_grid -name park -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {2 2 2 2}
+add_pdn_stripe -grid park -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_stripe -grid park -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.5
-add_pdn_connect -grid park -layers {M4 M6}
+add_pdn_connect -grid park -layers {M4 M5}
+add_pdn_connect -grid park -layers {M5 M6}
 add_pdn_connect -grid park -layers {M6 M7} -cut_pitch {0.078 0.078}
