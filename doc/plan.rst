@@ -447,14 +447,14 @@ south    40 um  south park bank, feeder muxes and row receivers
   40 um. The bank sits to one side of
   the place where its band's row buses cross to the slice ports, so that the buses do not run
   over the macros, which block M1 to M4. The rest of the 237 um length holds the feeder muxes,
-  row receivers, park metadata and, in the north band, completion. The macros lie flat in a
-  row against the core's outer edge (R90 in the north band, R270 in the south), 43.2 um apart,
-  with their pins towards the slices, which leaves 43.5 um (north) and 44.8 um (south) of band
-  between them and the slices for the east-west buses. The bands and the horizontal channel
-  are the top's only east-west routes, since M7 runs north-south over the slices. Standing on
-  end, centred in the band or against its edge, the banks left about 20 um, and the global
-  router sent hundreds of feed nets round the die (runs/top-first-route,
-  runs/top-seventh-placement).
+  row receivers, park metadata and, in the north band, completion. The macros stand on end
+  against the core's outer edge, which leaves a corridor of 18.5 um (north) and 20.5 um
+  (south) between them and the slices. The bands and the horizontal channel are the top's
+  only east-west routes, since M7 runs north-south over the slices, and the corridor is short
+  of tracks: the global router sent hundreds of feed nets round the die, with the banks
+  centred in the band and against its edge alike (runs/top-first-route,
+  runs/top-seventh-placement). Laid flat, the macros would leave 44 um, but a turned macro's
+  corner pin ``rdata_out[0]`` cannot be reached (runs/top-ninth-placement).
 - West. The capture registers (577), the buffer (8 x 576) and the feed registers (4 x 576) are
   7,489 flops, 2,730 um2. At 52% over the band's 219 um they need 24 um, and decode, hash and
   the dispatch selection bring it to about 35 um.

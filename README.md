@@ -22,17 +22,16 @@ north band round the die past the park macros, and its hold misses by 81 ps at F
 (runs/top-first-route). That routed top is still the latest.
 
 Since then the top's floorplan and flow have changed, and no later top has been routed yet. The
-park macros first stood against the core's edge (seventh placement): the global route still
-sent 474 nets round the die, since the bands' corridor past the macros stayed about 20 um. They
-now lie flat in a row against the edge with their pins towards the slices, which leaves 43.5
-and 44.8 um of band for east-west wiring, and the channels are 11.9 um (eighth placement). The
-clock gates are split after global placement, setup is repaired in the global-route stage, the
-slices' scan chains lead their top chains, the top grid's M8 and M9 straps are denser, and the
-global-route stage lists the routes that run furthest past their pins. The eighth placement
-reaches -109.1 ps placed and -62.8 ps after the tree and repair (placement parasitics), and
-stopped in pin access on one corner pin of two park macros (runs/top-eighth-placement). The
-ninth, with the macros spaced to the M7 straps, places at -77.7 ps (runs/top-ninth-placement);
-its tree and global route were still running when this was written.
+park macros first stood on end against the core's edge (seventh placement): the global route
+still sent 474 nets round the die, since the bands' corridor past the macros stayed about 20 um.
+Laid flat, with 44 um of band left (eighth and ninth placements, -109.1 and -77.7 ps placed),
+the macros lost one pin: a turned macro's corner pin `rdata_out[0]` has no access point, and
+the global-route stage stopped in pin access (runs/top-ninth-placement). The flow is back to
+the banks on end against the edge, with 11.9 um channels and denser M8 and M9 straps; a
+placement of that floorplan was running when this was written. The clock gates are now split
+after global placement, setup is repaired in the global-route stage, the slices' scan chains
+lead their top chains, and the global-route stage lists the routes that run furthest past
+their pins.
 
 The RTL was frozen at commit b21a821. Three changes have been made since, each for a placement
 report: commit 3820bb9 registers dispatch's pick (a cycle of latency), commit 7b4d736 gives the
@@ -121,7 +120,7 @@ module, Python 3, and rumur (Debian package) for `make model`.
 | check | seen to fail on |
 |---|---|
 | `scripts/cell_usage.py` (banned cells, SLVT share) | a copy of a netlist with NAND4xp25, AOI31xp33 and DLLx1 put in (3 banned instances, exit 1), and a scratch netlist at 41.5% SLVT |
-| `scripts/check_floorplan.tcl` (utilization, keep-outs, pin sides and layers, macro and slice orientation, channels, scan flops and chain lengths, routing layers) | a run with `IO_PLACER_V=M4` and `CORE_UTILIZATION=25` (three items failed), a database without its chain report, and the seventh placement, whose park macros stand on end (`macros:park_banks`) |
+| `scripts/check_floorplan.tcl` (utilization, keep-outs, pin sides and layers, macro and slice orientation, channels, scan flops and chain lengths, routing layers) | a run with `IO_PLACER_V=M4` and `CORE_UTILIZATION=25` (three items failed), and a database without its chain report |
 | `scripts/module_equiv.sh` (a module against its version at an earlier commit) | dispatch with the barrier's entry register loaded from the barrier's eligibility instead of the pick (8 points unproven) |
 | long-route list of the top's global-route stage (`flow/rae/grt_post.tcl`) | a wire-length file with one line it cannot read (the stage stops with an error) |
 | `scripts/scan_shift` (shift through every chain of a netlist at 100 MHz, inversions counted) | a slice netlist with one SI pin moved to skip a flop (chain 3: 61 bits wrong), the same on a top flop (chain 17), a chain report one flop short, a missing netlist |
@@ -146,9 +145,11 @@ None of these faulty inputs is committed.
   with their reasons (structure passes on that netlist), the slices' chains lead their top
   chains, synthesis no longer re-encodes the feeders' registers, and the grid's M8 and M9
   straps are denser; none of this has been through a routed sign-off run yet.
-- No top of the new floorplan has been routed. The eighth placement stopped in pin access on
-  a corner pin of two park macros; the ninth spaces the macros to the M7 straps. Its long-route
-  list from the global-route stage is to be read before detailed routing.
+- No top of the new flow has been routed. The bands' east-west tracks past the park banks
+  remain short with the banks on end (474 nets routed round the die on the seventh placement),
+  and flat banks cannot be reached at one pin. A floorplan that keeps the banks out of the
+  bands' east-west path (in the columns, or a taller band) is the next step, with the
+  long-route list of the global-route stage read before any detailed routing.
 - The placed top misses setup by 77.7 ps (goal about -56 ps), led by the park bank's replay
   flag through the feeder's row select to a slice, two band crossings in one cycle
   (runs/top-ninth-placement). The feeder registers the fill offer a cycle ahead of its select;
