@@ -160,6 +160,16 @@ the global router's overflow after routing. DRC is the detailed router's count.
      - not routed
      - 
      - 
+   * - :doc:`top-tenth-placement`
+     - ``rae``
+     - placement (commit 220425f, park banks on end against the edge, channels 11.9 um)
+     - -116.8
+     - -1,323.0
+     - -9.3 (ideal clock)
+     - 0.10 (target)
+     - not routed
+     - 59,666 and 12,934 fixed (taps, slices and macros)
+     - 
    * - :doc:`top-first-clock-tree`
      - ``rae``
      - clock tree, repair (second try)

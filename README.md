@@ -27,8 +27,8 @@ still sent 474 nets round the die, since the bands' corridor past the macros sta
 Laid flat, with 44 um of band left (eighth and ninth placements, -109.1 and -77.7 ps placed),
 the macros lost one pin: a turned macro's corner pin `rdata_out[0]` has no access point, and
 the global-route stage stopped in pin access (runs/top-ninth-placement). The flow is back to
-the banks on end against the edge, with 11.9 um channels and denser M8 and M9 straps; a
-placement of that floorplan was running when this was written. The clock gates are now split
+the banks on end against the edge, with 11.9 um channels and denser M8 and M9 straps; its
+placement reaches -116.8 ps, led by dispatch's launch register (runs/top-tenth-placement). The clock gates are now split
 after global placement, setup is repaired in the global-route stage, the slices' scan chains
 lead their top chains, and the global-route stage lists the routes that run furthest past
 their pins.
