@@ -48,7 +48,8 @@ Units of the top
   has two slots left. The reports of the slices, the park banks and the completion unit are
   registered at dispatch before they reach the counts. A report thus holds a reservation one
   cycle longer and never frees one early.
-- **Park buffer** (north and south bands). Two banks of four macros hold 64 parked lines each.
+- **Park buffer** (north-west and south-west corners). Two banks of four macros hold 64 parked
+  lines each.
   The north bank serves slices 0 and 1, the south bank slices 2 and 3. A slice returns a
   parked update's four rows on ``out_*``, and the park unit stores them with the operation,
   format, tag and slice entry in a flop array beside the bank, linked per entry in arrival
@@ -438,27 +439,33 @@ band     width  contents
 =======  =====  ==================================================================
 west     35 um  capture registers, decode and hash, ingress buffer, feed registers
 east     35 um  AXI registers, fill split, write-back assembly
-north    40 um  north park bank, feeder muxes and row receivers, completion
-south    40 um  south park bank, feeder muxes and row receivers
+north    40 um  feeder muxes and row receivers, park metadata, completion
+south    40 um  feeder muxes and row receivers, park metadata
 =======  =====  ==================================================================
 
 - North and south. The plan took a park bank as four macros on end, 33.4 x 33.6 um as a
   block, which with 3 um of keep-out on either side needs 39.6 um, so the band was planned at
-  40 um. The bank sits to one side of
-  the place where its band's row buses cross to the slice ports, so that the buses do not run
-  over the macros, which block M1 to M4. The rest of the 237 um length holds the feeder muxes,
-  row receivers, park metadata and, in the north band, completion. The macros stand on end
-  against the core's outer edge, which leaves a corridor of 18.5 um (north) and 20.5 um
-  (south) between them and the slices. The bands and the horizontal channel are the top's
-  only east-west routes, since M7 runs north-south over the slices, and the corridor is short
-  of tracks: the global router sent hundreds of feed nets round the die, with the banks
-  centred in the band and against its edge alike (runs/top-first-route,
-  runs/top-seventh-placement). Laid flat, the macros would leave 44 um, but a turned macro's
-  corner pin ``rdata_out[0]`` cannot be reached (runs/top-ninth-placement).
+  40 um. The bands hold the feeder muxes, row receivers, park metadata and, in the north band,
+  completion. The bands and the horizontal channel are the top's only east-west routes, since
+  M7 runs north-south over the slices, and a park bank in a band takes M1 to M4 from them.
+  Centred in the band, and then on end against the core's edge, the bank left a corridor of
+  10 to 20 um beside the slices' port edges that had to carry the feed rows of both slices,
+  the fill and write-back rows and the park streams, and the global router sent hundreds of
+  nets round the die (runs/top-first-route, runs/top-seventh-placement). Laid flat, the
+  macros would leave 44 um, but a turned macro's corner pin ``rdata_out[0]`` cannot be reached
+  (runs/top-ninth-placement).
+- Park banks. From the eleventh placement the banks stand in the core's north-west and
+  south-west corners, where the bands meet the west column: four macros on end against the
+  core's north or south edge from its west edge eastwards, in the order MY, gap, R0, MY, gap,
+  R0 with gaps of 10 um, so that the pins of two macros face each gap and none face the
+  core's edge. The banks then sit beside ingress and dispatch, which launch the replays, and
+  out of the bands' east-west path: the band's full height is left between the west column
+  and the slices' pins. The west edge and the north and south edges are kept free of pins
+  along the banks and 4 um beyond them.
 - West. The capture registers (577), the buffer (8 x 576) and the feed registers (4 x 576) are
   7,489 flops, 2,730 um2. At 52% over the band's 219 um they need 24 um, and decode, hash and
   the dispatch selection bring it to about 35 um.
-- East. Its cells are fewer, but it carries the fill rows to both park bands and the
+- East. Its cells are fewer, but it carries the fill rows to both bands and the
   write-back rows back, about 640 wires, and the four slices' fill requests and
   acknowledges, about 220 more, from the AXI registers to the band corners. Across 35 um, M3,
   M5 and M7 give about 2,250 vertical tracks, so the buses take under 40% of them.

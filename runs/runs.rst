@@ -170,6 +170,16 @@ the global router's overflow after routing. DRC is the detailed router's count.
      - not routed
      - 59,666 and 12,934 fixed (taps, slices and macros)
      - 
+   * - :doc:`top-eleventh-placement`
+     - ``rae``
+     - placement (park banks in the west corners; placed slice abstract)
+     - -36.0
+     - -319.9
+     - +0.1 (ideal clock)
+     - 0.10 (target)
+     - not routed
+     - 59,636 and 13,206 fixed (taps, slices and macros)
+     - 
    * - :doc:`top-first-clock-tree`
      - ``rae``
      - clock tree, repair (second try)

@@ -305,10 +305,11 @@ if {$design eq "rae_slice"} {
   }
   result $ok macros:slices $detail
 
-  # Park macros: four in each band beyond the slices, all to one side of the band's row crossing.
+  # Park macros: four in each of the core's west corners, beyond the slice grid to the north or
+  # the south and starting west of it, on end (R0 or MY).
   set north 0
   set south 0
-  set crossing 0
+  set astray 0
   foreach macro $macros {
     lassign [box $macro] x0 y0 x1 y1
     if {$y0 >= $outline_y1} {
@@ -316,15 +317,12 @@ if {$design eq "rae_slice"} {
     } elseif {$y1 <= $outline_y0} {
       incr south
     }
-    if {$x0 < $x_middle && $x1 > $x_middle} {
-      incr crossing
-    }
-    if {[$macro getOrient] ni {R0 MY}} {
-      incr crossing
+    if {$x0 >= $outline_x0 || [$macro getOrient] ni {R0 MY}} {
+      incr astray
     }
   }
-  result [expr {$north == 4 && $south == 4 && $crossing == 0}] macros:park_banks \
-    "$north in the north band, $south in the south band, $crossing across the crossing or turned"
+  result [expr {$north == 4 && $south == 4 && $astray == 0}] macros:park_banks \
+    "$north in the north-west corner, $south in the south-west corner, $astray east of the grid's west edge or turned"
 }
 
 # SCAN

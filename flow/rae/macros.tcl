@@ -38,19 +38,17 @@ foreach slice $slices location [list [list $x_west $y_north] [list $x_east $y_no
 }
 
 # PARK BANKS
-# Each bank's four macros stand on end in its band, grouped by the bank instance that holds
-# them: the first bank in the north band and the second in the south band. They sit west of
-# the band's row crossing, where the slices' row streams meet at the channel, so the row buses
-# never run over the macros, which block M1 to M4. Two back-to-back pairs face their pins
-# outwards and share a logic channel between the pairs.
-# The macros stand against the core's outer edge, above the north band and below the south
-# band, so that the band's east-west wiring passes between them and the slices in a corridor
-# of about 18 um. Standing in the band's middle, they left 10 um there, and the global router
-# sent the feed nets of slice 1 round the die (runs/top-first-route). That corridor is still
-# short of tracks (runs/top-seventh-placement). Lying flat, turned by 90 degrees, the macros
-# would leave 44 um, but a turned macro's rdata_out[0] has no access point: the pin sits in the
-# corner beside the end of a VSS stripe of the macro's own M4 grid, and only a wire leaving it
-# along M4 in the unturned direction reaches it (runs/top-ninth-placement).
+# Each bank's four macros stand on end in a corner of the core, above and below the west column:
+# the first bank against the core's north edge and the second against its south edge, from the
+# core's west edge eastwards. There they stand beside the ingress and dispatch logic that
+# launches the replays and out of the bands' east-west path. In the bands, whether centred or
+# against the core's edge, they left a corridor of 10 to 20 um beside the slices' port edges
+# that carried the feed rows of both slices, the fill and write-back rows and the park streams,
+# and the global router sent hundreds of those nets round the die (runs/top-first-route,
+# runs/top-seventh-placement). Lying flat they would leave more, but a turned macro's corner pin
+# rdata_out[0] has no access point (runs/top-ninth-placement).
+# The pins are on each macro's west edge (R0) or east edge (MY). The order MY, gap, R0, MY, gap,
+# R0 faces the pins of two macros into each gap, and puts no pins against the core's edge.
 set banks [dict create]
 foreach macro [lsort -command $by_name $park_macros] {
   set bank [join [lrange [split [$macro getName] .] 0 end-3] .]
@@ -62,12 +60,10 @@ if {[dict size $banks] != 2} {
 
 set site_width 0.054
 set y_grid 2.16
-set crossing_gap 15.0
 set pair_gap 10.0
 set macro_width [ord::dbu_to_microns [[[lindex $park_macros 0] getMaster] getWidth]]
 set macro_height [ord::dbu_to_microns [[[lindex $park_macros 0] getMaster] getHeight]]
-set cluster_width [expr {4 * $macro_width + $pair_gap}]
-set x_start [expr {$x_middle - $crossing_gap - $cluster_width}]
+set x_start [ord::dbu_to_microns [$core xMin]]
 
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_top [ord::dbu_to_microns [$core yMax]]
@@ -79,7 +75,7 @@ foreach bank [lsort [dict keys $banks]] y [list $y_bank_north $y_bank_south] {
     utl::error FLW 923 "Expected four macros in $bank, found [llength $macros]"
   }
   set x $x_start
-  foreach macro $macros orientation {R0 MY R0 MY} {
+  foreach macro $macros orientation {MY R0 MY R0} {
     set x [expr {ceil($x / $site_width) * $site_width}]
     place_macro -macro_name [$macro getName] -location [list $x $y] -orientation $orientation
     set x [expr {$x + $macro_width}]

@@ -26,9 +26,11 @@ park macros first stood on end against the core's edge (seventh placement): the 
 still sent 474 nets round the die, since the bands' corridor past the macros stayed about 20 um.
 Laid flat, with 44 um of band left (eighth and ninth placements, -109.1 and -77.7 ps placed),
 the macros lost one pin: a turned macro's corner pin `rdata_out[0]` has no access point, and
-the global-route stage stopped in pin access (runs/top-ninth-placement). The flow is back to
-the banks on end against the edge, with 11.9 um channels and denser M8 and M9 straps; its
-placement reaches -116.8 ps, led by dispatch's launch register (runs/top-tenth-placement). The clock gates are now split
+the global-route stage stopped in pin access (runs/top-ninth-placement). Back on end against
+the edge, with 11.9 um channels, the placement reached -116.8 ps (runs/top-tenth-placement).
+The banks now stand on end in the core's north-west and south-west corners, beside ingress and
+dispatch and out of the bands' path, and the placement meets its goal at -36.0 ps
+(runs/top-eleventh-placement). The clock gates are now split
 after global placement, setup is repaired in the global-route stage, the slices' scan chains
 lead their top chains, and the global-route stage lists the routes that run furthest past
 their pins.
@@ -43,7 +45,7 @@ flops (runs/runs.rst, RTL freeze). What is open is listed below and in `signoff/
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 900 MHz, WNS >= 0 after sign-off | slice, sign-off after its ECO stage: setup WNS +5.4 ps; top, sign-off: -2,056.9 ps (RTL b21a821, commit ce70748); top of commit 66a3d94 placed: -109.1 ps, after the tree and repair -62.8 ps (placement parasitics); top of commit 401e4d5 placed: -77.7 ps | runs/slice-eco-second-version, runs/top-first-route, runs/top-eighth-placement, runs/top-ninth-placement |
+| core clock at SS, 0.63 V, 100 C | 900 MHz, WNS >= 0 after sign-off | slice, sign-off after its ECO stage: setup WNS +5.4 ps; top, sign-off: -2,056.9 ps (RTL b21a821, commit ce70748); top of commit 66a3d94 placed: -109.1 ps, after the tree and repair -62.8 ps (placement parasitics); top with the park banks in the west corners (eleventh placement, RTL 039c33f) placed: -36.0 ps | runs/slice-eco-second-version, runs/top-first-route, runs/top-eighth-placement, runs/top-eleventh-placement |
 | hold at FF | met | slice, sign-off: +2.7 ps; top, sign-off: -80.5 ps | runs/slice-eco-second-version, runs/top-first-route |
 | clock pin slew at TT | at most 60 ps | slice: 64.0 ps on 9 of 6,584 pins; top: 87.6 ps on 19 of 17,650 pins | runs/slice-eco-second-version, runs/top-first-route |
 | data pin slew | at most the Liberty limit, 0.32 ns | slice: 0.343 ns at FF on 31 loads of one net | runs/slice-eco-second-version |
@@ -120,7 +122,7 @@ module, Python 3, and rumur (Debian package) for `make model`.
 | check | seen to fail on |
 |---|---|
 | `scripts/cell_usage.py` (banned cells, SLVT share) | a copy of a netlist with NAND4xp25, AOI31xp33 and DLLx1 put in (3 banned instances, exit 1), and a scratch netlist at 41.5% SLVT |
-| `scripts/check_floorplan.tcl` (utilization, keep-outs, pin sides and layers, macro and slice orientation, channels, scan flops and chain lengths, routing layers) | a run with `IO_PLACER_V=M4` and `CORE_UTILIZATION=25` (three items failed), and a database without its chain report |
+| `scripts/check_floorplan.tcl` (utilization, keep-outs, pin sides and layers, macro and slice orientation, channels, scan flops and chain lengths, routing layers) | a run with `IO_PLACER_V=M4` and `CORE_UTILIZATION=25` (three items failed), a database without its chain report, and a copy of the eleventh placement with one park macro moved east of the slice grid (`macros:park_banks` failed) |
 | `scripts/module_equiv.sh` (a module against its version at an earlier commit) | dispatch with the barrier's entry register loaded from the barrier's eligibility instead of the pick (8 points unproven) |
 | long-route list of the top's global-route stage (`flow/rae/grt_post.tcl`) | a wire-length file with one line it cannot read (the stage stops with an error) |
 | `scripts/scan_shift` (shift through every chain of a netlist at 100 MHz, inversions counted) | a slice netlist with one SI pin moved to skip a flop (chain 3: 61 bits wrong), the same on a top flop (chain 17), a chain report one flop short, a missing netlist |
@@ -145,21 +147,15 @@ None of these faulty inputs is committed.
   with their reasons (structure passes on that netlist), the slices' chains lead their top
   chains, synthesis no longer re-encodes the feeders' registers, and the grid's M8 and M9
   straps are denser; none of this has been through a routed sign-off run yet.
-- No top of the new flow has been routed. The bands' east-west tracks past the park banks
-  remain short with the banks on end (474 nets routed round the die on the seventh placement),
-  and flat banks cannot be reached at one pin. A floorplan that keeps the banks out of the
-  bands' east-west path (in the columns, or a taller band) is the next step, with the
-  long-route list of the global-route stage read before any detailed routing.
-- The placed top misses setup by 77.7 ps (goal about -56 ps), led by the park bank's replay
-  flag through the feeder's row select to a slice, two band crossings in one cycle
-  (runs/top-ninth-placement). The feeder registers the fill offer a cycle ahead of its select;
-  the same for the replay offer, and for the bank's replays-owed flag that holds new updates
-  back, needs the message model to show that no update then passes a replay of its line, and
-  has not been done. Registering the feeder's row output instead would cost a cycle of latency
-  (18 of 20 now).
-  After the tree and the repair of the global-route stage the top reads -62.8 ps at SS and
-  -30.9 ps of hold at FF with placement parasitics (runs/top-eighth-placement). There is no
-  ECO stage for the routed top yet.
+- No top of the new flow has been routed. With the park banks in the bands, on end or centred,
+  the bands' east-west tracks past them were short (474 nets routed round the die on the
+  seventh placement), and flat banks cannot be reached at one pin. The banks now stand in the
+  core's west corners (eleventh placement), out of the bands' path; whether the global route
+  then keeps to the bands is not yet known.
+- The eleventh placement meets the placement goal at -36.0 ps (about -56 ps allowed), on the
+  placed slice's early abstract (runs/top-eleventh-placement). There is no ECO stage for the
+  routed top yet. The replay offer of the feeders is still not registered; it no longer leads
+  the failing paths.
 - The slice's sign-off, after the second version of its ECO stage (commit e1c6dfe), meets
   setup (+5.4 ps) and hold (+2.7 ps), and leaves nine clock pins at 64.0 ps of slew at TT
   (limit 60) and 10 data pins at SS (31 at FF) up to 0.343 ns (limit 0.32), all loads of one
