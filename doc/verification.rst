@@ -65,6 +65,12 @@ The change to the host port's read beat registers (commit 039c33f) was run the s
 own checkout: the bench passes with the same figures, 28 of 30 mutants caught and 18 of 20 in
 control logic, the same four survivors, and coverage passes.
 
+The change to the completion unit's host record (only its line and slice are held, its
+constant fields are wired) was run the same way on its working tree: the bench passes with the
+same figures (1.000, 4.000, 18 cycles), 28 of 30 mutants caught and 18 of 20 in control logic,
+the same four survivors, and coverage passes. ``scripts/module_equiv.sh`` was not used: it
+reads only the module's own file, and the completion unit instantiates clock gates.
+
 The slice's own sign-off run draws its mutants from the slice's RTL alone and puts each one
 into all four slices of the top's bench. ``signoff run signoff/rae_slice.toml --only
 lock,design,bench,mutants`` on commit 8b24126 caught 28 of 30 (93.3%) and 19 of 20 in control

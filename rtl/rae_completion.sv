@@ -93,9 +93,18 @@ module rae_completion
     top_record <= {top_dropped, LINE_BITS'(0), top_slice, top_tag, top_fmt, top_op, top_status, top_type};
   end
 
+  // Only the host record's line and slice are held: its other fields are constant, and a
+  // register loaded with a constant one has no partner in the netlist, where synthesis drops it.
+  logic [LINE_BITS-1:0] host_line_held;
+  logic [1:0]           host_slice_held;
+
   always_ff @(posedge host_clk) begin
-    host_record <= {16'd0, host_line, host_slice, TAG_BITS'(0), 2'd0, 4'd0, STATUS_WRITE_ERROR, REC_HOST_WRITE_ERROR};
+    host_line_held <= host_line;
+    host_slice_held <= host_slice;
   end
+
+  assign host_record = {16'd0, host_line_held, host_slice_held, TAG_BITS'(0), 2'd0, 4'd0, STATUS_WRITE_ERROR,
+                        REC_HOST_WRITE_ERROR};
 
   // SLICE RECORDS
   // Every record from a slice enters a register of its own before the merge, since the

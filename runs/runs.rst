@@ -279,3 +279,14 @@ is listed here.
   often, so the module is not equal register for register and was not put to
   ``scripts/module_equiv.sh``. The bench passes with the same figures, with 28 of 30 mutants
   and 18 of 20 in control logic caught, the same four survivors (doc/verification.rst).
+- The next change holds only the line and slice of the completion unit's host record in
+  registers and wires its constant fields. The reason is sign-off's ``rtl`` check, run with
+  ``--only rtl`` on the eleventh placement's netlist (``3_place.odb``): two RTL registers,
+  ``u_completion.host_record[2]`` and ``[5]``, had no partner, since synthesis drops a register
+  that is always loaded with a constant one, and four registers fed from them
+  (``output_record_inverted`` and ``skid_record``, bits 2 and 5) differed from the RTL. Those
+  six were the whole list apart from the slices' ``scan_in`` pins, which the tree stage's
+  ``flow/rae/scan_block_first.tcl`` puts back on the ``scan_in`` ports after placement. The
+  record leaves the unit only while it is held, after it was loaded, so the values at the ports
+  are unchanged. The bench passes with the same figures, with 28 of 30 mutants and 18 of 20 in
+  control logic caught, the same four survivors, and coverage passes (doc/verification.rst).

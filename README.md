@@ -35,11 +35,13 @@ after global placement, setup is repaired in the global-route stage, the slices'
 lead their top chains, and the global-route stage lists the routes that run furthest past
 their pins.
 
-The RTL was frozen at commit b21a821. Three changes have been made since, each for a placement
-report: commit 3820bb9 registers dispatch's pick (a cycle of latency), commit 7b4d736 gives the
-pick its own copy of the launch register (proved equal to the earlier dispatch by
-`scripts/module_equiv.sh`), and commit 039c33f loads the host port's read beat registers from
-flops (runs/runs.rst, RTL freeze). What is open is listed below and in `signoff/pending`.
+The RTL was frozen at commit b21a821. Four changes have been made since, three for a placement
+report and one for sign-off's comparison with the RTL: commit 3820bb9 registers dispatch's pick
+(a cycle of latency), commit 7b4d736 gives the pick its own copy of the launch register (proved
+equal to the earlier dispatch by `scripts/module_equiv.sh`), commit 039c33f loads the host
+port's read beat registers from flops, and the next holds only the line and slice of the
+completion unit's host record, whose constant bits synthesis dropped (runs/runs.rst, RTL
+freeze). What is open is listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
