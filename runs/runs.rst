@@ -180,6 +180,26 @@ the global router's overflow after routing. DRC is the detailed router's count.
      - not routed
      - 59,636 and 13,206 fixed (taps, slices and macros)
      - 
+   * - :doc:`top-twelfth-placement`
+     - ``rae``
+     - placement (commit e1637b5, routed slice views)
+     - -101.9
+     - -5,677.2
+     - -10.4 (ideal clock)
+     - 0.10 (target)
+     - not routed
+     - 59,405 and 13,174 fixed (taps, slices and macros)
+     - 
+   * - :doc:`top-twelfth-placement`
+     - ``rae``
+     - clock tree, repair and hold fix (placement parasitics), global route
+     - -140.4
+     - 
+     - -1.9
+     - 409 (global route, CUGR); 248 long routes
+     - not routed
+     - 
+     - 
    * - :doc:`top-first-clock-tree`
      - ``rae``
      - clock tree, repair (second try)

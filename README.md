@@ -29,8 +29,13 @@ the macros lost one pin: a turned macro's corner pin `rdata_out[0]` has no acces
 the global-route stage stopped in pin access (runs/top-ninth-placement). Back on end against
 the edge, with 11.9 um channels, the placement reached -116.8 ps (runs/top-tenth-placement).
 The banks now stand on end in the core's north-west and south-west corners, beside ingress and
-dispatch and out of the bands' path, and the placement meets its goal at -36.0 ps
-(runs/top-eleventh-placement). The clock gates are now split
+dispatch and out of the bands' path, and the placement meets its goal at -36.0 ps on the placed
+slice's abstract (runs/top-eleventh-placement). Taken through the tree and the global-route
+stage on the routed slice's views (twelfth placement), it reads -140.4 ps after repair and
+hold fixing, with a global-route overflow of 409 and 248 routes sent round: the fill rows
+cross the die through the horizontal channel to the feeders' payload registers, which the
+placer keeps in the middle of the west column (runs/top-twelfth-placement). It was not routed
+further. The clock gates are now split
 after global placement, setup is repaired in the global-route stage, the slices' scan chains
 lead their top chains, and the global-route stage lists the routes that run furthest past
 their pins.
@@ -155,9 +160,14 @@ None of these faulty inputs is committed.
   core's west corners (eleventh placement), out of the bands' path; whether the global route
   then keeps to the bands is not yet known.
 - The eleventh placement meets the placement goal at -36.0 ps (about -56 ps allowed), on the
-  placed slice's early abstract (runs/top-eleventh-placement). There is no ECO stage for the
-  routed top yet. The replay offer of the feeders is still not registered; it no longer leads
-  the failing paths.
+  placed slice's early abstract (runs/top-eleventh-placement). On the routed slice's views the
+  placement reads -101.9 ps, since a routed slice's outputs carry its own insertion delay while
+  the top's clock is still ideal; after the tree, repair and the hold fix the top reads
+  -140.4 ps, and its global route overflows by 409 (runs/top-twelfth-placement). The horizontal
+  channel is where the top's east-west traffic now meets: the fill rows from the east column
+  to the feeders' payload registers in the middle of the west column, and the slices' hop
+  streams. Holding the payload registers to the ends of the west column, beside the bands, is
+  under trial. There is no ECO stage for the routed top yet.
 - The slice's sign-off, after the second version of its ECO stage (commit e1c6dfe), meets
   setup (+5.4 ps) and hold (+2.7 ps), and leaves nine clock pins at 64.0 ps of slew at TT
   (limit 60) and 10 data pins at SS (31 at FF) up to 0.343 ns (limit 0.32), all loads of one
