@@ -74,3 +74,35 @@ congestion away (overflow 217 and 474 long routes on the seventh placement), and
 is now where the top's east-west traffic meets. A trial in progress holds the north feeders'
 payload registers to the north end of the west column and the south feeders' to its south
 end, so that the fill rows meet them at the bands' level.
+
+Hold fix and setup
+------------------
+
+The stage's worst setup path after the hold fix (``timing_5_1_grt.rpt``, written by
+``flow/timing_report.tcl`` on ``5_1_grt.odb`` with the stage's own SDC, placement parasitics)::
+
+    g_park[0].u_park_bank.g_macro[1].u_sram.u_macro/wdata_in[2] (fakeregfile_128x64) 1621.91 1762.35 -140.44 (VIOLATED)
+      g_hop[1].u_hop.out_data[197] ... place24035/Y (62 loads) ...
+      hold_delay_53/Y (HB4xp67_ASAP7_75t_R)   138.7
+      hold_delay_54/Y (HB4xp67_ASAP7_75t_R)   112.9
+      hold_delay_55/Y (HB4xp67_ASAP7_75t_R)   161.4
+
+The hold fix sizes its chains from a table that gives HB4xp67 75 ps at SS; placed and loaded,
+three of them took 413 ps in front of a park macro's write data, and the endpoint's setup fell
+from the repaired +0.077 ps to -140.4 ps. ``flow/rae/hold_fix.tcl`` now ends with a setup
+guard: each round takes the cell nearest the pin out of every chain whose endpoint misses setup
+at SS, and times the design again. Run alone on this database (a scratch session of the
+guard's part of the script)::
+
+    before slow: setup WNS -140.4 hold WNS 8.1
+    before fast: setup WNS 161.2 hold WNS -1.9
+    Setup guard round 0: 365 delay cells taken out of chains whose endpoint misses setup at SS
+    Setup guard round 1: 63 delay cells taken out of chains whose endpoint misses setup at SS
+    Setup guard round 2: 0 delay cells taken out of chains whose endpoint misses setup at SS
+    After the hold fix at slow: setup WNS -1.4 ps, hold WNS 3.0 ps, TNS 0.0 ps
+    After the hold fix at fast: setup WNS 168.4 ps, hold WNS -60.4 ps, TNS -3296.9 ps
+
+Setup comes back, and the hold that those chains bought is given back (-60.4 ps at FF): these
+endpoints, mostly the park macros' write data, need their delay on the short branch of the
+path, ahead of the write-data select, not at the macro's pin where the long branch passes too.
+That is open; the guard keeps the stage's setup figure honest meanwhile.

@@ -86,6 +86,55 @@ for {set pass 0} {$pass < 2} {incr pass} {
     ($::hold_cells cells so far), $short left short for lack of setup slack"
   detailed_placement
 }
+
+# SETUP GUARD
+# The delays above are a model. Placed and loaded, a chain can come out slower at SS: three
+# HB4xp67 in front of a park macro's wdata_in took 413 ps on the twelfth placement, where the
+# model gave 225, and setup fell to -140.4 ps (runs/top-twelfth-placement). Each round here
+# takes the cell nearest the pin out of every chain whose endpoint misses setup at SS, and
+# times the design again; hold that is given back so is reported with the rest.
+proc hold_guard_round {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0.0] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match hold_delay_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set delay [$driver getInst]
+    set input [[$delay findITerm A] getNet]
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $input
+      }
+    }
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  return $removed
+}
+
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set removed [hold_guard_round]
+  utl::info FLW 982 "Setup guard round $round: $removed delay cells taken out of chains whose endpoint misses setup at SS"
+  if {!$removed} {
+    break
+  }
+}
+
 estimate_parasitics -placement
 foreach corner {slow fast} {
   utl::info FLW 981 [format "After the hold fix at %s: setup WNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $corner \
