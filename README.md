@@ -52,7 +52,7 @@ freeze). What is open is listed below and in `signoff/pending`.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 900 MHz, WNS >= 0 after sign-off | slice, sign-off after its ECO stage: setup WNS +5.4 ps; top, sign-off: -2,056.9 ps (RTL b21a821, commit ce70748); top of commit 66a3d94 placed: -109.1 ps, after the tree and repair -62.8 ps (placement parasitics); top with the park banks in the west corners (eleventh placement, RTL 039c33f) placed: -36.0 ps | runs/slice-eco-second-version, runs/top-first-route, runs/top-eighth-placement, runs/top-eleventh-placement |
+| core clock at SS, 0.63 V, 100 C | 900 MHz, WNS >= 0 after sign-off | slice, sign-off after its ECO stage: setup WNS +5.4 ps; top, sign-off: -2,056.9 ps (RTL b21a821, commit ce70748); top of commit 66a3d94 placed: -109.1 ps, after the tree and repair -62.8 ps (placement parasitics); top with the park banks in the west corners (eleventh placement, RTL 039c33f) placed: -36.0 ps on the placed slice's abstract; twelfth placement (RTL e1637b5) after the tree, repair and hold fix: -140.4 ps (placement parasitics), -1.4 ps with the setup guard | runs/slice-eco-second-version, runs/top-first-route, runs/top-eleventh-placement, runs/top-twelfth-placement |
 | hold at FF | met | slice, sign-off: +2.7 ps; top, sign-off: -80.5 ps | runs/slice-eco-second-version, runs/top-first-route |
 | clock pin slew at TT | at most 60 ps | slice: 64.0 ps on 9 of 6,584 pins; top: 87.6 ps on 19 of 17,650 pins | runs/slice-eco-second-version, runs/top-first-route |
 | data pin slew | at most the Liberty limit, 0.32 ns | slice: 0.343 ns at FF on 31 loads of one net | runs/slice-eco-second-version |
@@ -95,8 +95,8 @@ for `rae` and `--only lock,design,bench,coverage` for `rae_slice`; the slice thr
 placement with the flow's own checks, the floorplan and scan check, the cell list and
 `signoff run --early`; then the slice's abstract, the top's synthesis and `signoff run --early`
 on it. It ends with one line `ci: N passed, M failed`. Coverage joined the list at the RTL
-freeze. An earlier clean-checkout run without it took 36 minutes on 15 cores that other flows
-were loading, the flow stream being the longer.
+freeze. A clean-checkout run with an empty HOME took 29.7 minutes on commit e1637b5, on 15
+cores that other flows were loading, the flow stream being the longer.
 
 `make` builds both levels to GDS with the slice's hand-off views (GDS, LEF, one Liberty view a
 corner, netlist, SPEF, SDC). `make signoff` does the same from a clean checkout, then runs
