@@ -200,6 +200,16 @@ the global router's overflow after routing. DRC is the detailed router's count.
      - not routed
      - 
      - 
+   * - :doc:`top-feeder-regions-trial`
+     - ``rae``
+     - trial: feeders' payload registers held to the ends of the west column; tree, repair, hold fix, global route
+     - -67.8 (placed -206.8)
+     - 
+     - -10.8
+     - 553 (global route, CUGR); 269 long routes
+     - not routed
+     - 
+     - 
    * - :doc:`top-first-clock-tree`
      - ``rae``
      - clock tree, repair (second try)

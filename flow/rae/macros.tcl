@@ -84,3 +84,9 @@ foreach bank [lsort [dict keys $banks]] y [list $y_bank_north $y_bank_south] {
     }
   }
 }
+
+# A trial only: with FEEDER_REGION_DEPTH in the environment, the feeders' payload registers are
+# held to the ends of the west column (feeder_regions.tcl, runs/top-feeder-regions-trial).
+if {[info exists ::env(FEEDER_REGION_DEPTH)]} {
+  source $::env(RAE_FLOW)/rae/feeder_regions.tcl
+}

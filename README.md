@@ -166,8 +166,16 @@ None of these faulty inputs is committed.
   -140.4 ps, and its global route overflows by 409 (runs/top-twelfth-placement). The horizontal
   channel is where the top's east-west traffic now meets: the fill rows from the east column
   to the feeders' payload registers in the middle of the west column, and the slices' hop
-  streams. Holding the payload registers to the ends of the west column, beside the bands, is
-  under trial. There is no ECO stage for the routed top yet.
+  streams. Holding the payload registers to the ends of the west column by placement regions
+  (a trial) made it worse, overflow 553, since the one fill row register still sits in the
+  middle of the east column (runs/top-feeder-regions-trial); a fill row register for each band,
+  at the band's east end, is the next step to try. There is no ECO stage for the routed top
+  yet.
+- The hold fix's chains can break setup: three delay cells in front of a park macro's write
+  data took 413 ps at SS against the 225 that the fix's table gives. A setup guard now takes
+  such cells back out (-140.4 to -1.4 ps on the twelfth placement), which leaves hold at FF at
+  -60.4 ps on those endpoints; their delay belongs on the short branch of the path, ahead of the
+  park's write-data select, and that is not done (runs/top-twelfth-placement).
 - The slice's sign-off, after the second version of its ECO stage (commit e1c6dfe), meets
   setup (+5.4 ps) and hold (+2.7 ps), and leaves nine clock pins at 64.0 ps of slew at TT
   (limit 60) and 10 data pins at SS (31 at FF) up to 0.343 ns (limit 0.32), all loads of one
