@@ -105,4 +105,17 @@ guard's part of the script)::
 Setup comes back, and the hold that those chains bought is given back (-60.4 ps at FF): these
 endpoints, mostly the park macros' write data, need their delay on the short branch of the
 path, ahead of the write-data select, not at the macro's pin where the long branch passes too.
-That is open; the guard keeps the stage's setup figure honest meanwhile.
+The script now has a step for that between two rounds of the guard: for each endpoint still
+under the hold margin at FF, it walks the endpoint's shortest path back and puts the chain in
+front of the first cell input whose own setup slack at SS has room for twice the table's delay.
+Run on the same database after the guard, again as a scratch session of the script's tail::
+
+    Short branches round 0: 91 endpoints given delay cells further back, 2332 with no room on their path
+    Short branches round 1: 6 endpoints given delay cells further back, 2326 with no room on their path
+    Setup guard round 0: 0 delay cells taken out of chains whose endpoint misses setup at SS
+    After the hold fix at slow: setup WNS -1.4 ps, hold WNS 8.1 ps, TNS 0.0 ps
+    After the hold fix at fast: setup WNS 168.4 ps, hold WNS -19.3 ps, TNS -314.6 ps
+
+Hold at FF goes from -60.4 to -19.3 ps with setup unchanged. The endpoints counted as having
+no room are those under 6 ps of hold slack at FF; how many of them are below zero was not
+counted. The whole stage with the new script has not been run yet.

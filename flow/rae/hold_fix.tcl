@@ -6,10 +6,10 @@
 # short where it would take the endpoint's setup slack at SS below the margin.
 set hold_margin 8.0
 set setup_margin 15.0
-set delay_cells {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
+set ::delay_cells {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
 # Delay of each at FF and at SS into one cell's input, in ps.
-set delay_fast {38.0 29.0 22.0 15.0}
-set delay_slow {75.0 58.0 42.0 28.0}
+set ::delay_fast {38.0 29.0 22.0 15.0}
+set ::delay_slow {75.0 58.0 42.0 28.0}
 
 proc hold_needs {margin} {
   set needs [dict create]
@@ -66,7 +66,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     set cells {}
     set added_fast 0.0
     set added_slow 0.0
-    foreach cell $delay_cells cell_fast $delay_fast cell_slow $delay_slow {
+    foreach cell $::delay_cells cell_fast $::delay_fast cell_slow $::delay_slow {
       while {($added_fast < $fast || $added_slow < $slow) && $added_fast + $cell_fast <= max($fast, $slow / 2.0) + 10.0 \
         && $added_slow + $cell_slow <= $room} {
         lappend cells $cell
@@ -126,6 +126,96 @@ proc hold_guard_round {} {
   return $removed
 }
 
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set removed [hold_guard_round]
+  utl::info FLW 982 "Setup guard round $round: $removed delay cells taken out of chains whose endpoint misses setup at SS"
+  if {!$removed} {
+    break
+  }
+}
+
+# SHORT BRANCHES
+# An endpoint that the guard gave back, or that had no room at its pin, often shares its pin
+# with a long path: a park macro's write data is reached both from the hop register of the
+# slice beside the bank and from the one across the band. Its delay then belongs further back
+# on its shortest path, in front of the first cell input whose own setup slack at SS has room,
+# so that only that branch is slowed. The chain's SS delay is taken at twice the table's, as
+# the guard's case measured 413 ps for 225.
+proc hold_branch_cells {need room} {
+  set cells {}
+  set added_fast 0.0
+  set added_slow 0.0
+  foreach cell $::delay_cells cell_fast $::delay_fast cell_slow $::delay_slow {
+    while {$added_fast < $need && $added_fast + $cell_fast <= $need + 10.0 && $added_slow + 2.0 * $cell_slow <= $room} {
+      lappend cells $cell
+      set added_fast [expr {$added_fast + $cell_fast}]
+      set added_slow [expr {$added_slow + 2.0 * $cell_slow}]
+    }
+  }
+  return [expr {$added_fast >= $need ? $cells : {}}]
+}
+
+proc hold_branch_round {margin setup_margin} {
+  # The paths are read out first: a slack query updates the timing, which frees the paths
+  # that find_timing_paths returned.
+  set candidates {}
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max [expr {$margin - 2.0}]] {
+    if {[get_property [get_property $path endpoint] is_port]} {
+      continue
+    }
+    set need [expr {$margin - [get_property $path slack]}]
+    set inputs {}
+    foreach point [lreverse [get_property $path points]] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        break
+      }
+      if {[get_property $pin direction] eq "input"} {
+        lappend inputs [get_full_name $pin]
+      }
+    }
+    lappend candidates [list $need $inputs]
+  }
+  set chained 0
+  set left 0
+  set done [dict create]
+  foreach candidate $candidates {
+    lassign $candidate need inputs
+    set placed 0
+    foreach name $inputs {
+      if {[dict exists $done $name]} {
+        continue
+      }
+      set pin [get_pins $name]
+      set setup [get_property $pin slack_max]
+      set room [expr {$setup eq "INF" || $setup > 1e6 ? 1e6 : $setup - $setup_margin}]
+      set cells [hold_branch_cells $need $room]
+      if {[llength $cells]} {
+        hold_chain $pin $cells
+        dict set done $name 1
+        incr chained
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      incr left
+    }
+  }
+  return [list $chained $left]
+}
+
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  lassign [hold_branch_round $hold_margin $setup_margin] chained left
+  utl::info FLW 983 "Short branches round $round: $chained endpoints given delay cells further back, $left with no room on their path"
+  if {!$chained} {
+    break
+  }
+  detailed_placement
+}
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   set removed [hold_guard_round]

@@ -173,9 +173,11 @@ None of these faulty inputs is committed.
   yet.
 - The hold fix's chains can break setup: three delay cells in front of a park macro's write
   data took 413 ps at SS against the 225 that the fix's table gives. A setup guard now takes
-  such cells back out (-140.4 to -1.4 ps on the twelfth placement), which leaves hold at FF at
-  -60.4 ps on those endpoints; their delay belongs on the short branch of the path, ahead of the
-  park's write-data select, and that is not done (runs/top-twelfth-placement).
+  such cells back out (-140.4 to -1.4 ps on the twelfth placement), which left hold at FF at
+  -60.4 ps; a further step puts the delay of each endpoint still short on its shortest path,
+  in front of the first input with setup room, which brought hold at FF to -19.3 ps with setup
+  unchanged (runs/top-twelfth-placement). Both were run as scratch sessions on that database;
+  the whole global-route stage has not been run with them.
 - The slice's sign-off, after the second version of its ECO stage (commit e1c6dfe), meets
   setup (+5.4 ps) and hold (+2.7 ps), and leaves nine clock pins at 64.0 ps of slew at TT
   (limit 60) and 10 data pins at SS (31 at FF) up to 0.343 ns (limit 0.32), all loads of one
