@@ -157,8 +157,9 @@ None of these faulty inputs is committed.
 - No top of the new flow has been routed. With the park banks in the bands, on end or centred,
   the bands' east-west tracks past them were short (474 nets routed round the die on the
   seventh placement), and flat banks cannot be reached at one pin. The banks now stand in the
-  core's west corners (eleventh placement), out of the bands' path; whether the global route
-  then keeps to the bands is not yet known.
+  core's west corners (eleventh placement), out of the bands' path, and the congestion has
+  moved to the horizontal channel and to the way from the west column into the bands between
+  each bank and its slice (below).
 - The eleventh placement meets the placement goal at -36.0 ps (about -56 ps allowed), on the
   placed slice's early abstract (runs/top-eleventh-placement). On the routed slice's views the
   placement reads -101.9 ps, since a routed slice's outputs carry its own insertion delay while
@@ -184,7 +185,7 @@ None of these faulty inputs is committed.
   101-load net (runs/slice-eco-second-version). Both need a routing ECO that splits the net.
 - Of the slice's own draw of mutants, 29 of 30 are caught (20 of 20 in control logic). The survivor,
   a stuck term of a park flag, changes nothing at the ports (doc/verification.rst).
-- Four mutants of the top's draw survive the bench on commits 3820bb9, 7b4d736 and 039c33f.
+- Four mutants of the top's draw survive the bench on commits 3820bb9, 7b4d736, 039c33f and e1637b5.
   Three change nothing at the ports, and one (the write-back idle counter) shows only after
   131,072 idle cycles, beyond the bench's time budget. The fourth was set aside by the sign-off
   command on commit b21a821 and counted as a survivor since, because its proof left an empty
