@@ -69,6 +69,11 @@ same placement read with the placed slice's abstract (a scratch run of the tree 
 global-route stage on the eleventh placement) had an overflow of 12 and 224 long routes, with
 the same fill rows among them.
 
+The router's bottleneck, ``(4, 91, 396)``, is a layer and a cell of its grid; the log does not
+give the grid's size. With the default of 15 tracks (0.54 to 0.59 um) it lies at about x 49 to
+53 um and y 214 to 232 um, where the west column meets the north band between the north-west
+bank and slice 0. That reading is an inference, not a report.
+
 This database was not routed further. The banks in the corners took the bands' own
 congestion away (overflow 217 and 474 long routes on the seventh placement), and the channel
 is now where the top's east-west traffic meets. A trial in progress holds the north feeders'

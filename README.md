@@ -157,9 +157,9 @@ None of these faulty inputs is committed.
 - No top of the new flow has been routed. With the park banks in the bands, on end or centred,
   the bands' east-west tracks past them were short (474 nets routed round the die on the
   seventh placement), and flat banks cannot be reached at one pin. The banks now stand in the
-  core's west corners (eleventh placement), out of the bands' path, and the congestion has
-  moved to the horizontal channel and to the way from the west column into the bands between
-  each bank and its slice (below).
+  core's west corners (eleventh placement), out of the bands' path, and the long routes now
+  gather in the horizontal channel (below); the router's bottleneck cell lies where the west
+  column meets the north band beside the bank, if its grid is the default 15 tracks.
 - The eleventh placement meets the placement goal at -36.0 ps (about -56 ps allowed), on the
   placed slice's early abstract (runs/top-eleventh-placement). On the routed slice's views the
   placement reads -101.9 ps, since a routed slice's outputs carry its own insertion delay while
