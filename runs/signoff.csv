@@ -1,13 +1,13 @@
 name,figure,value
-rae,bench_cycles,6530
+rae,bench_cycles,6538
 rae,bench_hot_fill_cycles_per_update,4
 rae,bench_hot_fill_late_cycles_per_update,4
-rae,bench_random_line_updates_per_cycle,0.773
-rae,bench_resident_latency_cycles,17
+rae,bench_random_line_updates_per_cycle,0.784
+rae,bench_resident_latency_cycles,18
 rae,bench_same_line_cycles_per_update,4
 rae,bench_spread_updates_per_cycle,1
-rae,bench_workload_end_ns,2589.3
-rae,bench_workload_start_ns,784.5
+rae,bench_workload_end_ns,2591.5
+rae,bench_workload_start_ns,785.6
 rae,cell_area_um2,11339.7
 rae,core_area_um2,107825
 rae,die_area_um2,110721
@@ -20,15 +20,15 @@ rae,setup_slack_ns,-2.05686
 rae,synth_cells,49733
 rae,timed_endpoints,78514
 rae,wire_length_um,1.16102e+06
-rae_slice,bench_cycles,6530
+rae_slice,bench_cycles,6538
 rae_slice,bench_hot_fill_cycles_per_update,4
 rae_slice,bench_hot_fill_late_cycles_per_update,4
-rae_slice,bench_random_line_updates_per_cycle,0.773
-rae_slice,bench_resident_latency_cycles,17
+rae_slice,bench_random_line_updates_per_cycle,0.784
+rae_slice,bench_resident_latency_cycles,18
 rae_slice,bench_same_line_cycles_per_update,4
 rae_slice,bench_spread_updates_per_cycle,1
-rae_slice,bench_workload_end_ns,2589.3
-rae_slice,bench_workload_start_ns,784.5
+rae_slice,bench_workload_end_ns,2591.5
+rae_slice,bench_workload_start_ns,785.6
 rae_slice,cell_area_um2,5772.95
 rae_slice,core_area_um2,10699.7
 rae_slice,die_area_um2,11170

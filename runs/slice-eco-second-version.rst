@@ -58,3 +58,16 @@ test or read through (doc/verification.rst): ``u_table.match[1]`` stuck at 0 in
 
 Open. The 101-load net and the clock leaf across the line-buffer macros still need a routing
 ECO that splits them.
+
+Rebuilt
+-------
+
+The slice was rebuilt from a clean build folder with the flow of commit e1637b5 (10 threads for
+detailed routing), and its ECO stage printed the same figures (setup +5.4 ps, hold +2.6 ps in
+the flow's report; the same three slew drivers, ``place4245`` among them). ``signoff run
+signoff/rae_slice.toml`` in full on it: 25 checks passed, ``clocks`` and ``electrical`` open
+as listed in ``signoff/pending``, setup slack +5.4 ps, hold +2.7 ps, static drop 0.76%, power
+23.0 mW. ``record`` failed on one figure, the bench's resident latency of 18 cycles against 17
+in ``runs/signoff.csv``, which was written before dispatch's pick was registered; the bench
+figures of both levels were then renewed with ``--only bench --record``.
+
