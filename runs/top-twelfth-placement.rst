@@ -123,4 +123,13 @@ Run on the same database after the guard, again as a scratch session of the scri
 
 Hold at FF goes from -60.4 to -19.3 ps with setup unchanged. The endpoints counted as having
 no room are those under 6 ps of hold slack at FF; how many of them are below zero was not
-counted. The whole stage with the new script has not been run yet.
+counted.
+
+The whole global-route stage was then run again with the new script on the same tree (ORFS's
+``do-5_1_grt`` at 10 threads, outside the stage stamps, since the floorplan's inputs had
+changed meanwhile). Its hold fix printed the same lines as above, ending at setup -1.4 ps at SS
+and hold -19.3 ps at FF, and the global route gave::
+
+    Total wire overflow:   412
+    Bottleneck:            (4, 91, 396)
+    Global routes of 58758 signal nets read; 250 run more than 100 um and twice past their pins' half perimeter
