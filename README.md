@@ -95,7 +95,7 @@ for `rae` and `--only lock,design,bench,coverage` for `rae_slice`; the slice thr
 placement with the flow's own checks, the floorplan and scan check, the cell list and
 `signoff run --early`; then the slice's abstract, the top's synthesis and `signoff run --early`
 on it. It ends with one line `ci: N passed, M failed`. Coverage joined the list at the RTL
-freeze. Clean-checkout runs with an empty HOME took 29.7 minutes on commit e1637b5 and again
+freeze. Clean-checkout runs with an empty HOME took 29.7 minutes on commit e1637b5 and 27.1
 on commit a2a0f9f (8 passed, 0 failed), on 15 cores that other flows were loading, the flow
 stream being the longer.
 
