@@ -31,9 +31,10 @@ flow_results_of = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(call flow_variant,$(1)
 # when an input's content changes, never for a date alone.
 flow_hash = $(shell { cat $(sort $(1)) /dev/null; echo '$(2)'; } | sha256sum | cut -c1-16)
 
-# $(1) level, $(2) stage, $(3) stage before (level_stage), $(4) inputs, $(5) ORFS targets
+# $(1) level, $(2) stage, $(3) stage before (level_stage), $(4) inputs, $(5) ORFS targets,
+# $(6) keys of other stages that it reads
 define flow_stage
-$(1)_$(2)_KEY := $$(call flow_hash,$(4),$$($(3)_KEY) $$(MAKEOVERRIDES))
+$(1)_$(2)_KEY := $$(call flow_hash,$(4),$$($(3)_KEY)$(if $(6), $(6)) $$(MAKEOVERRIDES))
 $(1)_$(2)_STAMP := $(FLOW_BUILD)/$(1)/stamps/$(2).$$($(1)_$(2)_KEY)
 $$($(1)_$(2)_STAMP): $(if $(3),$$($(3)_STAMP)) | $(FLOW_DONT_USE)
 	rm -f $(FLOW_BUILD)/$(1)/stamps/$(2).*

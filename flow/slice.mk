@@ -41,7 +41,7 @@ SLICE_ECO_RUN = $(call flow_orfs,rae_slice,run RUN_SCRIPT=$(abspath flow/eco.tcl
   ECO_SPEF=$(abspath $(SLICE_ECO_DIR))/6_eco_route.spef ECO_CLOCK_SLEW=54 ECO_SETUP_MARGIN=5 \
   ECO_DATA_SLEW=310 ECO_HOLD_MARGIN=3 ECO_HOLD_SETUP_SLACK=20 $(1))
 
-rae_slice_eco_KEY := $(call flow_hash,flow/eco.tcl flow/eco_route.tcl,$(rae_slice_final_KEY) $(MAKEOVERRIDES))
+rae_slice_eco_KEY := $(call flow_hash,flow/eco.tcl flow/eco_route.tcl flow/eco_reroute.tcl,$(rae_slice_final_KEY) $(MAKEOVERRIDES))
 rae_slice_eco_STAMP := $(FLOW_BUILD)/rae_slice/stamps/eco.$(rae_slice_eco_KEY)
 $(rae_slice_eco_STAMP): $(rae_slice_final_STAMP)
 	rm -f $(FLOW_BUILD)/rae_slice/stamps/eco.*

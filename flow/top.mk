@@ -3,9 +3,12 @@ TOP_SYNTH_INPUTS := $(FLOW_RTL) $(filter-out %_views.sdc,$(wildcard constraints/
 TOP_FLOORPLAN_INPUTS := flow/scan_swap.tcl flow/supply_check.tcl flow/rae/floorplan.tcl flow/rae/macros.tcl flow/rae/pdn.tcl
 TOP_PLACE_INPUTS := flow/rae/pins.tcl flow/scan_stitch.tcl flow/rae/global_place_post.tcl flow/rae/gate_split.tcl
 
-# The top's synthesis reads the slice's timing view, so it follows the slice's abstract.
+# The top's synthesis reads the slice's timing view, so it follows the slice's abstract. The
+# floorplan reads the slice's LEF, and waits for the routed slice's hand-off views, so that the
+# layout holds the same slice LEF as the one that is handed off.
 $(eval $(call flow_stage,rae,synth,rae_slice_abstract,$(TOP_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth))
-$(eval $(call flow_stage,rae,floorplan,rae_synth,$(TOP_FLOORPLAN_INPUTS),do-floorplan))
+$(eval $(call flow_stage,rae,floorplan,rae_synth,$(TOP_FLOORPLAN_INPUTS),do-floorplan,$(rae_slice_views_KEY)))
+$(rae_floorplan_STAMP): $(rae_slice_views_STAMP)
 $(eval $(call flow_stage,rae,gp,rae_floorplan,$(TOP_PLACE_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
 $(eval $(call flow_stage,rae,place,rae_gp,,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 
@@ -28,15 +31,17 @@ $(eval $(call flow_stage,rae,final,rae_route,$(TOP_FINAL_INPUTS),do-5_3_fillcell
 $(rae_cts_STAMP): $(rae_slice_views_STAMP)
 
 # ECO
-# The routed top's last misses are mended on its final database in a variant of its own, by the
-# slice's ECO script: footprint-only Vt swaps, which leave every wire in place. The clock step
-# reads the typical corner alone, as sign-off's clock-pin slew does.
+# The routed top's last misses are mended on its final database in a variant of its own. The
+# first step puts repeaters along the routed wires of the nets that are slow once routed round
+# the slices, and routes them (flow/eco_buffer.tcl). The slice's ECO script follows: footprint-
+# only Vt swaps, which leave every wire in place. The clock step reads the typical corner alone,
+# as sign-off's clock-pin slew does.
 TOP_ECO_DIR := $(FLOW_BUILD)/rae/results/asap7/rae/eco
 TOP_ECO_RUN = $(call flow_orfs,rae,run RUN_SCRIPT=$(abspath flow/eco.tcl) FLOW_VARIANT=eco \
-  ECO_SPEF=$(abspath $(call flow_results,rae))/6_final.spef ECO_CLOCK_SLEW=54 ECO_SETUP_MARGIN=5 \
+  ECO_SPEF=$(abspath $(TOP_ECO_DIR))/6_eco_buffer.spef ECO_CLOCK_SLEW=54 ECO_SETUP_MARGIN=5 \
   ECO_DATA_SLEW=310 ECO_HOLD_MARGIN=3 ECO_HOLD_SETUP_SLACK=20 $(1))
 
-rae_eco_KEY := $(call flow_hash,flow/eco.tcl,$(rae_final_KEY) $(MAKEOVERRIDES))
+rae_eco_KEY := $(call flow_hash,flow/eco.tcl flow/eco_buffer.tcl flow/eco_reroute.tcl scripts/eco_buffer_plan.py,$(rae_final_KEY) $(MAKEOVERRIDES))
 rae_eco_STAMP := $(FLOW_BUILD)/rae/stamps/eco.$(rae_eco_KEY)
 $(rae_eco_STAMP): $(rae_final_STAMP)
 	rm -f $(FLOW_BUILD)/rae/stamps/eco.*
@@ -46,7 +51,10 @@ $(rae_eco_STAMP): $(rae_final_STAMP)
 	cp $(call flow_results,rae)/6_final.sdc $(TOP_ECO_DIR)/6_eco_in.sdc
 	cp $(call flow_results,rae)/5_route.sdc $(TOP_ECO_DIR)/5_route.sdc
 	cp $(call flow_results,rae)/2_1_floorplan.odb $(call flow_results,rae)/scan_chains.rpt $(TOP_ECO_DIR)/
-	$(call TOP_ECO_RUN,RUN_LOG_NAME_STEM=eco_clock CORNERS=typ ECO_STEP=clock ECO_SOURCE=6_eco_in ECO_RESULT=6_eco_clock)
+	$(call flow_orfs,rae,run RUN_SCRIPT=$(abspath flow/eco_buffer.tcl) RUN_LOG_NAME_STEM=eco_buffer FLOW_VARIANT=eco \
+	  CORNERS=slow ECO_SOURCE=6_eco_in ECO_RESULT=6_eco_buffer ECO_SPEF=$(abspath $(call flow_results,rae))/6_final.spef \
+	  ECO_DATA_SLEW=310 ECO_BUFFER_SLACK=0 ECO_BUFFER_WIRE=100 ECO_BUFFER_CELL=BUFx4_ASAP7_75t_R NUM_CORES=$(TOP_ROUTE_CORES))
+	$(call TOP_ECO_RUN,RUN_LOG_NAME_STEM=eco_clock CORNERS=typ ECO_STEP=clock ECO_SOURCE=6_eco_buffer ECO_RESULT=6_eco_clock)
 	$(call TOP_ECO_RUN,RUN_LOG_NAME_STEM=eco_setup ECO_STEP=setup ECO_SOURCE=6_eco_clock ECO_RESULT=6_1_fill)
 	$(call flow_orfs,rae,FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds)
 	mkdir -p $(@D)

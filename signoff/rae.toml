@@ -65,6 +65,6 @@ reason = "every read is a single beat (length 0), so its one beat is always the 
 
 # BUMPS (written by scripts/bumps.py)
 [power]
-sources.VDD = [["M9", 8.56, 14.00], ["M9", 8.56, 20.00], ["M9", 8.56, 26.00], ["M9", 8.56, 54.00], ["M9", 8.56, 60.00], ["M9", 8.56, 66.00], ["M9", 8.56, 94.00], ["M9", 8.56, 100.00], ["M9", 8.56, 106.00], ["M9", 8.56, 134.00], ["M9", 8.56, 140.00], ["M9", 8.56, 146.00], ["M9", 8.56, 174.00], ["M9", 8.56, 180.00], ["M9", 8.56, 186.00], ["M9", 8.56, 214.00], ["M9", 8.56, 220.00], ["M9", 8.56, 226.00], ["M9", 8.56, 254.00], ["M9", 8.56, 260.00], ["M9", 8.56, 266.00], ["M9", 48.56, 14.00], ["M9", 48.56, 20.00], ["M9", 48.56, 26.00], ["M9", 48.56, 54.00], ["M9", 48.56, 60.00], ["M9", 48.56, 66.00], ["M9", 48.56, 94.00], ["M9", 48.56, 100.00], ["M9", 48.56, 106.00], ["M9", 48.56, 134.00], ["M9", 48.56, 140.00], ["M9", 48.56, 146.00], ["M9", 48.56, 174.00], ["M9", 48.56, 180.00], ["M9", 48.56, 186.00], ["M9", 48.56, 214.00], ["M9", 48.56, 220.00], ["M9", 48.56, 226.00], ["M9", 48.56, 254.00], ["M9", 48.56, 260.00], ["M9", 48.56, 266.00], ["M9", 88.56, 14.00], ["M9", 88.56, 20.00], ["M9", 88.56, 26.00], ["M9", 88.56, 54.00], ["M9", 88.56, 60.00], ["M9", 88.56, 66.00], ["M9", 88.56, 94.00], ["M9", 88.56, 100.00], ["M9", 88.56, 106.00], ["M9", 88.56, 134.00], ["M9", 88.56, 140.00], ["M9", 88.56, 146.00], ["M9", 88.56, 174.00], ["M9", 88.56, 180.00], ["M9", 88.56, 186.00], ["M9", 88.56, 214.00], ["M9", 88.56, 220.00], ["M9", 88.56, 226.00], ["M9", 88.56, 254.00], ["M9", 88.56, 260.00], ["M9", 88.56, 266.00], ["M9", 128.56, 14.00], ["M9", 128.56, 20.00], ["M9", 128.56, 26.00], ["M9", 128.56, 54.00], ["M9", 128.56, 60.00], ["M9", 128.56, 66.00], ["M9", 128.56, 94.00], ["M9", 128.56, 100.00], ["M9", 128.56, 106.00], ["M9", 128.56, 134.00], ["M9", 128.56, 140.00], ["M9", 128.56, 146.00], ["M9", 128.56, 174.00], ["M9", 128.56, 180.00], ["M9", 128.56, 186.00], ["M9", 128.56, 214.00], ["M9", 128.56, 220.00], ["M9", 128.56, 226.00], ["M9", 128.56, 254.00], ["M9", 128.56, 260.00], ["M9", 128.56, 266.00], ["M9", 168.56, 14.00], ["M9", 168.56, 20.00], ["M9", 168.56, 26.00], ["M9", 168.56, 54.00], ["M9", 168.56, 60.00], ["M9", 168.56, 66.00], ["M9", 168.56, 94.00], ["M9", 168.56, 100.00], ["M9", 168.56, 106.00], ["M9", 168.56, 134.00], ["M9", 168.56, 140.00], ["M9", 168.56, 146.00], ["M9", 168.56, 174.00], ["M9", 168.56, 180.00], ["M9", 168.56, 186.00], ["M9", 168.56, 214.00], ["M9", 168.56, 220.00], ["M9", 168.56, 226.00], ["M9", 168.56, 254.00], ["M9", 168.56, 260.00], ["M9", 168.56, 266.00], ["M9", 208.56, 14.00], ["M9", 208.56, 20.00], ["M9", 208.56, 26.00], ["M9", 208.56, 54.00], ["M9", 208.56, 60.00], ["M9", 208.56, 66.00], ["M9", 208.56, 94.00], ["M9", 208.56, 100.00], ["M9", 208.56, 106.00], ["M9", 208.56, 134.00], ["M9", 208.56, 140.00], ["M9", 208.56, 146.00], ["M9", 208.56, 174.00], ["M9", 208.56, 180.00], ["M9", 208.56, 186.00], ["M9", 208.56, 214.00], ["M9", 208.56, 220.00], ["M9", 208.56, 226.00], ["M9", 208.56, 254.00], ["M9", 208.56, 260.00], ["M9", 208.56, 266.00], ["M9", 248.56, 14.00], ["M9", 248.56, 20.00], ["M9", 248.56, 26.00], ["M9", 248.56, 54.00], ["M9", 248.56, 60.00], ["M9", 248.56, 66.00], ["M9", 248.56, 94.00], ["M9", 248.56, 100.00], ["M9", 248.56, 106.00], ["M9", 248.56, 134.00], ["M9", 248.56, 140.00], ["M9", 248.56, 146.00], ["M9", 248.56, 174.00], ["M9", 248.56, 180.00], ["M9", 248.56, 186.00], ["M9", 248.56, 214.00], ["M9", 248.56, 220.00], ["M9", 248.56, 226.00], ["M9", 248.56, 254.00], ["M9", 248.56, 260.00], ["M9", 248.56, 266.00], ["M9", 288.56, 14.00], ["M9", 288.56, 20.00], ["M9", 288.56, 26.00], ["M9", 288.56, 54.00], ["M9", 288.56, 60.00], ["M9", 288.56, 66.00], ["M9", 288.56, 94.00], ["M9", 288.56, 100.00], ["M9", 288.56, 106.00], ["M9", 288.56, 134.00], ["M9", 288.56, 140.00], ["M9", 288.56, 146.00], ["M9", 288.56, 174.00], ["M9", 288.56, 180.00], ["M9", 288.56, 186.00], ["M9", 288.56, 214.00], ["M9", 288.56, 220.00], ["M9", 288.56, 226.00], ["M9", 288.56, 254.00], ["M9", 288.56, 260.00], ["M9", 288.56, 266.00], ["M9", 328.56, 14.00], ["M9", 328.56, 20.00], ["M9", 328.56, 26.00], ["M9", 328.56, 54.00], ["M9", 328.56, 60.00], ["M9", 328.56, 66.00], ["M9", 328.56, 94.00], ["M9", 328.56, 100.00], ["M9", 328.56, 106.00], ["M9", 328.56, 134.00], ["M9", 328.56, 140.00], ["M9", 328.56, 146.00], ["M9", 328.56, 174.00], ["M9", 328.56, 180.00], ["M9", 328.56, 186.00], ["M9", 328.56, 214.00], ["M9", 328.56, 220.00], ["M9", 328.56, 226.00], ["M9", 328.56, 254.00], ["M9", 328.56, 260.00], ["M9", 328.56, 266.00], ["M9", 368.56, 14.00], ["M9", 368.56, 20.00], ["M9", 368.56, 26.00], ["M9", 368.56, 54.00], ["M9", 368.56, 60.00], ["M9", 368.56, 66.00], ["M9", 368.56, 94.00], ["M9", 368.56, 100.00], ["M9", 368.56, 106.00], ["M9", 368.56, 134.00], ["M9", 368.56, 140.00], ["M9", 368.56, 146.00], ["M9", 368.56, 174.00], ["M9", 368.56, 180.00], ["M9", 368.56, 186.00], ["M9", 368.56, 214.00], ["M9", 368.56, 220.00], ["M9", 368.56, 226.00], ["M9", 368.56, 254.00], ["M9", 368.56, 260.00], ["M9", 368.56, 266.00]]
-sources.VSS = [["M9", 26.16, 34.00], ["M9", 26.16, 40.00], ["M9", 26.16, 46.00], ["M9", 26.16, 74.00], ["M9", 26.16, 80.00], ["M9", 26.16, 86.00], ["M9", 26.16, 114.00], ["M9", 26.16, 120.00], ["M9", 26.16, 126.00], ["M9", 26.16, 154.00], ["M9", 26.16, 160.00], ["M9", 26.16, 166.00], ["M9", 26.16, 194.00], ["M9", 26.16, 200.00], ["M9", 26.16, 206.00], ["M9", 26.16, 234.00], ["M9", 26.16, 240.00], ["M9", 26.16, 246.00], ["M9", 66.16, 34.00], ["M9", 66.16, 40.00], ["M9", 66.16, 46.00], ["M9", 66.16, 74.00], ["M9", 66.16, 80.00], ["M9", 66.16, 86.00], ["M9", 66.16, 114.00], ["M9", 66.16, 120.00], ["M9", 66.16, 126.00], ["M9", 66.16, 154.00], ["M9", 66.16, 160.00], ["M9", 66.16, 166.00], ["M9", 66.16, 194.00], ["M9", 66.16, 200.00], ["M9", 66.16, 206.00], ["M9", 66.16, 234.00], ["M9", 66.16, 240.00], ["M9", 66.16, 246.00], ["M9", 106.16, 34.00], ["M9", 106.16, 40.00], ["M9", 106.16, 46.00], ["M9", 106.16, 74.00], ["M9", 106.16, 80.00], ["M9", 106.16, 86.00], ["M9", 106.16, 114.00], ["M9", 106.16, 120.00], ["M9", 106.16, 126.00], ["M9", 106.16, 154.00], ["M9", 106.16, 160.00], ["M9", 106.16, 166.00], ["M9", 106.16, 194.00], ["M9", 106.16, 200.00], ["M9", 106.16, 206.00], ["M9", 106.16, 234.00], ["M9", 106.16, 240.00], ["M9", 106.16, 246.00], ["M9", 146.16, 34.00], ["M9", 146.16, 40.00], ["M9", 146.16, 46.00], ["M9", 146.16, 74.00], ["M9", 146.16, 80.00], ["M9", 146.16, 86.00], ["M9", 146.16, 114.00], ["M9", 146.16, 120.00], ["M9", 146.16, 126.00], ["M9", 146.16, 154.00], ["M9", 146.16, 160.00], ["M9", 146.16, 166.00], ["M9", 146.16, 194.00], ["M9", 146.16, 200.00], ["M9", 146.16, 206.00], ["M9", 146.16, 234.00], ["M9", 146.16, 240.00], ["M9", 146.16, 246.00], ["M9", 186.16, 34.00], ["M9", 186.16, 40.00], ["M9", 186.16, 46.00], ["M9", 186.16, 74.00], ["M9", 186.16, 80.00], ["M9", 186.16, 86.00], ["M9", 186.16, 114.00], ["M9", 186.16, 120.00], ["M9", 186.16, 126.00], ["M9", 186.16, 154.00], ["M9", 186.16, 160.00], ["M9", 186.16, 166.00], ["M9", 186.16, 194.00], ["M9", 186.16, 200.00], ["M9", 186.16, 206.00], ["M9", 186.16, 234.00], ["M9", 186.16, 240.00], ["M9", 186.16, 246.00], ["M9", 226.16, 34.00], ["M9", 226.16, 40.00], ["M9", 226.16, 46.00], ["M9", 226.16, 74.00], ["M9", 226.16, 80.00], ["M9", 226.16, 86.00], ["M9", 226.16, 114.00], ["M9", 226.16, 120.00], ["M9", 226.16, 126.00], ["M9", 226.16, 154.00], ["M9", 226.16, 160.00], ["M9", 226.16, 166.00], ["M9", 226.16, 194.00], ["M9", 226.16, 200.00], ["M9", 226.16, 206.00], ["M9", 226.16, 234.00], ["M9", 226.16, 240.00], ["M9", 226.16, 246.00], ["M9", 266.16, 34.00], ["M9", 266.16, 40.00], ["M9", 266.16, 46.00], ["M9", 266.16, 74.00], ["M9", 266.16, 80.00], ["M9", 266.16, 86.00], ["M9", 266.16, 114.00], ["M9", 266.16, 120.00], ["M9", 266.16, 126.00], ["M9", 266.16, 154.00], ["M9", 266.16, 160.00], ["M9", 266.16, 166.00], ["M9", 266.16, 194.00], ["M9", 266.16, 200.00], ["M9", 266.16, 206.00], ["M9", 266.16, 234.00], ["M9", 266.16, 240.00], ["M9", 266.16, 246.00], ["M9", 306.16, 34.00], ["M9", 306.16, 40.00], ["M9", 306.16, 46.00], ["M9", 306.16, 74.00], ["M9", 306.16, 80.00], ["M9", 306.16, 86.00], ["M9", 306.16, 114.00], ["M9", 306.16, 120.00], ["M9", 306.16, 126.00], ["M9", 306.16, 154.00], ["M9", 306.16, 160.00], ["M9", 306.16, 166.00], ["M9", 306.16, 194.00], ["M9", 306.16, 200.00], ["M9", 306.16, 206.00], ["M9", 306.16, 234.00], ["M9", 306.16, 240.00], ["M9", 306.16, 246.00], ["M9", 346.16, 34.00], ["M9", 346.16, 40.00], ["M9", 346.16, 46.00], ["M9", 346.16, 74.00], ["M9", 346.16, 80.00], ["M9", 346.16, 86.00], ["M9", 346.16, 114.00], ["M9", 346.16, 120.00], ["M9", 346.16, 126.00], ["M9", 346.16, 154.00], ["M9", 346.16, 160.00], ["M9", 346.16, 166.00], ["M9", 346.16, 194.00], ["M9", 346.16, 200.00], ["M9", 346.16, 206.00], ["M9", 346.16, 234.00], ["M9", 346.16, 240.00], ["M9", 346.16, 246.00]]
+sources.VDD = [["M9", 8.56, 4.00], ["M9", 8.56, 10.00], ["M9", 8.56, 16.00], ["M9", 8.56, 44.00], ["M9", 8.56, 50.00], ["M9", 8.56, 56.00], ["M9", 8.56, 84.00], ["M9", 8.56, 90.00], ["M9", 8.56, 96.00], ["M9", 8.56, 124.00], ["M9", 8.56, 130.00], ["M9", 8.56, 136.00], ["M9", 8.56, 164.00], ["M9", 8.56, 170.00], ["M9", 8.56, 176.00], ["M9", 8.56, 204.00], ["M9", 8.56, 210.00], ["M9", 8.56, 216.00], ["M9", 8.56, 244.00], ["M9", 8.56, 250.00], ["M9", 8.56, 256.00], ["M9", 48.56, 24.00], ["M9", 48.56, 30.00], ["M9", 48.56, 36.00], ["M9", 48.56, 64.00], ["M9", 48.56, 70.00], ["M9", 48.56, 76.00], ["M9", 48.56, 104.00], ["M9", 48.56, 110.00], ["M9", 48.56, 116.00], ["M9", 48.56, 144.00], ["M9", 48.56, 150.00], ["M9", 48.56, 156.00], ["M9", 48.56, 184.00], ["M9", 48.56, 190.00], ["M9", 48.56, 196.00], ["M9", 48.56, 224.00], ["M9", 48.56, 230.00], ["M9", 48.56, 236.00], ["M9", 48.56, 264.00], ["M9", 48.56, 270.00], ["M9", 48.56, 276.00], ["M9", 88.56, 4.00], ["M9", 88.56, 10.00], ["M9", 88.56, 16.00], ["M9", 88.56, 44.00], ["M9", 88.56, 50.00], ["M9", 88.56, 56.00], ["M9", 88.56, 84.00], ["M9", 88.56, 90.00], ["M9", 88.56, 96.00], ["M9", 88.56, 124.00], ["M9", 88.56, 130.00], ["M9", 88.56, 136.00], ["M9", 88.56, 164.00], ["M9", 88.56, 170.00], ["M9", 88.56, 176.00], ["M9", 88.56, 204.00], ["M9", 88.56, 210.00], ["M9", 88.56, 216.00], ["M9", 88.56, 244.00], ["M9", 88.56, 250.00], ["M9", 88.56, 256.00], ["M9", 128.56, 24.00], ["M9", 128.56, 30.00], ["M9", 128.56, 36.00], ["M9", 128.56, 64.00], ["M9", 128.56, 70.00], ["M9", 128.56, 76.00], ["M9", 128.56, 104.00], ["M9", 128.56, 110.00], ["M9", 128.56, 116.00], ["M9", 128.56, 144.00], ["M9", 128.56, 150.00], ["M9", 128.56, 156.00], ["M9", 128.56, 184.00], ["M9", 128.56, 190.00], ["M9", 128.56, 196.00], ["M9", 128.56, 224.00], ["M9", 128.56, 230.00], ["M9", 128.56, 236.00], ["M9", 128.56, 264.00], ["M9", 128.56, 270.00], ["M9", 128.56, 276.00], ["M9", 168.56, 4.00], ["M9", 168.56, 10.00], ["M9", 168.56, 16.00], ["M9", 168.56, 44.00], ["M9", 168.56, 50.00], ["M9", 168.56, 56.00], ["M9", 168.56, 84.00], ["M9", 168.56, 90.00], ["M9", 168.56, 96.00], ["M9", 168.56, 124.00], ["M9", 168.56, 130.00], ["M9", 168.56, 136.00], ["M9", 168.56, 164.00], ["M9", 168.56, 170.00], ["M9", 168.56, 176.00], ["M9", 168.56, 204.00], ["M9", 168.56, 210.00], ["M9", 168.56, 216.00], ["M9", 168.56, 244.00], ["M9", 168.56, 250.00], ["M9", 168.56, 256.00], ["M9", 208.56, 24.00], ["M9", 208.56, 30.00], ["M9", 208.56, 36.00], ["M9", 208.56, 64.00], ["M9", 208.56, 70.00], ["M9", 208.56, 76.00], ["M9", 208.56, 104.00], ["M9", 208.56, 110.00], ["M9", 208.56, 116.00], ["M9", 208.56, 144.00], ["M9", 208.56, 150.00], ["M9", 208.56, 156.00], ["M9", 208.56, 184.00], ["M9", 208.56, 190.00], ["M9", 208.56, 196.00], ["M9", 208.56, 224.00], ["M9", 208.56, 230.00], ["M9", 208.56, 236.00], ["M9", 208.56, 264.00], ["M9", 208.56, 270.00], ["M9", 208.56, 276.00], ["M9", 248.56, 4.00], ["M9", 248.56, 10.00], ["M9", 248.56, 16.00], ["M9", 248.56, 44.00], ["M9", 248.56, 50.00], ["M9", 248.56, 56.00], ["M9", 248.56, 84.00], ["M9", 248.56, 90.00], ["M9", 248.56, 96.00], ["M9", 248.56, 124.00], ["M9", 248.56, 130.00], ["M9", 248.56, 136.00], ["M9", 248.56, 164.00], ["M9", 248.56, 170.00], ["M9", 248.56, 176.00], ["M9", 248.56, 204.00], ["M9", 248.56, 210.00], ["M9", 248.56, 216.00], ["M9", 248.56, 244.00], ["M9", 248.56, 250.00], ["M9", 248.56, 256.00], ["M9", 288.56, 24.00], ["M9", 288.56, 30.00], ["M9", 288.56, 36.00], ["M9", 288.56, 64.00], ["M9", 288.56, 70.00], ["M9", 288.56, 76.00], ["M9", 288.56, 104.00], ["M9", 288.56, 110.00], ["M9", 288.56, 116.00], ["M9", 288.56, 144.00], ["M9", 288.56, 150.00], ["M9", 288.56, 156.00], ["M9", 288.56, 184.00], ["M9", 288.56, 190.00], ["M9", 288.56, 196.00], ["M9", 288.56, 224.00], ["M9", 288.56, 230.00], ["M9", 288.56, 236.00], ["M9", 288.56, 264.00], ["M9", 288.56, 270.00], ["M9", 288.56, 276.00], ["M9", 328.56, 4.00], ["M9", 328.56, 10.00], ["M9", 328.56, 16.00], ["M9", 328.56, 44.00], ["M9", 328.56, 50.00], ["M9", 328.56, 56.00], ["M9", 328.56, 84.00], ["M9", 328.56, 90.00], ["M9", 328.56, 96.00], ["M9", 328.56, 124.00], ["M9", 328.56, 130.00], ["M9", 328.56, 136.00], ["M9", 328.56, 164.00], ["M9", 328.56, 170.00], ["M9", 328.56, 176.00], ["M9", 328.56, 204.00], ["M9", 328.56, 210.00], ["M9", 328.56, 216.00], ["M9", 328.56, 244.00], ["M9", 328.56, 250.00], ["M9", 328.56, 256.00], ["M9", 368.56, 24.00], ["M9", 368.56, 30.00], ["M9", 368.56, 36.00], ["M9", 368.56, 64.00], ["M9", 368.56, 70.00], ["M9", 368.56, 76.00], ["M9", 368.56, 104.00], ["M9", 368.56, 110.00], ["M9", 368.56, 116.00], ["M9", 368.56, 144.00], ["M9", 368.56, 150.00], ["M9", 368.56, 156.00], ["M9", 368.56, 184.00], ["M9", 368.56, 190.00], ["M9", 368.56, 196.00], ["M9", 368.56, 224.00], ["M9", 368.56, 230.00], ["M9", 368.56, 236.00], ["M9", 368.56, 264.00], ["M9", 368.56, 270.00], ["M9", 368.56, 276.00]]
+sources.VSS = [["M9", 26.16, 24.00], ["M9", 26.16, 30.00], ["M9", 26.16, 36.00], ["M9", 26.16, 64.00], ["M9", 26.16, 70.00], ["M9", 26.16, 76.00], ["M9", 26.16, 104.00], ["M9", 26.16, 110.00], ["M9", 26.16, 116.00], ["M9", 26.16, 144.00], ["M9", 26.16, 150.00], ["M9", 26.16, 156.00], ["M9", 26.16, 184.00], ["M9", 26.16, 190.00], ["M9", 26.16, 196.00], ["M9", 26.16, 224.00], ["M9", 26.16, 230.00], ["M9", 26.16, 236.00], ["M9", 26.16, 264.00], ["M9", 26.16, 270.00], ["M9", 26.16, 276.00], ["M9", 66.16, 4.00], ["M9", 66.16, 10.00], ["M9", 66.16, 16.00], ["M9", 66.16, 44.00], ["M9", 66.16, 50.00], ["M9", 66.16, 56.00], ["M9", 66.16, 84.00], ["M9", 66.16, 90.00], ["M9", 66.16, 96.00], ["M9", 66.16, 124.00], ["M9", 66.16, 130.00], ["M9", 66.16, 136.00], ["M9", 66.16, 164.00], ["M9", 66.16, 170.00], ["M9", 66.16, 176.00], ["M9", 66.16, 204.00], ["M9", 66.16, 210.00], ["M9", 66.16, 216.00], ["M9", 66.16, 244.00], ["M9", 66.16, 250.00], ["M9", 66.16, 256.00], ["M9", 106.16, 24.00], ["M9", 106.16, 30.00], ["M9", 106.16, 36.00], ["M9", 106.16, 64.00], ["M9", 106.16, 70.00], ["M9", 106.16, 76.00], ["M9", 106.16, 104.00], ["M9", 106.16, 110.00], ["M9", 106.16, 116.00], ["M9", 106.16, 144.00], ["M9", 106.16, 150.00], ["M9", 106.16, 156.00], ["M9", 106.16, 184.00], ["M9", 106.16, 190.00], ["M9", 106.16, 196.00], ["M9", 106.16, 224.00], ["M9", 106.16, 230.00], ["M9", 106.16, 236.00], ["M9", 106.16, 264.00], ["M9", 106.16, 270.00], ["M9", 106.16, 276.00], ["M9", 146.16, 4.00], ["M9", 146.16, 10.00], ["M9", 146.16, 16.00], ["M9", 146.16, 44.00], ["M9", 146.16, 50.00], ["M9", 146.16, 56.00], ["M9", 146.16, 84.00], ["M9", 146.16, 90.00], ["M9", 146.16, 96.00], ["M9", 146.16, 124.00], ["M9", 146.16, 130.00], ["M9", 146.16, 136.00], ["M9", 146.16, 164.00], ["M9", 146.16, 170.00], ["M9", 146.16, 176.00], ["M9", 146.16, 204.00], ["M9", 146.16, 210.00], ["M9", 146.16, 216.00], ["M9", 146.16, 244.00], ["M9", 146.16, 250.00], ["M9", 146.16, 256.00], ["M9", 186.16, 24.00], ["M9", 186.16, 30.00], ["M9", 186.16, 36.00], ["M9", 186.16, 64.00], ["M9", 186.16, 70.00], ["M9", 186.16, 76.00], ["M9", 186.16, 104.00], ["M9", 186.16, 110.00], ["M9", 186.16, 116.00], ["M9", 186.16, 144.00], ["M9", 186.16, 150.00], ["M9", 186.16, 156.00], ["M9", 186.16, 184.00], ["M9", 186.16, 190.00], ["M9", 186.16, 196.00], ["M9", 186.16, 224.00], ["M9", 186.16, 230.00], ["M9", 186.16, 236.00], ["M9", 186.16, 264.00], ["M9", 186.16, 270.00], ["M9", 186.16, 276.00], ["M9", 226.16, 4.00], ["M9", 226.16, 10.00], ["M9", 226.16, 16.00], ["M9", 226.16, 44.00], ["M9", 226.16, 50.00], ["M9", 226.16, 56.00], ["M9", 226.16, 84.00], ["M9", 226.16, 90.00], ["M9", 226.16, 96.00], ["M9", 226.16, 124.00], ["M9", 226.16, 130.00], ["M9", 226.16, 136.00], ["M9", 226.16, 164.00], ["M9", 226.16, 170.00], ["M9", 226.16, 176.00], ["M9", 226.16, 204.00], ["M9", 226.16, 210.00], ["M9", 226.16, 216.00], ["M9", 226.16, 244.00], ["M9", 226.16, 250.00], ["M9", 226.16, 256.00], ["M9", 266.16, 24.00], ["M9", 266.16, 30.00], ["M9", 266.16, 36.00], ["M9", 266.16, 64.00], ["M9", 266.16, 70.00], ["M9", 266.16, 76.00], ["M9", 266.16, 104.00], ["M9", 266.16, 110.00], ["M9", 266.16, 116.00], ["M9", 266.16, 144.00], ["M9", 266.16, 150.00], ["M9", 266.16, 156.00], ["M9", 266.16, 184.00], ["M9", 266.16, 190.00], ["M9", 266.16, 196.00], ["M9", 266.16, 224.00], ["M9", 266.16, 230.00], ["M9", 266.16, 236.00], ["M9", 266.16, 264.00], ["M9", 266.16, 270.00], ["M9", 266.16, 276.00], ["M9", 306.16, 4.00], ["M9", 306.16, 10.00], ["M9", 306.16, 16.00], ["M9", 306.16, 44.00], ["M9", 306.16, 50.00], ["M9", 306.16, 56.00], ["M9", 306.16, 84.00], ["M9", 306.16, 90.00], ["M9", 306.16, 96.00], ["M9", 306.16, 124.00], ["M9", 306.16, 130.00], ["M9", 306.16, 136.00], ["M9", 306.16, 164.00], ["M9", 306.16, 170.00], ["M9", 306.16, 176.00], ["M9", 306.16, 204.00], ["M9", 306.16, 210.00], ["M9", 306.16, 216.00], ["M9", 306.16, 244.00], ["M9", 306.16, 250.00], ["M9", 306.16, 256.00], ["M9", 346.16, 24.00], ["M9", 346.16, 30.00], ["M9", 346.16, 36.00], ["M9", 346.16, 64.00], ["M9", 346.16, 70.00], ["M9", 346.16, 76.00], ["M9", 346.16, 104.00], ["M9", 346.16, 110.00], ["M9", 346.16, 116.00], ["M9", 346.16, 144.00], ["M9", 346.16, 150.00], ["M9", 346.16, 156.00], ["M9", 346.16, 184.00], ["M9", 346.16, 190.00], ["M9", 346.16, 196.00], ["M9", 346.16, 224.00], ["M9", 346.16, 230.00], ["M9", 346.16, 236.00], ["M9", 346.16, 264.00], ["M9", 346.16, 270.00], ["M9", 346.16, 276.00]]
 # END OF BUMPS

@@ -2,14 +2,14 @@
 # Synthesis gives each enable one clock gate, and twelve of the top's gates drive 570 to 580
 # registers. Below such a gate the builder makes a tree of its own, two to four buffers deep, so
 # the gate is clocked 200 to 350 ps ahead of its registers and every enable path loses that
-# (runs/top-first-clock-tree). Each gate is copied until no copy drives more than 24 registers
-# or spans more than 40 um (width and height of their box together), the registers being halved
+# (runs/top-first-clock-tree). Each gate is copied until no copy drives more than 16 registers
+# or spans more than 30 um (width and height of their box together), the registers being halved
 # by location along the longer side of their box, and every copy sits at the centre of its own
-# group. A copy then drives its registers directly, with no tree
-# below it: ICGx5 at the tree's Vt takes 24 clock pins and their wire (about 17 fF) in some
-# 40 ps with 50 ps of slew at SS.
-set gate_limit 24
-set ::gate_span [ord::microns_to_dbu 40]
+# group. A copy then drives its registers directly, with no tree below it. At 24 registers and
+# 40 um, the park banks' header gates (21 registers over 40 um) reached 88.8 ps of clock-pin
+# slew at TT once routed, against the limit of 60 (runs/top-fourth-route).
+set gate_limit 16
+set ::gate_span [ord::microns_to_dbu 30]
 set gate_master ICGx5_ASAP7_75t_L
 
 proc split_groups {iterms limit} {
