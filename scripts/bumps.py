@@ -10,7 +10,7 @@ import sys
 # have bumps along the north and south edges, where the park macros draw their current. With
 # every column of a rail starting at the same height, VSS had no bump within 38 um of either
 # edge and dropped 3.36% at the north-west corner (runs/top-fourth-route).
-# A bump sits on an M9 strap of its own rail. The straps are 2.0 um wide at a 10 um pitch, VSS
+# A bump sits on an M9 strap of its own rail. The straps are 2.0 um wide at a 5 um pitch, VSS
 # centred at 6.16 um and VDD at 8.56 um (flow/rae/pdn.tcl on the top's core).
 PITCH = 40.0
 PAD = 16.0
