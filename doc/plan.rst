@@ -375,18 +375,22 @@ Power
 
 - Cells take their supply from M1 and M2 rails. A slice has straps up to M6, with its supply
   pins on M6. The top has straps on M7 that join the slices' M6 pins, and an M8 and M9 mesh
-  that carries power only.
+  of 2 um straps at a 5 um pitch that carries power only. Each gap between two park macros
+  gets an M5 strap pair down its middle, so that no rail in the gap runs more than 3 um to a
+  strap.
 - The macros' supply pins are on M4. The park banks get a macro grid of M5 and M6 straps over
   them, and the line buffer macros sit under the slice's own M5 and M6 straps.
 - Each park bank puts 10 mW into a block of about 34 x 34 um, the densest load at the top.
 - Static IR drop is held to 3% per rail. Since the drops of the two levels add, the budget is
   split into 1.0% inside a slice and 2.0% at the top.
-- The top is fed from flip-chip bumps of 16 um on its M9 straps. Each rail has a bump every
-  40 um in x and y, and the two rails are offset by 20 um in both, which gives 70 VDD and 54
-  VSS bumps on the 393 x 282 um die. The first VDD bump is centred at (8.16, 20) um and the
-  first VSS bump at (26.16, 40) um, each on a strap of its own rail. The top's IR analysis
-  feeds each bump at three points on its strap, 6 um apart, under the pad. A slice is fed
-  over its M6 pins, as it is at the top.
+- The top is fed from flip-chip bumps of 16 um on its M9 straps. Each rail has a column of
+  bumps every 40 um in x, with a bump every 40 um up the column, and alternate columns of a
+  rail start 20 um apart in y, so that both rails have bumps along the north and south edges
+  beside the park banks. This gives 70 VDD and 63 VSS bumps on the 393 x 282 um die. VDD
+  columns are centred at x = 8.56 + 40k um and start at y = 10 or 30 um, VSS columns at
+  x = 26.16 + 40k um and start at y = 30 or 10 um, each on a strap of its own rail. The top's
+  IR analysis feeds each bump at three points on its strap, 6 um apart, under the pad. A slice
+  is fed over its M6 pins, as it is at the top.
 
 Floorplan
 ---------

@@ -1,7 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_SOURCE).odb $::env(ECO_SOURCE).sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(ECO_SPEF)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 set block [ord::get_db_block]
 write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_RESULT).sdc
 
@@ -29,7 +31,7 @@ foreach net [$block getNets] {
   }
 }
 set setup_nets 0
-foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
   -slack_max $::env(ECO_BUFFER_SLACK)] {
   foreach point [get_property $path points] {
     set iterm [sta::sta_to_db_pin [get_property $point pin]]
@@ -68,6 +70,102 @@ foreach inst [$block getInsts] {
   }
 }
 close $stream
+
+# HOLD
+# Pins under the hold margin at FF or SS get a chain of delay cells in front of them, routed with
+# the repeaters, as far as their setup slack at SS allows. For an output port the chain goes in
+# front of the port's buffer. Delays are those of hold_fix.tcl.
+set delay_cells {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
+set delay_fast {38.0 29.0 22.0 15.0}
+set delay_slow {75.0 58.0 42.0 28.0}
+set needs [dict create]
+foreach corner {fast slow} {
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_HOLD_MARGIN)] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} {
+      set driver [[[$block findBTerm [get_full_name $pin]] getNet] getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+        continue
+      }
+      set pin [sta::find_pin "[[$driver getInst] getName]/A"]
+    }
+    set name [get_full_name $pin]
+    set need [expr {$::env(ECO_HOLD_MARGIN) - [get_property $path slack]}]
+    set entry [expr {[dict exists $needs $name] ? [dict get $needs $name] : {0.0 0.0}}]
+    lset entry [expr {$corner eq "fast" ? 0 : 1}] [expr {max([lindex $entry [expr {$corner eq "fast" ? 0 : 1}]], $need)}]
+    dict set needs $name $entry
+  }
+}
+# A chain may overshoot the need by one of the smallest cells, so that a need of a few ps is met.
+proc hold_cells {fast slow room cells delays_fast delays_slow} {
+  set chain {}
+  set added_fast 0.0
+  set added_slow 0.0
+  foreach cell $cells cell_fast $delays_fast cell_slow $delays_slow {
+    while {($added_fast < $fast || $added_slow < $slow) && $added_fast + $cell_fast <= max($fast, $slow / 2.0) + 15.0 \
+      && $added_slow + $cell_slow <= $room} {
+      lappend chain $cell
+      set added_fast [expr {$added_fast + $cell_fast}]
+      set added_slow [expr {$added_slow + $cell_slow}]
+    }
+  }
+  return [list $chain [expr {$added_fast >= $fast && $added_slow >= $slow}]]
+}
+
+proc setup_room {name margin} {
+  set setup [get_property [sta::find_pin $name] slack_max]
+  return [expr {$setup eq "INF" || $setup > 1e6 ? 1e6 : $setup - $margin}]
+}
+
+# A pin without the setup slack for its chain often shares it with a long path. The chain then
+# goes further back on its shortest path, in front of the first cell input with room, so that
+# only that branch is slowed. Such a chain is timed at twice the table's SS delay, as in
+# hold_fix.tcl.
+set chains [dict create]
+set moved 0
+set short 0
+dict for {name need} $needs {
+  lassign $need fast slow
+  lassign [hold_cells $fast $slow [setup_room $name $::env(ECO_HOLD_SETUP_SLACK)] $delay_cells $delay_fast $delay_slow] \
+    chain covered
+  if {!$covered} {
+    set inputs {}
+    set paths [find_timing_paths -path_delay min -corner fast -to [sta::find_pin $name]]
+    set points [expr {[llength $paths] ? [get_property [lindex $paths 0] points] : {}}]
+    foreach point [lreverse $points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        break
+      }
+      if {[get_property $pin direction] eq "input" && [get_full_name $pin] ne $name} {
+        lappend inputs [get_full_name $pin]
+      }
+    }
+    foreach input $inputs {
+      if {[dict exists $chains $input]} {
+        continue
+      }
+      set room [expr {[setup_room $input $::env(ECO_HOLD_SETUP_SLACK)] / 2.0}]
+      lassign [hold_cells $fast 0.0 $room $delay_cells $delay_fast $delay_slow] branch branch_covered
+      if {$branch_covered} {
+        set name $input
+        set chain $branch
+        set covered 1
+        incr moved
+        break
+      }
+    }
+  }
+  if {[llength $chain] && ![dict exists $chains $name]} {
+    dict set chains $name $chain
+  }
+  if {!$covered} {
+    incr short
+  }
+}
+utl::info FLW 974 "ECO hold: [dict size $needs] pins under $::env(ECO_HOLD_MARGIN) ps at FF or SS, [dict size $chains]\
+  get delay cells, $moved of them further back on their path, $short left short"
 
 # PLAN
 # The routed wires are read from the DEF, and repeaters go along them (scripts/eco_buffer_plan.py).
@@ -122,5 +220,61 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 utl::info FLW 973 "ECO buffer: $count repeaters ($::env(ECO_BUFFER_CELL)) on [expr {[dict size $::eco_changed] - $count}] nets"
+
+set delays 0
+dict for {name cells} $chains {
+  set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+  set net [$iterm getNet]
+  dict set ::eco_changed [$net getName] $net
+  lassign [$iterm getAvgXY] found x y
+  $iterm disconnect
+  foreach cell $cells {
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco_hold_$delays]
+    set output [odb::dbNet_create $block eco_hold_net_$delays]
+    $output setSigType SIGNAL
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $output
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    dict set ::eco_changed [$output getName] $output
+    dict set ::eco_new [$delay getName] 1
+    set net $output
+    incr delays
+  }
+  $iterm connect $net
+}
+utl::info FLW 975 "ECO hold: $delays delay cells in front of [dict size $chains] pins"
+
+# PIN ACCESS
+# The detailed router can stop on a pin of an untouched net that has lost its access point next
+# to the new cells (DRT-1231, on a scan enable pin in a trial on the fourth routed top). That
+# net's wire is then taken off, and the router runs again. The router's own command is wrapped
+# here, so that the routing steps shared with the slice stay as they are.
+rename detailed_route stock_detailed_route
+proc detailed_route {args} {
+  set block [ord::get_db_block]
+  for {set attempt 0} {$attempt < 8} {incr attempt} {
+    # The error's own text names the pin, and only the log carries it.
+    utl::teeStringBegin
+    set failed [catch {stock_detailed_route {*}$args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {$message ne "DRT-1231" || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
+      error $message
+    }
+    set slash [string last / $pin]
+    set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    if {[$net getWire] eq "NULL"} {
+      error "DRT-1231 on $pin, whose net has no wire left"
+    }
+    odb::dbWire_destroy [$net getWire]
+    dict set ::eco_changed [$net getName] $net
+    utl::warn FLW 976 "ECO route: [$net getName] loses its wire, since its pin $pin had no access point"
+  }
+  utl::error FLW 977 "ECO route: the router stopped on pins without access eight times"
+}
 
 source $::env(RAE_FLOW)/eco_reroute.tcl

@@ -33,7 +33,8 @@ $(rae_cts_STAMP): $(rae_slice_views_STAMP)
 # ECO
 # The routed top's last misses are mended on its final database in a variant of its own. The
 # first step puts repeaters along the routed wires of the nets that are slow once routed round
-# the slices, and routes them (flow/eco_buffer.tcl). The slice's ECO script follows: footprint-
+# the slices, and delay cells in front of the pins that miss hold, and routes them
+# (flow/eco_buffer.tcl). The slice's ECO script follows: footprint-
 # only Vt swaps, which leave every wire in place. The clock step reads the typical corner alone,
 # as sign-off's clock-pin slew does.
 TOP_ECO_DIR := $(FLOW_BUILD)/rae/results/asap7/rae/eco
@@ -52,8 +53,9 @@ $(rae_eco_STAMP): $(rae_final_STAMP)
 	cp $(call flow_results,rae)/5_route.sdc $(TOP_ECO_DIR)/5_route.sdc
 	cp $(call flow_results,rae)/2_1_floorplan.odb $(call flow_results,rae)/scan_chains.rpt $(TOP_ECO_DIR)/
 	$(call flow_orfs,rae,run RUN_SCRIPT=$(abspath flow/eco_buffer.tcl) RUN_LOG_NAME_STEM=eco_buffer FLOW_VARIANT=eco \
-	  CORNERS=slow ECO_SOURCE=6_eco_in ECO_RESULT=6_eco_buffer ECO_SPEF=$(abspath $(call flow_results,rae))/6_final.spef \
-	  ECO_DATA_SLEW=310 ECO_BUFFER_SLACK=0 ECO_BUFFER_WIRE=100 ECO_BUFFER_CELL=BUFx4_ASAP7_75t_R NUM_CORES=$(TOP_ROUTE_CORES))
+	  ECO_SOURCE=6_eco_in ECO_RESULT=6_eco_buffer ECO_SPEF=$(abspath $(call flow_results,rae))/6_final.spef \
+	  ECO_DATA_SLEW=310 ECO_BUFFER_SLACK=0 ECO_BUFFER_WIRE=100 ECO_BUFFER_CELL=BUFx4_ASAP7_75t_R \
+	  ECO_HOLD_MARGIN=5 ECO_HOLD_SETUP_SLACK=20 NUM_CORES=$(TOP_ROUTE_CORES))
 	$(call TOP_ECO_RUN,RUN_LOG_NAME_STEM=eco_clock CORNERS=typ ECO_STEP=clock ECO_SOURCE=6_eco_buffer ECO_RESULT=6_eco_clock)
 	$(call TOP_ECO_RUN,RUN_LOG_NAME_STEM=eco_setup ECO_STEP=setup ECO_SOURCE=6_eco_clock ECO_RESULT=6_1_fill)
 	$(call flow_orfs,rae,FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds)
