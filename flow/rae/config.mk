@@ -37,10 +37,6 @@ export ADDER_MAP_FILE =
 # No FSM recoding: it re-encoded the feeders' source and row counters, whose registers then had
 # no partner in the RTL for sign-off's comparison (runs/top-first-route).
 export SYNTH_ARGS = -noabc -nofsm
-# ABC's area script: the speed script gave 49,380 cells, buffers and ties aside, over the
-# specification's bar of 48,000, and the area script 46,226. The top's own paths are short and
-# its misses were on wires.
-export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 
 # FLOORPLAN

@@ -3,7 +3,9 @@
 # inputs (runs/top-second-clock-tree), and repair_timing times the design again after every
 # buffer. Here every missing endpoint gets a chain of delay cells in front of its pin at once,
 # sized from its slack, and the design is timed again only between passes. A chain is cut
-# short where it would take the endpoint's setup slack at SS below the margin.
+# short where it would take the endpoint's setup slack at SS below the margin. It may overshoot
+# the need by one of the smallest cells: with 10 ps allowed, a need under 5 ps got no cell at
+# all, and some 3,300 endpoints were left short on the fifth routed top's tree.
 set hold_margin 8.0
 set setup_margin 15.0
 set ::delay_cells {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
@@ -67,7 +69,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     set added_fast 0.0
     set added_slow 0.0
     foreach cell $::delay_cells cell_fast $::delay_fast cell_slow $::delay_slow {
-      while {($added_fast < $fast || $added_slow < $slow) && $added_fast + $cell_fast <= max($fast, $slow / 2.0) + 10.0 \
+      while {($added_fast < $fast || $added_slow < $slow) && $added_fast + $cell_fast <= max($fast, $slow / 2.0) + 15.0 \
         && $added_slow + $cell_slow <= $room} {
         lappend cells $cell
         set added_fast [expr {$added_fast + $cell_fast}]
@@ -147,7 +149,7 @@ proc hold_branch_cells {need room} {
   set added_fast 0.0
   set added_slow 0.0
   foreach cell $::delay_cells cell_fast $::delay_fast cell_slow $::delay_slow {
-    while {$added_fast < $need && $added_fast + $cell_fast <= $need + 10.0 && $added_slow + 2.0 * $cell_slow <= $room} {
+    while {$added_fast < $need && $added_fast + $cell_fast <= $need + 15.0 && $added_slow + 2.0 * $cell_slow <= $room} {
       lappend cells $cell
       set added_fast [expr {$added_fast + $cell_fast}]
       set added_slow [expr {$added_slow + 2.0 * $cell_slow}]
