@@ -277,4 +277,17 @@ proc detailed_route {args} {
   utl::error FLW 977 "ECO route: the router stopped on pins without access eight times"
 }
 
+# INCREMENTAL GLOBAL ROUTE
+# The changed nets' global routes come from FastRoute's maze router, which worked on one thread
+# for over 50 minutes in the congested bands in a trial on the fifth routed top, with 2,706
+# repeaters and 1,194 delay cells. It is held to a few rounds and may leave overflow, which the
+# detailed router resolves.
+rename global_route stock_global_route
+proc global_route {args} {
+  if {[lsearch -exact $args -end_incremental] >= 0} {
+    lappend args -congestion_iterations 5 -allow_congestion
+  }
+  stock_global_route {*}$args
+}
+
 source $::env(RAE_FLOW)/eco_reroute.tcl
