@@ -340,6 +340,26 @@ the global router's overflow after routing. DRC is the detailed router's count.
      - 0
      - 67,875 placed
      - 11,133 of cells
+   * - :doc:`top-fifth-route`
+     - ``rae``
+     - routed, area-mapped netlist, final report (not kept)
+     - -1,198.7
+     - -1,049,400.9
+     - -34.4 (SS), -37.2 (FF)
+     - 100 (global route, CUGR)
+     - 8
+     - not counted
+     - not counted
+   * - :doc:`top-sixth-route`
+     - ``rae``
+     - routed on the new grid, final report; ECO not routed clean
+     - -659.4
+     - -102,703.6
+     - -47.5 (SS), -43.3 (FF)
+     - 420 (global route, CUGR)
+     - 0
+     - not counted
+     - not counted
 
 RTL freeze
 ----------

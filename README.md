@@ -29,6 +29,18 @@ global router sends round the slices (about 280 routes run more than twice their
 perimeter) and that placement-based repair does not see: the fill rows that cross the die from
 the host port in the east column to the feeders in the west, and the scan inputs.
 
+The sixth routed top (runs/top-sixth-route) is built on a new top grid (M8 and M9 at a 5 um
+pitch, an M5 pair in each gap between park macros) and staggered bumps, which on the fourth
+top's layout brought the static drop to 1.27% on VSS and 1.10% on VDD (runs/top-grid-ir), with
+the slice's hand-off LEF in its floorplan and tighter clock gate splitting. It routes with no
+violation and reads -659.4 ps at SS in the flow's final report. Its ECO stage now starts with a
+step that puts repeaters along the routed wires and delay cells at hold pins
+(`flow/eco_buffer.tcl`); on this top that step left 2,024 routing faults on the changed nets
+and stopped, so `make top-eco` fails at present and `signoff run` was not run on the sixth
+top. The sign-off figures above and in the table are the fourth routed top's. ABC's area script
+would bring the top under the size bar (46,226 cells) but made the netlist slower
+(runs/top-fifth-route), so the speed script stays.
+
 The floorplan puts the park banks on end in the core's north-west and south-west corners,
 beside ingress and dispatch and out of the bands' path, with the slices N, FN, FS and S in a
 2 x 2 grid at the centre (runs/top-eleventh-placement). Mirroring the west slices instead
