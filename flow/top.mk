@@ -24,7 +24,7 @@ TOP_ROUTE_CORES ?= 4
 TOP_GRT_CORES ?= 4
 
 $(eval $(call flow_stage,rae,cts,rae_place,$(TOP_CTS_INPUTS),do-4_1_cts do-4_cts))
-$(eval $(call flow_stage,rae,grt,rae_cts,flow/rae/grt_layers.tcl flow/rae/hold_fix.tcl flow/rae/grt_post.tcl,do-5_1_grt NUM_CORES=$(TOP_GRT_CORES)))
+$(eval $(call flow_stage,rae,grt,rae_cts,flow/rae/grt_layers.tcl flow/rae/grt_capacity.tcl flow/rae/hold_fix.tcl flow/rae/grt_post.tcl flow/rae/grt_repeaters.tcl flow/repeaters.tcl scripts/eco_buffer_plan.py,do-5_1_grt NUM_CORES=$(TOP_GRT_CORES)))
 $(eval $(call flow_stage,rae,route,rae_grt,,do-5_2_route NUM_CORES=$(TOP_ROUTE_CORES)))
 $(eval $(call flow_stage,rae,final,rae_route,$(TOP_FINAL_INPUTS),do-5_3_fillcell do-5_route do-5_route.sdc \
   do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
@@ -32,9 +32,11 @@ $(rae_cts_STAMP): $(rae_slice_views_STAMP)
 
 # ECO
 # The routed top's last misses are mended on its final database in a variant of its own. The
-# first step puts repeaters along the routed wires of the nets that are slow once routed round
-# the slices, and delay cells in front of the pins that miss hold, and routes them
-# (flow/eco_buffer.tcl). The slice's ECO script follows: footprint-
+# first step puts repeaters along the routed wires of the nets over the slew target once routed
+# round the slices, and delay cells in front of the pins that miss hold, and routes them
+# (flow/eco_buffer.tcl). Where the detailed router leaves faults on the changed nets, the step is
+# taken back: the stage goes on from the routed database as it was, and says so in the log and
+# in eco_buffer_taken_back.txt. The slice's ECO script follows: footprint-
 # only Vt swaps, which leave every wire in place. The clock step reads the typical corner alone,
 # as sign-off's clock-pin slew does.
 TOP_ECO_DIR := $(FLOW_BUILD)/rae/results/asap7/rae/eco
@@ -42,7 +44,7 @@ TOP_ECO_RUN = $(call flow_orfs,rae,run RUN_SCRIPT=$(abspath flow/eco.tcl) FLOW_V
   ECO_SPEF=$(abspath $(TOP_ECO_DIR))/6_eco_buffer.spef ECO_CLOCK_SLEW=54 ECO_SETUP_MARGIN=5 \
   ECO_DATA_SLEW=310 ECO_HOLD_MARGIN=3 ECO_HOLD_SETUP_SLACK=20 $(1))
 
-rae_eco_KEY := $(call flow_hash,flow/eco.tcl flow/eco_buffer.tcl flow/eco_reroute.tcl scripts/eco_buffer_plan.py,$(rae_final_KEY) $(MAKEOVERRIDES))
+rae_eco_KEY := $(call flow_hash,flow/eco.tcl flow/eco_buffer.tcl flow/eco_reroute.tcl flow/repeaters.tcl scripts/eco_buffer_plan.py,$(rae_final_KEY) $(MAKEOVERRIDES))
 rae_eco_STAMP := $(FLOW_BUILD)/rae/stamps/eco.$(rae_eco_KEY)
 $(rae_eco_STAMP): $(rae_final_STAMP)
 	rm -f $(FLOW_BUILD)/rae/stamps/eco.*
@@ -54,8 +56,14 @@ $(rae_eco_STAMP): $(rae_final_STAMP)
 	cp $(call flow_results,rae)/2_1_floorplan.odb $(call flow_results,rae)/scan_chains.rpt $(TOP_ECO_DIR)/
 	$(call flow_orfs,rae,run RUN_SCRIPT=$(abspath flow/eco_buffer.tcl) RUN_LOG_NAME_STEM=eco_buffer FLOW_VARIANT=eco \
 	  ECO_SOURCE=6_eco_in ECO_RESULT=6_eco_buffer ECO_SPEF=$(abspath $(call flow_results,rae))/6_final.spef \
-	  ECO_DATA_SLEW=310 ECO_BUFFER_SLACK=0 ECO_BUFFER_WIRE=100 ECO_BUFFER_CELL=BUFx4_ASAP7_75t_R \
-	  ECO_HOLD_MARGIN=5 ECO_HOLD_SETUP_SLACK=20 NUM_CORES=$(TOP_ROUTE_CORES))
+	  ECO_DATA_SLEW=310 ECO_BUFFER_SLACK= ECO_BUFFER_WIRE=100 ECO_BUFFER_CELL=BUFx4_ASAP7_75t_L \
+	  ECO_HOLD_MARGIN=5 ECO_HOLD_SETUP_SLACK=20 NUM_CORES=$(TOP_ROUTE_CORES)) || { \
+	  grep -q 'FLW-0993' $(FLOW_BUILD)/rae/logs/asap7/rae/eco/eco_buffer.log && \
+	  echo "ECO buffer: the changed nets did not route clean (FLW-0993); the step is taken back" | \
+	    tee $(TOP_ECO_DIR)/eco_buffer_taken_back.txt && \
+	  cp $(TOP_ECO_DIR)/6_eco_in.odb $(TOP_ECO_DIR)/6_eco_buffer.odb && \
+	  cp $(TOP_ECO_DIR)/6_eco_in.sdc $(TOP_ECO_DIR)/6_eco_buffer.sdc && \
+	  cp $(call flow_results,rae)/6_final.spef $(TOP_ECO_DIR)/6_eco_buffer.spef; }
 	$(call TOP_ECO_RUN,RUN_LOG_NAME_STEM=eco_clock CORNERS=typ ECO_STEP=clock ECO_SOURCE=6_eco_buffer ECO_RESULT=6_eco_clock)
 	$(call TOP_ECO_RUN,RUN_LOG_NAME_STEM=eco_setup ECO_STEP=setup ECO_SOURCE=6_eco_clock ECO_RESULT=6_1_fill)
 	$(call flow_orfs,rae,FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds)

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Plans repeaters along the routed wires of long nets, for the top's routing ECO (flow/eco_buffer.tcl)."""
+"""Plans repeaters along the wires of long nets: the detailed routes of a DEF, for the top's routing ECO
+(flow/eco_buffer.tcl), or the global routes that write_global_route_segments writes, for the top's
+global-route stage (flow/rae/grt_repeaters.tcl)."""
 import argparse
 import sys
 from collections import defaultdict
@@ -111,6 +113,43 @@ def parse_wires(text):
             continue
         index += 1
     return segments
+
+
+# GLOBAL ROUTES
+# write_global_route_segments gives each net as its name, a line "(", one line "x1 y1 layer1 x2 y2
+# layer2" for each wire or via between gcell centres, and a line ")". Vias add no wire here.
+def read_segments(path, wanted):
+    routes = {}
+    current = None
+    name = None
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if fields == ["("]:
+                if name is None:
+                    raise SystemExit(f"{path}:{number}: a route without a net name")
+                current = []
+            elif fields == [")"]:
+                if current is None:
+                    raise SystemExit(f"{path}:{number}: a route end without its start")
+                if name in wanted:
+                    routes[name] = current
+                current = None
+                name = None
+            elif current is None and len(fields) == 1:
+                name = unescape(fields[0])
+            elif current is not None and len(fields) == 6:
+                start = (int(fields[0]), int(fields[1]))
+                end = (int(fields[3]), int(fields[4]))
+                if start != end:
+                    current.append((start, end))
+            else:
+                raise SystemExit(f"{path}:{number}: unread line: {line.rstrip()}")
+    if current is not None:
+        raise SystemExit(f"{path}: the last route has no end")
+    return routes
 
 
 # TREE
@@ -238,7 +277,9 @@ def plan_net(net, segments, boxes, dbu, limit, pin_length, buffer_length):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_path", required=True)
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--def", dest="def_path")
+    source.add_argument("--segments")
     parser.add_argument("--candidates", required=True)
     parser.add_argument("--blockages", required=True)
     parser.add_argument("--plan", required=True)
@@ -251,13 +292,17 @@ def main():
     nets = read_candidates(args.candidates)
     boxes = read_blockages(args.blockages)
     names = {unescape(name): name for name in nets}
-    routes = {names[name]: segments for name, segments in read_routes(args.def_path, set(names)).items()}
+    if args.def_path:
+        found = read_routes(args.def_path, set(names))
+    else:
+        found = read_segments(args.segments, set(names))
+    routes = {names[name]: segments for name, segments in found.items()}
     planned = 0
     repeaters = 0
     with open(args.plan, "w") as plan:
         for name in sorted(nets):
             if name not in routes:
-                print(f"eco_buffer_plan: {name}: not found in the DEF")
+                print(f"eco_buffer_plan: {name}: no route found")
                 continue
             result, note = plan_net(nets[name], routes[name], boxes, args.dbu, args.limit, args.pin_length,
                                     args.buffer_length)
