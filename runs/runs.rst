@@ -360,6 +360,16 @@ the global router's overflow after routing. DRC is the detailed router's count.
      - 0
      - not counted
      - not counted
+   * - :doc:`top-seventh-route`
+     - ``rae``
+     - repeaters on the global routes, then the ECO stage, sign-off
+     - -157.4 (sign-off); -399.1 before the ECO
+     - -33,429.9 (flow, after the ECO)
+     - +8.6 (SS), -3.5 (FF)
+     - 394 (global route, CUGR)
+     - 0
+     - 74,108
+     - 110,949 (die)
 
 RTL freeze
 ----------

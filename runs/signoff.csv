@@ -8,18 +8,18 @@ rae,bench_same_line_cycles_per_update,4
 rae,bench_spread_updates_per_cycle,1
 rae,bench_workload_end_ns,2591.5
 rae,bench_workload_start_ns,785.6
-rae,cell_area_um2,11132.6
+rae,cell_area_um2,11762.5
 rae,core_area_um2,108050
 rae,die_area_um2,110949
 rae,excepted_endpoints,0
 rae,exceptions,2
-rae,hold_slack_ns,-0.039584
+rae,hold_slack_ns,-0.003502
 rae,period_ns,1.111
-rae,power_mw,175.037
-rae,setup_slack_ns,-0.527572
+rae,power_mw,177.945
+rae,setup_slack_ns,-0.157401
 rae,synth_cells,52538
-rae,timed_endpoints,78448
-rae,wire_length_um,1.09406e+06
+rae,timed_endpoints,79684
+rae,wire_length_um,1.11646e+06
 rae_slice,bench_cycles,6538
 rae_slice,bench_hot_fill_cycles_per_update,4
 rae_slice,bench_hot_fill_late_cycles_per_update,4

@@ -10,35 +10,29 @@ BF16 addition with round to nearest even. The design is built in ASAP7 on a yiel
 subset at 900 MHz, as four identical `rae_slice` partitions under the top, with 16
 `fakeregfile_128x64` macros.
 
-![The top after routing and fill: four slices in a 2 x 2 grid, park macros in the west corners](runs/top-third-route.png)
+![The top after routing and fill: four slices in a 2 x 2 grid, park macros in the west corners](runs/top-seventh-route.png)
 
 **Status: not signed off.** Both levels are synthesized at full size, scan-stitched, placed,
-routed to GDS and run through `signoff` in full. The slice is signed off: its ECO stage now
-starts with a routing step that splits one clock leaf and one 101-load net, and its sign-off
-run gives SIGNOFF PASS (setup +5.4 ps, hold +2.7 ps, clock-pin slew 50.0 ps, data slew
-0.318 ns; runs/slice-route-eco, run again in this build). The latest top
-(runs/top-fourth-route, commit 5caebd8, on the slice's views after its routing ECO) is routed
-with no violation and ends its sign-off run OPEN, every miss on the pending list: setup
--527.6 ps at SS on 1,161 endpoints, hold -39.6 ps at FF, 502 pins over the slew limit and one
-over the capacitance limit, clock-pin slew and port skew, static drop on VSS (3.36%, limit
-2%), 49,380 cells against at most 48,000, and the slice LEF held in the top's database. The
-third routed top, with the same top flow on the slice's earlier views, read -357.1 ps
-(runs/top-third-route). Equivalence, the comparison with the RTL, DRC, LVS, routing,
-gate-level simulation and the levels check pass. The misses come from wires that the
-global router sends round the slices (about 280 routes run more than twice their pins' half
-perimeter) and that placement-based repair does not see: the fill rows that cross the die from
-the host port in the east column to the feeders in the west, and the scan inputs.
+routed to GDS and run through `signoff` in full. The slice is signed off: SIGNOFF PASS (setup
++5.4 ps, hold +2.7 ps, static drop 0.76%; runs/slice-route-eco, run again on the rebuild of
+runs/top-seventh-route). The latest top (runs/top-seventh-route, commit d4e402a) is routed with
+no violation, and its sign-off run left four items open, each on the pending list: setup
+-157.4 ps at SS on 1,178 of 39,083 endpoints and hold -3.5 ps at FF on 7, four pins over the
+slew limit at SS, 49,380 cells against at most 48,000, and 12 differences between the slice LEF
+held in the top's database and the hand-off LEF. Clock-pin slew (38.4 ps), port skew (45.1 ps),
+static drop (1.285%), DRC, LVS, equivalence, the comparison with the RTL, gate-level
+simulation and the levels check pass. The run itself ended FAIL only because the pending rows
+for drop and clocks no longer had anything under them; they were removed afterwards.
 
-The sixth routed top (runs/top-sixth-route) is built on a new top grid (M8 and M9 at a 5 um
-pitch, an M5 pair in each gap between park macros) and staggered bumps, which on the fourth
-top's layout brought the static drop to 1.27% on VSS and 1.10% on VDD (runs/top-grid-ir), with
-the slice's hand-off LEF in its floorplan and tighter clock gate splitting. It routes with no
-violation and reads -659.4 ps at SS in the flow's final report. Its ECO stage now starts with a
-step that puts repeaters along the routed wires and delay cells at hold pins
-(`flow/eco_buffer.tcl`); on this top that step left 2,024 routing faults on the changed nets
-and stopped, so `make top-eco` fails at present and `signoff run` was not run on the sixth
-top. The sign-off figures above and in the table are the fourth routed top's. ABC's area script
-would bring the top under the size bar (46,226 cells) but made the netlist slower
+What closed most of the gap: the global router sends many nets round the slices, and repair on
+placement parasitics does not see it (-47.0 ps there, -1,009.8 ps on the same database's global
+routes). The global-route stage now puts repeaters along the global routes of the nets over the
+slew target (`flow/rae/grt_repeaters.tcl`) and routes them again with CUGR, which took the
+routed top from -659.4 ps (sixth) to -399.1 ps before its ECO; the ECO stage's repeater and hold
+step then routed clean and its Vt steps reached -157.4 ps. Repeaters on every net of the
+failing paths made it worse, and were not kept (runs/top-seventh-route). What is left runs from
+the host port's fill rows to the feeders and down the reset and control trees. ABC's area
+script would bring the top under the size bar (46,226 cells) but made the netlist slower
 (runs/top-fifth-route), so the speed script stays.
 
 The floorplan puts the park banks on end in the core's north-west and south-west corners,
@@ -61,10 +55,10 @@ freeze). What is open is listed below and in `signoff/pending`.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 900 MHz, WNS >= 0 after sign-off | slice, sign-off after its ECO stage with the routing step: setup WNS +5.4 ps (SIGNOFF PASS); top, sign-off after its ECO stage: -527.6 ps on 1,161 of 38,465 endpoints (fourth routed top, commit 5caebd8); -357.1 ps on 577 (third routed top, commit f204c7e, the slice's earlier views); -476.2 ps before the slew limit on the slices' inputs (second routed top); -2,056.9 ps on the first routed top (commit ce70748) | runs/slice-route-eco, runs/top-fourth-route, runs/top-third-route, runs/top-second-route, runs/top-first-route |
-| hold at FF | met | slice, sign-off: +2.7 ps; top, sign-off: -39.6 ps on 222 endpoints | runs/slice-route-eco, runs/top-fourth-route |
-| clock pin slew at TT | at most 60 ps | slice: 50.0 ps, none over; top: 88.8 ps on 53 of 17,690 pins, park bank 0's header registers | runs/slice-route-eco, runs/top-fourth-route |
-| data pin slew | at most the Liberty limit, 0.32 ns | slice: 0.318 ns at FF, none over; top: 1.788 ns at SS, 502 pins over | runs/slice-route-eco, runs/top-fourth-route |
+| core clock at SS, 0.63 V, 100 C | 900 MHz, WNS >= 0 after sign-off | slice, sign-off after its ECO stage: setup WNS +5.4 ps (SIGNOFF PASS); top, sign-off after its ECO stage: -157.4 ps on 1,178 of 39,083 endpoints (seventh routed top, commit d4e402a); -527.6 ps on 1,161 (fourth routed top, commit 5caebd8) | runs/slice-route-eco, runs/top-seventh-route, runs/top-fourth-route |
+| hold at FF | met | slice, sign-off: +2.7 ps; top, sign-off: -3.5 ps on 7 endpoints | runs/slice-route-eco, runs/top-seventh-route |
+| clock pin slew at TT | at most 60 ps | slice: 50.0 ps, none over; top: 38.4 ps, none over | runs/slice-route-eco, runs/top-seventh-route |
+| data pin slew | at most the Liberty limit, 0.32 ns | slice: 0.318 ns at FF, none over; top: 0.3916 ns at SS, 4 pins over | runs/slice-route-eco, runs/top-seventh-route |
 | updates per cycle, consecutive lines | >= 1.0 | 1.000 | bench `+test=workload`, commit b21a821 |
 | cycles per update to one line | <= 4 | 4.000; 4.000 on a hot line after its fill | bench `+test=workload` and `+test=hot_fill`, commit b21a821 |
 | resident latency, flit to record | <= 20 cycles | 18 (17 before commit 3820bb9) | bench `+test=workload`, commit 3820bb9 |
@@ -76,10 +70,10 @@ freeze). What is open is listed below and in `signoff/pending`.
 | channels between slices | at most 12 um | 11.916 and 11.900 um | `scripts/check_floorplan.tcl`, runs/top-third-route |
 | scan chains | about 1,000 flops at most | slice 8 of at most 823, top 48 of at most 918 | `scan_chains.rpt`, runs/top-third-route |
 | placed cells | about 120,000 | about 245,700 (4 x 44,454 in the slices, 67,877 at the top after routing) | runs/slice-second-route, runs/top-third-route |
-| static IR drop | at most 3% per rail (slice 1.0%, top 2.0%) | slice 0.76% (fed over its M6 pins); top 3.36% on VSS, 1.73% on VDD (bump feed points); IR split fails, 4.12% in all | `signoff run`, `scripts/ir_split.py`, runs/slice-eco-second-version, runs/top-third-route |
-| power | reported | slice 23.0 mW, top 175.0 mW with its slices, at TT on the `workload` run | `signoff run`, runs/top-third-route |
-| scan shift | every chain shifts | slice: 8 chains pass; top with its slices: 48 chains pass (final netlists) | `scripts/scan_shift`, runs/top-third-route |
-| flat timing across the hierarchy | reported | setup -824.2 ps at SS, hold -42.3 ps at FF (functional mode) | `scripts/flat_timing.tcl`, runs/top-third-route |
+| static IR drop | at most 3% per rail (slice 1.0%, top 2.0%) | slice 0.76% (fed over its M6 pins); top 1.285% (bump feed points); IR split passes, 2.045% in all | `signoff run`, `scripts/ir_split.py`, runs/slice-eco-second-version, runs/top-seventh-route |
+| power | reported | slice 23.0 mW, top 177.9 mW with its slices, at TT on the `workload` run | `signoff run`, runs/top-seventh-route |
+| scan shift | every chain shifts | slice: 8 chains pass (runs/top-third-route); top with its slices: 48 chains pass (final netlists) | `scripts/scan_shift`, runs/top-seventh-route |
+| flat timing across the hierarchy | reported | setup -251.8 ps at SS, hold -19.5 ps at FF (functional mode) | `scripts/flat_timing.tcl`, runs/top-seventh-route |
 
 ## Layout of the repository
 
@@ -157,24 +151,22 @@ None of these faulty inputs is committed.
 
 ## Open items
 
-- The fourth routed top misses setup by 527.6 ps at SS (1,161 endpoints) and hold by 39.6 ps
-  at FF, with 502 pins over the slew limit (runs/top-fourth-route); the third, on the same
-  placement, read -357.1 ps, so the result moves by some 170 ps with the router's detours. The worst paths are the fill
-  rows from the host port's fill register in the east column to the feeders' row mux in the
-  west, and the scan inputs from the south edge to the slices' `scan_in` pins. Both run on
-  wires that the global router sends round (about 290 routes run more than twice their pins'
-  half perimeter), and repair at the global-route stage still works from placement
-  parasitics, which do not see the detours. Repair on the global route's own parasitics, or a
-  routing ECO on the routed database that buffers the nets over their slew, is the next step.
-  Flat timing reads -824.2 ps at SS on the scan input into slice 1, worse than sign-off with
-  the slice's view; that difference has not been traced.
-- The global route overflows by about 410, at the top slices' port edge as we read the
-  router's grid (runs/top-thirteenth-placement); detailed routing still ends with no
-  violation. Mirroring the west slices did not lower it.
-- The top's sign-off run also leaves open clock-pin slew (88.8 ps at TT on 53 park header
-  registers), port skew (89.3 ps at SS on 715 port registers), static drop on VSS (3.36%,
-  limit 2%, at the west column's north end), the cell count at the top (49,380, at most
-  48,000) and the slice LEF held in the top's database (`signoff/pending`).
+- The seventh routed top misses setup by 157.4 ps at SS (1,178 endpoints) and hold by 3.5 ps
+  at FF (7 endpoints), with 4 pins over the slew limit (runs/top-seventh-route). The worst
+  paths run from the host port's fill register in the east column to the feeders and the
+  slices' `in_data`, and from `top_rst_n` down the reset and control trees; both run on wires
+  that the global router sends round the slices. Flat timing reads -251.8 ps at SS and -19.5 ps
+  of hold at FF, worse than sign-off with the slice's views; that difference has not been
+  traced. Shorter routes (a register half way along the fill rows, or the host port nearer the
+  feeders) are the next step; no RTL was changed for it.
+- The global route overflows by about 394 before the repeaters, at the top slices' port edge
+  as we read the router's grid (runs/top-thirteenth-placement); detailed routing still ends
+  with no violation.
+- The top's sign-off run also leaves open the cell count at the top (49,380, at most 48,000)
+  and 12 differences between the slice LEF held in the top's database and the hand-off LEF,
+  the Vt layers' obstructions among them, although the floorplan reads the hand-off LEF
+  (`signoff/pending`). The cell list and the floorplan and scan check were not run on the
+  seventh top's final database.
 - The hold fix's chains can break setup: a setup guard takes such delay cells back out, and
   a further step puts each endpoint's delay on its shortest path, in front of the first input
   with setup room (runs/top-twelfth-placement).
