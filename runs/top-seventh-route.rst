@@ -159,8 +159,10 @@ both rows were then removed from ``signoff/pending``. ``drc``, ``lvs``, ``routin
 Own checks on the same databases: ``make scan-shift-top-final`` passed (48 chains, 1,046 cycles
 at 10 ns); ``make flat-timing`` read func setup -251.8 ps at SS (TNS -69,780.4 ps) and hold
 -19.5 ps at FF, shift hold -0.4 ps at FF, the flat figures worse than sign-off's on the slice
-views; ``scripts/ir_split.py`` passed (slice 0.760%, top 1.285%, 2.045% of 3%). The cell list
-and the floorplan and scan check were not run on this top's final database.
+views; ``scripts/ir_split.py`` passed (slice 0.760%, top 1.285%, 2.045% of 3%);
+``scripts/cell_usage.py`` passed on the synthesized netlist (SLVT 12.2%) and the final one (no
+banned instance, SLVT 7.5%); ``scripts/check_floorplan.tcl`` on the final database passed every
+item (start utilization 52.0%, channels 11.916 and 11.900 um, 48 chains of at most 918).
 
 The slack left is on the fill rows from the host port and on the reset and control trees, all
 of which the global router sends round the slices.
