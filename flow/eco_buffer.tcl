@@ -21,6 +21,137 @@ utl::info FLW 970 "ECO buffer: $slew_nets nets over $::env(ECO_DATA_SLEW) ps of 
   on paths that miss setup"
 repeater_inputs $candidates $::env(RESULTS_DIR)/eco_buffer_candidates.txt $::env(RESULTS_DIR)/eco_buffer_blockages.txt
 
+# The edits below are all made inside one incremental global route, which also sees the trim.
+remove_fillers
+global_route -start_incremental
+set ::eco_changed [dict create]
+set ::eco_new [dict create]
+
+# HOLD TRIM
+# The global-route stage gives hold its delay cells on placement parasitics, and the routes round
+# the slices later take setup from some of the same paths: on the seventh routed top, 393 of the
+# 1,179 endpoints that missed setup at SS had delay cells on their worst path, up to three
+# HB4xp67 (395 ps at SS) in front of a park macro's wdata_in, whose hold at FF stood 118 to 143 ps
+# over its need. Here a delay cell on a path that misses setup at SS comes out when the worst
+# hold slack through its output, at FF and at SS, less its own delay there, stays at or over
+# ECO_TRIM_HOLD ps. The largest delays go first, and a path's cells only until its miss is
+# covered. The design is timed again after each removal. A cell on a net that takes repeaters
+# here is left alone. The merged net loses its wire and is routed with the rest.
+proc eco_chain_cell {name} {
+  return [regexp {^(hold_delay|eco_hold)_\d+$} $name]
+}
+# The cell's delay from A to Y on the worst hold path through it at one corner, and that path's slack.
+proc eco_hold_through {name corner} {
+  set paths [find_timing_paths -path_delay min -corner $corner -through [sta::find_pin $name/Y] \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    return [list 1e6 0.0]
+  }
+  set path [lindex $paths 0]
+  set at_a ""
+  set at_y ""
+  foreach point [get_property $path points] {
+    set pin_name [get_full_name [get_property $point pin]]
+    if {$pin_name eq "$name/A"} {
+      set at_a [get_property $point arrival]
+    } elseif {$pin_name eq "$name/Y"} {
+      set at_y [get_property $point arrival]
+    }
+  }
+  if {$at_a eq "" || $at_y eq ""} {
+    utl::error FLW 620 "ECO trim: the hold path through $name/Y does not pass its input"
+  }
+  return [list [get_property $path slack] [expr {$at_y - $at_a}]]
+}
+set trim_hold $::env(ECO_TRIM_HOLD)
+set trimmed 0
+set trim_paths 0
+set trim_kept 0
+# The paths are read out in full before the first edit, since an edit can take a pin from them.
+set trim_list {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
+  -slack_max 0.0] {
+  set cells {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin_name [get_full_name [get_property $point pin]]
+    set arrival [get_property $point arrival]
+    if {[regexp {^(.*)/Y$} $pin_name -> inst_name] && [eco_chain_cell $inst_name] && $previous ne ""} {
+      lappend cells [list $inst_name [expr {$arrival - $previous}]]
+    }
+    set previous $arrival
+  }
+  if {[llength $cells]} {
+    lappend trim_list [list [get_property $path slack] $cells]
+  }
+}
+foreach item $trim_list {
+  lassign $item slack cells
+  incr trim_paths
+  set need [expr {$::env(ECO_SETUP_MARGIN) - $slack}]
+  foreach entry [lsort -real -decreasing -index 1 $cells] {
+    if {$need <= 0.0} {
+      break
+    }
+    lassign $entry name slow_delay
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {[dict exists $candidates [$input getName]] || [dict exists $candidates [$output getName]] \
+      || [llength [$output getBTerms]]} {
+      incr trim_kept
+      continue
+    }
+    set ok 1
+    foreach corner $::env(CORNERS) {
+      lassign [eco_hold_through $name $corner] slack delay
+      if {$slack - $delay < $trim_hold} {
+        set ok 0
+      }
+    }
+    if {!$ok} {
+      incr trim_kept
+      continue
+    }
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    dict unset ::eco_changed [$output getName]
+    odb::dbNet_destroy $output
+    dict set ::eco_changed [$input getName] $input
+    set need [expr {$need - $slow_delay}]
+    incr trimmed
+  }
+}
+utl::info FLW 621 "ECO trim: $trimmed delay cells taken out on $trim_paths paths that miss setup at SS, $trim_kept kept\
+  for hold or repeaters"
+
+# SIZE-UP (eco_size.tcl)
+source $::env(RAE_FLOW)/eco_size.tcl
+for {set round 0} {$round < $::env(ECO_SIZE_ROUNDS)} {incr round} {
+  lassign [eco_size_up $::env(ECO_SIZE_STAGE) $::env(ECO_SIZE_PATHS) $::env(ECO_TRIM_HOLD)] tried kept
+  utl::info FLW 622 [format "ECO size round %d: %d of %d cells kept one drive larger, setup WNS %.1f ps, TNS %.1f ps at SS" \
+    $round $kept $tried [worst_slack -corner slow -max] [total_negative_slack -corner slow -max]]
+  if {!$kept} {
+    break
+  }
+}
+for {set round 0} {$round < 3} {incr round} {
+  lassign [eco_size_slew $::env(ECO_DATA_SLEW) $::env(ECO_TRIM_HOLD)] drivers kept
+  utl::info FLW 623 "ECO size slew round $round: $drivers drivers of pins over $::env(ECO_DATA_SLEW) ps at SS, $kept kept\
+    one drive larger"
+  if {!$kept} {
+    break
+  }
+}
+
 # HOLD
 # Pins under the hold margin at FF or SS get a chain of delay cells in front of them, routed with
 # the repeaters, as far as their setup slack at SS allows. For an output port the chain goes in
@@ -127,10 +258,6 @@ utl::info FLW 971 $planner
 file delete $::env(RESULTS_DIR)/eco_buffer.def
 
 # EDITS
-remove_fillers
-global_route -start_incremental
-set ::eco_changed [dict create]
-set ::eco_new [dict create]
 set count [repeater_insert $::env(RESULTS_DIR)/eco_buffer_plan.txt $::env(ECO_BUFFER_CELL) eco_buffer 972]
 utl::info FLW 973 "ECO buffer: $count repeaters ($::env(ECO_BUFFER_CELL)) on [expr {[dict size $::eco_changed] - $count}] nets"
 

@@ -4,10 +4,12 @@ TOP_FLOORPLAN_INPUTS := flow/scan_swap.tcl flow/supply_check.tcl flow/rae/floorp
 TOP_PLACE_INPUTS := flow/rae/pins.tcl flow/scan_stitch.tcl flow/rae/global_place_post.tcl flow/rae/gate_split.tcl
 
 # The top's synthesis reads the slice's timing view, so it follows the slice's abstract. The
-# floorplan reads the slice's LEF, and waits for the routed slice's hand-off views, so that the
-# layout holds the same slice LEF as the one that is handed off.
-$(eval $(call flow_stage,rae,synth,rae_slice_abstract,$(TOP_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth))
-$(eval $(call flow_stage,rae,floorplan,rae_synth,$(TOP_FLOORPLAN_INPUTS),do-floorplan,$(rae_slice_views_KEY)))
+# floorplan waits for the routed slice's hand-off views, and the database that it starts from
+# (1_synth.odb) is made there, since that step reads the LEFs: made with the synthesis, it held
+# the placed abstract's slice, whose obstructions differ from the hand-off LEF's by 11 nm at
+# either end (sign-off's macros item on the seventh routed top, runs/top-seventh-route).
+$(eval $(call flow_stage,rae,synth,rae_slice_abstract,$(TOP_SYNTH_INPUTS),do-yosys-canonicalize do-yosys))
+$(eval $(call flow_stage,rae,floorplan,rae_synth,$(TOP_FLOORPLAN_INPUTS),do-1_synth do-floorplan,$(rae_slice_views_KEY) lef-from-views))
 $(rae_floorplan_STAMP): $(rae_slice_views_STAMP)
 $(eval $(call flow_stage,rae,gp,rae_floorplan,$(TOP_PLACE_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
 $(eval $(call flow_stage,rae,place,rae_gp,,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
@@ -32,9 +34,10 @@ $(rae_cts_STAMP): $(rae_slice_views_STAMP)
 
 # ECO
 # The routed top's last misses are mended on its final database in a variant of its own. The
-# first step puts repeaters along the routed wires of the nets over the slew target once routed
-# round the slices, and delay cells in front of the pins that miss hold, and routes them
-# (flow/eco_buffer.tcl). Where the detailed router leaves faults on the changed nets, the step is
+# first step takes delay cells out of the paths that miss setup where hold allows, moves cells on
+# those paths to a larger drive (flow/eco_size.tcl), puts repeaters along the routed wires of the
+# nets over the slew target once routed round the slices, and delay cells in front of the pins
+# that miss hold, and routes them (flow/eco_buffer.tcl). Where the detailed router leaves faults on the changed nets, the step is
 # taken back: the stage goes on from the routed database as it was, and says so in the log and
 # in eco_buffer_taken_back.txt. The slice's ECO script follows: footprint-
 # only Vt swaps, which leave every wire in place. The clock step reads the typical corner alone,
@@ -42,9 +45,9 @@ $(rae_cts_STAMP): $(rae_slice_views_STAMP)
 TOP_ECO_DIR := $(FLOW_BUILD)/rae/results/asap7/rae/eco
 TOP_ECO_RUN = $(call flow_orfs,rae,run RUN_SCRIPT=$(abspath flow/eco.tcl) FLOW_VARIANT=eco \
   ECO_SPEF=$(abspath $(TOP_ECO_DIR))/6_eco_buffer.spef ECO_CLOCK_SLEW=54 ECO_SETUP_MARGIN=5 \
-  ECO_DATA_SLEW=310 ECO_HOLD_MARGIN=3 ECO_HOLD_SETUP_SLACK=20 $(1))
+  ECO_DATA_SLEW=310 ECO_HOLD_MARGIN=6 ECO_HOLD_SETUP_SLACK=20 $(1))
 
-rae_eco_KEY := $(call flow_hash,flow/eco.tcl flow/eco_buffer.tcl flow/eco_reroute.tcl flow/repeaters.tcl scripts/eco_buffer_plan.py,$(rae_final_KEY) $(MAKEOVERRIDES))
+rae_eco_KEY := $(call flow_hash,flow/eco.tcl flow/eco_buffer.tcl flow/eco_size.tcl flow/eco_reroute.tcl flow/repeaters.tcl scripts/eco_buffer_plan.py,$(rae_final_KEY) $(MAKEOVERRIDES))
 rae_eco_STAMP := $(FLOW_BUILD)/rae/stamps/eco.$(rae_eco_KEY)
 $(rae_eco_STAMP): $(rae_final_STAMP)
 	rm -f $(FLOW_BUILD)/rae/stamps/eco.*
@@ -57,7 +60,8 @@ $(rae_eco_STAMP): $(rae_final_STAMP)
 	$(call flow_orfs,rae,run RUN_SCRIPT=$(abspath flow/eco_buffer.tcl) RUN_LOG_NAME_STEM=eco_buffer FLOW_VARIANT=eco \
 	  ECO_SOURCE=6_eco_in ECO_RESULT=6_eco_buffer ECO_SPEF=$(abspath $(call flow_results,rae))/6_final.spef \
 	  ECO_DATA_SLEW=310 ECO_BUFFER_SLACK= ECO_BUFFER_WIRE=100 ECO_BUFFER_CELL=BUFx4_ASAP7_75t_L \
-	  ECO_HOLD_MARGIN=5 ECO_HOLD_SETUP_SLACK=20 NUM_CORES=$(TOP_ROUTE_CORES)) || { \
+	  ECO_SETUP_MARGIN=5 ECO_TRIM_HOLD=15 ECO_SIZE_ROUNDS=2 ECO_SIZE_STAGE=35 ECO_SIZE_PATHS=1000 \
+	  ECO_HOLD_MARGIN=8 ECO_HOLD_SETUP_SLACK=20 NUM_CORES=$(TOP_ROUTE_CORES)) || { \
 	  grep -q 'FLW-0993' $(FLOW_BUILD)/rae/logs/asap7/rae/eco/eco_buffer.log && \
 	  echo "ECO buffer: the changed nets did not route clean (FLW-0993); the step is taken back" | \
 	    tee $(TOP_ECO_DIR)/eco_buffer_taken_back.txt && \
