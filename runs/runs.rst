@@ -370,6 +370,26 @@ the global router's overflow after routing. DRC is the detailed router's count.
      - 0
      - 74,108
      - 110,949 (die)
+   * - :doc:`top-eighth-route`
+     - ``rae``
+     - seventh top's routed database, ECO stage again with the delay-cell trim, sign-off
+     - -158.0 (sign-off); -365.4 before the Vt steps
+     - -22,030 (sign-off)
+     - +21.3 (SS), +0.04 (FF)
+     - 394 (global route, CUGR)
+     - 0
+     - not counted
+     - 110,949 (die)
+   * - :doc:`top-eighth-route`
+     - ``rae``
+     - eighth top, rebuilt from the floorplan on the hand-off LEF; final report before its ECO
+     - -335.5
+     - -144,865.6
+     - -43.8 (SS), -37.8 (FF)
+     - 420 (global route, CUGR)
+     - 0
+     - not counted
+     - 110,949 (die)
 
 RTL freeze
 ----------

@@ -1,0 +1,193 @@
+Top, eighth routed top: delay cells out of slow paths, larger drives, the hand-off slice LEF
+=========================================================================================
+
+Two changes, both read from the seventh routed top's sign-off run (runs/top-seventh-route), and
+one fault of the build found on the way.
+
+What the seventh top's misses were
+----------------------------------
+
+The 1,179 endpoints that missed setup at SS in sign-off's ``func`` run were grouped by start
+and end register (bus indices and clock-gate copies folded; from ``timing/func/SS/sta.tsv``).
+No single group dominates; most miss by 50 to 85 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - endpoints
+     - worst (ps)
+   * - ``g_hop[].u_hop.out_data``
+     - park macros' ``wdata_in``
+     - 151
+     - -83.8
+   * - ``g_hop[].u_hop.out_valid``
+     - ``u_host_port.g_write_fifo[].line``
+     - 149
+     - -70.3
+   * - ``rx_payload`` (input port)
+     - ``u_ingress.capture_payload``
+     - 112
+     - -13.6
+   * - ``u_host_port.axi_rready``
+     - ``u_host_port.fill_data``
+     - 91
+     - -74.2
+   * - ``g_hop[].u_hop.out_data``
+     - ``u_host_port.g_w_row[].row_inverted``
+     - 72
+     - -78.2
+   * - ``u_ingress.capture_enable``
+     - ingress clock gates' ``ENA``
+     - 68
+     - -75.3
+   * - ``u_host_port.fill_data``
+     - slices 1 and 3 ``in_data``
+     - 49
+     - -157.4
+   * - ``g_feeder[].u_feeder.locked``, ``feed_row``
+     - slices 1 and 3 ``in_data``
+     - 77
+     - -82.3
+
+The paths were read with their cells' positions (OpenSTA on sign-off's database and SPEF). Two
+things stand out:
+
+- 393 of the failing endpoints had delay cells on their worst path, and 385 of those would
+  pass without them. The worst carry three HB4xp67 (up to 395 ps at SS) in front of a park
+  macro's ``wdata_in`` or ``waddr_in``, where hold at FF stood at +118 to +143 ps and at SS at
+  +339 to +415 ps. The global-route stage gives hold its delay cells on placement parasitics,
+  and its setup guard takes back only those whose endpoint then misses setup; the routes round
+  the slices took setup from these paths afterwards.
+- The cells along the failing paths are of the smallest drives (BUFx2, BUFx3, xp5 and xp67
+  gates) in front of long wires, and the ECO's Vt steps had already put nearly all of them on
+  SLVT, so Vt swaps had nothing left to give.
+
+The worst path itself is a placement matter: the fill row register in the east column sends
+bit 32 west along the south band to the feeders' row mux in the west column, which sends it
+back east to slice 3's ``in_data`` pin, 1,003 ps of wire and buffers in all. It is unchanged
+by what follows.
+
+The ECO's new steps
+-------------------
+
+``flow/eco_buffer.tcl`` now, before its repeaters and hold chains and inside the same
+incremental global route:
+
+- takes a delay cell out of each path that misses setup at SS, largest first and only until
+  the miss is covered, where the worst hold slack through the cell less its own delay stays at
+  or over 15 ps at both corners (``ECO_TRIM_HOLD``); the merged net is routed again;
+- moves a cell on a failing path whose own delay is over 35 ps at SS to the next larger drive
+  of the same function and Vt (``flow/eco_size.tcl``, two rounds over the 1,000 worst paths),
+  keeping the change only where its endpoint's slack improves and hold through it stays at or
+  over 15 ps; then does the same for the drivers of pins over the slew target;
+- gives hold chains to pins under 8 ps (5 before), and the Vt steps watch hold at 6 ps (3).
+
+Trim alone, on the seventh top
+------------------------------
+
+The ECO stage was run again on the seventh top's routed database with the trim and the new hold
+margins (the trim of commit 1487227, before its size-up was written; 14 threads)::
+
+    ECO trim: 471 delay cells taken out on 431 paths that miss setup at SS, 34 kept for hold or repeaters
+    ECO hold: 920 pins under 8 ps at FF or SS, 920 get delay cells, 6 of them further back on their path
+    ECO buffer: 73 repeaters (BUFx4_ASAP7_75t_L) on 341 nets
+    ECO route: 0 routing faults on the changed nets, 0 on untouched wires, 0 nets with antenna violations
+    ECO before, slow: setup WNS -365.4 ps, TNS -78312.5 ps     (-401.1, -125307.9 before the trim)
+    ECO after, slow: setup WNS -158.0 ps, TNS -21392.5 ps      (-157.4, -33429.9)
+
+``signoff run signoff/rae.toml -j 6`` in full on that database ended SIGNOFF OPEN, 26 passed,
+open ``size``, ``macros``, ``slack`` and ``electrical``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - seventh top
+     - seventh top, trim
+   * - setup at SS
+     - -157.4 ps, 1,178 endpoints, 34.29 ns in all
+     - -158.0 ps, 904 endpoints, 22.03 ns in all
+   * - output setup at SS
+     - -44.9 ps at ``scan_out[8]``
+     - -30.4 ps at ``scan_out[8]``
+   * - hold at FF
+     - -3.5 ps, 7 endpoints
+     - +0.04 ps, none
+   * - slew over 0.32 ns at SS
+     - 4 pins, worst 0.3916 ns
+     - 4 pins, worst 0.4156 ns (``g_feeder[3].u_feeder.feed_tag[2]``)
+
+Size-up, timed on the unchanged wires
+-------------------------------------
+
+``flow/eco_size.tcl`` was tried on the trimmed database above, in a session of its own with the
+routed parasitics and without legalizing or routing (so the resized cells' new pin places and
+any moves are not in these figures)::
+
+    before:                     setup WNS -158.0 ps, TNS -21392.5 ps at SS
+    one round, 400 paths:       675 of 1,375 changes kept, 314 s; WNS -87.8 ps, TNS -1767.7 ps
+    one round, 1,000 paths:     1,055 of 2,781 kept, 673 s; WNS -77.8 ps, TNS -1368.4 ps
+    slew drivers, two rounds:   4 drivers, 3 kept; then 2, 1 kept
+
+OpenROAD's own ``repair_timing`` stopped on a segmentation fault on this database with the SPEF
+read in place of its own estimate, and with guides read back from the global-route stage it
+stopped on GRT-0265, so the size-up is a script of our own.
+
+The slice LEF in the top's database
+-----------------------------------
+
+Sign-off's ``macros`` item found 12 differences between the slice master held in the top's
+database and the hand-off LEF: the obstructions on the six Vt layers and M1 to M6 ran from
+0.768 um to 139.416 um in the database and from 0.757 um to 139.427 um in the LEF. ORFS makes
+``1_synth.odb``, the database that the floorplan starts from, in its synthesis step, reading the
+LEFs there, and the top's synthesis runs on the slice's placed abstract so that CI can reach it
+without a routed slice. The step now runs at the start of the floorplan stage, which waits for
+the hand-off views (``flow/top.mk``). The rebuilt ``2_1_floorplan.odb`` holds the obstructions
+from 0.757 um to 139.427 um.
+
+Cell count: a trial synthesis, not kept
+---------------------------------------
+
+Sign-off counts 49,380 cells at the top, buffers and ties aside (at most 48,000). In the
+synthesized netlist 2,224 inverters follow a flop's only output (QN), 1,024 of them behind the
+feeders' payload registers. A trial synthesis in a worktree of its own, with the payload held
+inverted in ``rae_feeder``, gave 51,347 cells against 52,550 (1,203 fewer, short of the 1,380
+needed) but a cell area of 35,400 um2 against 33,300 in synthesis's own count, as ABC chose
+larger gates elsewhere. The change was not kept, and the RTL is unchanged.
+
+Eighth routed top
+-----------------
+
+The top was built again from its floorplan (the synthesis unchanged), 8 threads for the
+global-route stage and 14 for detailed routing and the ECO::
+
+    global-route stage    After the hold fix at slow: setup WNS -56.4 ps, hold WNS 9.9 ps
+                          Total wire overflow: 420
+                          Before the repeaters, global-route parasitics: -1275.2 ps, TNS -173902.7 ps
+                          Repeaters: 1029 (BUFx4_ASAP7_75t_L) on 466 nets
+                          After the repeaters, global-route parasitics: -493.6 ps, TNS -152263.3 ps
+    detailed route        31195, 3877, 2454, 76, 12, 11, 11, 0 violations; 47:58, 42.5 GB peak
+    final report          slow: setup WNS -335.5 ps, TNS -144865.6 ps, hold WNS -43.8 ps
+                          fast: setup WNS 146.6 ps, TNS 0.0 ps, hold WNS -37.8 ps
+
+The worst path of the final report, before the ECO, is again a fill row: from
+``u_host_port.fill_data[20]`` through four repeaters west, the feeders' row mux and four more
+repeaters back east to ``u_slice1/in_data[20]`` (-335.5 ps, cells still at LVT and RVT).
+
+ECO stage of the eighth top (commit 1487227)::
+
+    ECO buffer: 84 nets over 310 ps of slew at SS
+    ECO trim: 617 delay cells taken out on 634 paths that miss setup at SS, 126 kept for hold or repeaters
+    ECO size round 0: 1053 of 3399 cells kept one drive larger, setup WNS -206.5 ps, TNS -19105.7 ps at SS
+    ECO size round 1: 306 of 2217 cells kept one drive larger, setup WNS -206.3 ps, TNS -15540.1 ps at SS
+    ECO size slew rounds: 73, 49 and 44 drivers of pins over 310 ps, 44, 15 and 6 kept one drive larger
+    ECO hold: 797 pins under 8 ps at FF or SS, 799 delay cells
+    ECO buffer: 55 repeaters (BUFx4_ASAP7_75t_L) on 2902 nets (all changed nets counted)
+
+The figures of the size rounds are timed on the routed parasitics, before legalization and
+routing. The detailed route of the 2,902 changed nets stopped twice on a pin of an untouched
+net without an access point (DRT-1231, on ``u_ingress.g_entry[3].line[24]`` and
+``g_park[1].u_park_bank.g_list[23].head[0]``); each time that net lost its wire and the router
+started again, about 25 minutes a start.

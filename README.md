@@ -15,14 +15,17 @@ subset at 900 MHz, as four identical `rae_slice` partitions under the top, with 
 **Status: not signed off.** Both levels are synthesized at full size, scan-stitched, placed,
 routed to GDS and run through `signoff` in full. The slice is signed off: SIGNOFF PASS (setup
 +5.4 ps, hold +2.7 ps, static drop 0.76%; runs/slice-route-eco, run again on the rebuild of
-runs/top-seventh-route). The latest top (runs/top-seventh-route, commit d4e402a) is routed with
-no violation, and its sign-off run left four items open, each on the pending list: setup
--157.4 ps at SS on 1,178 of 39,083 endpoints and hold -3.5 ps at FF on 7, four pins over the
-slew limit at SS, 49,380 cells against at most 48,000, and 12 differences between the slice LEF
-held in the top's database and the hand-off LEF. Clock-pin slew (38.4 ps), port skew (45.1 ps),
-static drop (1.285%), DRC, LVS, equivalence, the comparison with the RTL, gate-level
-simulation and the levels check pass. The run itself ended FAIL only because the pending rows
-for drop and clocks no longer had anything under them; they were removed afterwards.
+runs/top-seventh-route). The latest signed-off top is the seventh routed top with the ECO's
+delay-cell trim (runs/top-eighth-route, commit 1487227): routed with no violation, SIGNOFF OPEN
+with 26 items passed and four open, each on the pending list: setup -158.0 ps at SS on 904 of
+39,083 endpoints (22.03 ns in all; 1,178 and 34.29 ns before the trim), four pins over the slew
+limit at SS, 49,380 cells against at most 48,000, and 12 differences between the slice LEF held
+in the top's database and the hand-off LEF. Hold now passes at every corner (+0.04 ps at FF).
+Clock-pin slew, port skew, static drop, DRC, LVS, equivalence, the comparison with the RTL,
+gate-level simulation and the levels check pass. The LEF differences came from the top's
+`1_synth.odb`, made in its synthesis from the slice's placed abstract; it is now made in the
+floorplan stage from the hand-off LEF, and the eighth routed top, built so, with the ECO's new
+size-up step (`flow/eco_size.tcl`), had not finished its ECO stage at this commit.
 
 What closed most of the gap: the global router sends many nets round the slices, and repair on
 placement parasitics does not see it (-47.0 ps there, -1,009.8 ps on the same database's global
@@ -41,7 +44,9 @@ beside ingress and dispatch and out of the bands' path, with the slices N, FN, F
 moved their scan pins below the north-west bank and did not lower the overflow
 (runs/top-thirteenth-placement). The global route overflows by about 410, at the top slices' port edge as we read the router's
 grid, and detailed routing still ends with no violation. The routed top has an ECO stage of
-its own (`make top-eco`, Vt swaps only).
+its own (`make top-eco`): delay cells out of the paths that miss setup where hold allows, one
+drive up for the slow cells on those paths and for slew drivers, repeaters on slew nets and hold
+chains, all routed, then Vt swaps.
 
 The RTL was frozen at commit b21a821. Four changes have been made since, three for a placement
 report and one for sign-off's comparison with the RTL: commit 3820bb9 registers dispatch's pick
@@ -55,10 +60,10 @@ freeze). What is open is listed below and in `signoff/pending`.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 900 MHz, WNS >= 0 after sign-off | slice, sign-off after its ECO stage: setup WNS +5.4 ps (SIGNOFF PASS); top, sign-off after its ECO stage: -157.4 ps on 1,178 of 39,083 endpoints (seventh routed top, commit d4e402a); -527.6 ps on 1,161 (fourth routed top, commit 5caebd8) | runs/slice-route-eco, runs/top-seventh-route, runs/top-fourth-route |
-| hold at FF | met | slice, sign-off: +2.7 ps; top, sign-off: -3.5 ps on 7 endpoints | runs/slice-route-eco, runs/top-seventh-route |
+| core clock at SS, 0.63 V, 100 C | 900 MHz, WNS >= 0 after sign-off | slice, sign-off after its ECO stage: setup WNS +5.4 ps (SIGNOFF PASS); top, sign-off after its ECO stage with the delay-cell trim: -158.0 ps on 904 of 39,083 endpoints (seventh routed top, commit 1487227); -157.4 ps on 1,178 before the trim (commit d4e402a) | runs/slice-route-eco, runs/top-eighth-route, runs/top-seventh-route |
+| hold at FF | met | slice, sign-off: +2.7 ps; top, sign-off: +0.04 ps, none over (seventh routed top with the trim, commit 1487227) | runs/slice-route-eco, runs/top-eighth-route |
 | clock pin slew at TT | at most 60 ps | slice: 50.0 ps, none over; top: 38.4 ps, none over | runs/slice-route-eco, runs/top-seventh-route |
-| data pin slew | at most the Liberty limit, 0.32 ns | slice: 0.318 ns at FF, none over; top: 0.3916 ns at SS, 4 pins over | runs/slice-route-eco, runs/top-seventh-route |
+| data pin slew | at most the Liberty limit, 0.32 ns | slice: 0.318 ns at FF, none over; top: 0.4156 ns at SS, 4 pins over | runs/slice-route-eco, runs/top-eighth-route |
 | updates per cycle, consecutive lines | >= 1.0 | 1.000 | bench `+test=workload`, commit b21a821 |
 | cycles per update to one line | <= 4 | 4.000; 4.000 on a hot line after its fill | bench `+test=workload` and `+test=hot_fill`, commit b21a821 |
 | resident latency, flit to record | <= 20 cycles | 18 (17 before commit 3820bb9) | bench `+test=workload`, commit 3820bb9 |
@@ -112,8 +117,8 @@ and scan check on both final databases, and the IR split).
 Other targets: `make slice-place`, `make slice-final` (the slice through the clock tree,
 routing, fill and GDS), `make slice-eco` (the ECO stage on the routed slice, a routing step
 then Vt swaps, whose database is the slice's final one), `make slice-views`, `make top-place`, `make top-grt`, `make top-final`
-(the top to GDS, on the slice's views), `make top-eco` (the same Vt-swap ECO stage on the routed
-top, whose database is the top's final one), `make scan-shift-slice-final` and
+(the top to GDS, on the slice's views), `make top-eco` (the top's ECO stage: trim, size-up,
+repeaters and hold chains routed, then Vt swaps; its database is the top's final one), `make scan-shift-slice-final` and
 `make scan-shift-top-final`, `make flat-timing`, `make model` (the Murphi models, outside CI),
 `make lane-unit`, `make fourstate`. Each flow stage is redone when the content of its inputs
 changes, and `FLOW_BUILD` in the environment moves the whole build. `SLICE_ROUTE_CORES` and
@@ -151,20 +156,24 @@ None of these faulty inputs is committed.
 
 ## Open items
 
-- The seventh routed top misses setup by 157.4 ps at SS (1,178 endpoints) and hold by 3.5 ps
-  at FF (7 endpoints), with 4 pins over the slew limit (runs/top-seventh-route). The worst
-  paths run from the host port's fill register in the east column to the feeders and the
-  slices' `in_data`, and from `top_rst_n` down the reset and control trees; both run on wires
-  that the global router sends round the slices. Flat timing reads -251.8 ps at SS and -19.5 ps
-  of hold at FF, worse than sign-off with the slice's views; that difference has not been
-  traced. Shorter routes (a register half way along the fill rows, or the host port nearer the
-  feeders) are the next step; no RTL was changed for it.
+- The seventh routed top, with the ECO's delay-cell trim, misses setup by 158.0 ps at SS
+  (904 endpoints), with 4 pins over the slew limit (runs/top-eighth-route). The worst paths run
+  from the host port's fill register in the east column west to the feeders' row mux and back
+  east to the slices' `in_data`; the rest, mostly 50 to 85 ps, are band routes between the
+  hops, the host port, the park macros and the ingress clock gates, which the global router
+  sends round the slices. A size-up of the cells on those paths, timed on the unchanged wires,
+  reached -77.8 ps; the eighth routed top carries it through routing. Flat timing on the
+  seventh top read -251.8 ps at SS and -19.5 ps of hold at FF, worse than sign-off with the
+  slice's views; that difference has not been traced. Shorter routes (the feeders' row mux
+  next to the slices' port edges, or a register half way along the fill rows) are the next
+  step; no RTL was changed for it.
 - The global route overflows by about 394 before the repeaters, at the top slices' port edge
   as we read the router's grid (runs/top-thirteenth-placement); detailed routing still ends
   with no violation.
-- The top's sign-off run also leaves open the cell count at the top (49,380, at most 48,000)
-  and 12 differences between the slice LEF held in the top's database and the hand-off LEF,
-  the Vt layers' obstructions among them, although the floorplan reads the hand-off LEF
+- The top's sign-off run also leaves open the cell count at the top (49,380, at most 48,000;
+  holding the feeders' payload inverted saved 1,203 cells in a trial synthesis but added 6% of
+  area, and was not kept) and 12 differences between the slice LEF held in the top's database
+  and the hand-off LEF, whose cause is mended in the floorplan stage but not yet signed off
   (`signoff/pending`).
 - The hold fix's chains can break setup: a setup guard takes such delay cells back out, and
   a further step puts each endpoint's delay on its shortest path, in front of the first input
