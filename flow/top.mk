@@ -42,10 +42,16 @@ $(rae_cts_STAMP): $(rae_slice_views_STAMP)
 # in eco_buffer_taken_back.txt. The slice's ECO script follows: footprint-
 # only Vt swaps, which leave every wire in place. The clock step reads the typical corner alone,
 # as sign-off's clock-pin slew does.
+# On the eighth routed top the size-up of the failing paths moved 1,359 cells, and the ECO route
+# then stayed at 1,023 faults for 60 rounds, so the step was taken back (runs/top-eighth-route):
+# the top runs it with no rounds, and sizes only the slew drivers. The Vt step's own slew pass
+# stopped on that top on a port among the slew violators (eco.tcl reads it as a cell pin), so
+# the top gives it a target that nothing reaches, and its slew drivers are sized in the first
+# step instead.
 TOP_ECO_DIR := $(FLOW_BUILD)/rae/results/asap7/rae/eco
 TOP_ECO_RUN = $(call flow_orfs,rae,run RUN_SCRIPT=$(abspath flow/eco.tcl) FLOW_VARIANT=eco \
   ECO_SPEF=$(abspath $(TOP_ECO_DIR))/6_eco_buffer.spef ECO_CLOCK_SLEW=54 ECO_SETUP_MARGIN=5 \
-  ECO_DATA_SLEW=310 ECO_HOLD_MARGIN=6 ECO_HOLD_SETUP_SLACK=20 $(1))
+  ECO_DATA_SLEW=1000 ECO_HOLD_MARGIN=6 ECO_HOLD_SETUP_SLACK=20 $(1))
 
 rae_eco_KEY := $(call flow_hash,flow/eco.tcl flow/eco_buffer.tcl flow/eco_size.tcl flow/eco_reroute.tcl flow/repeaters.tcl scripts/eco_buffer_plan.py,$(rae_final_KEY) $(MAKEOVERRIDES))
 rae_eco_STAMP := $(FLOW_BUILD)/rae/stamps/eco.$(rae_eco_KEY)
@@ -60,7 +66,7 @@ $(rae_eco_STAMP): $(rae_final_STAMP)
 	$(call flow_orfs,rae,run RUN_SCRIPT=$(abspath flow/eco_buffer.tcl) RUN_LOG_NAME_STEM=eco_buffer FLOW_VARIANT=eco \
 	  ECO_SOURCE=6_eco_in ECO_RESULT=6_eco_buffer ECO_SPEF=$(abspath $(call flow_results,rae))/6_final.spef \
 	  ECO_DATA_SLEW=310 ECO_BUFFER_SLACK= ECO_BUFFER_WIRE=100 ECO_BUFFER_CELL=BUFx4_ASAP7_75t_L \
-	  ECO_SETUP_MARGIN=5 ECO_TRIM_HOLD=15 ECO_SIZE_ROUNDS=2 ECO_SIZE_STAGE=35 ECO_SIZE_PATHS=1000 \
+	  ECO_SETUP_MARGIN=5 ECO_TRIM_HOLD=15 ECO_SIZE_ROUNDS=0 ECO_SIZE_STAGE=35 ECO_SIZE_PATHS=1000 \
 	  ECO_HOLD_MARGIN=8 ECO_HOLD_SETUP_SLACK=20 NUM_CORES=$(TOP_ROUTE_CORES)) || { \
 	  grep -q 'FLW-0993' $(FLOW_BUILD)/rae/logs/asap7/rae/eco/eco_buffer.log && \
 	  echo "ECO buffer: the changed nets did not route clean (FLW-0993); the step is taken back" | \

@@ -191,3 +191,26 @@ routing. The detailed route of the 2,902 changed nets stopped twice on a pin of 
 net without an access point (DRT-1231, on ``u_ingress.g_entry[3].line[24]`` and
 ``g_park[1].u_park_bank.g_list[23].head[0]``); each time that net lost its wire and the router
 started again, about 25 minutes a start.
+
+The third start did not converge: it stayed at 1,023 faults from its 5th round to its 64th
+and ended with ``ECO route: 753 routing faults on the changed nets, 270 on untouched wires``
+(FLW-0993), so the step was taken back as designed and the Vt steps ran on the routed database
+as it was, without the trim, the hold chains or the size-up::
+
+    ECO before, slow: setup WNS -335.5 ps, TNS -144865.6 ps, hold WNS -43.8 ps
+    ECO round 0: 230 cells to a faster Vt, setup WNS -208.2 ps
+    ECO round 3: 166 cells to a faster Vt, setup WNS -139.7 ps
+    ECO round 9: 64 cells to a faster Vt, setup WNS -133.4 ps, hold WNS -43.8 ps
+    Error: eco.tcl, 238 invalid command name "NULL"
+
+The last line is a fault of ``flow/eco.tcl``'s slew pass: it takes every pin in the list of
+slew violators for a cell pin, and on this top a port was among them. The script is shared with
+the slice, whose views and therefore the whole top would be built again on any change to it,
+so it was left as it is and the top now gives that pass a slew target that no pin reaches; the
+first step sizes the top's slew drivers instead.
+
+The size-up had moved 1,359 cells one drive up (and 65 slew drivers), each legalized with
+every other cell held, and the faults that the router could not clear lay on the changed nets
+and beside them. The top's ECO now runs with no size-up rounds (``ECO_SIZE_ROUNDS=0`` in
+``flow/top.mk``) and keeps the trim, the slew drivers' size-up, the repeaters and the hold
+chains.

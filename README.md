@@ -24,8 +24,9 @@ in the top's database and the hand-off LEF. Hold now passes at every corner (+0.
 Clock-pin slew, port skew, static drop, DRC, LVS, equivalence, the comparison with the RTL,
 gate-level simulation and the levels check pass. The LEF differences came from the top's
 `1_synth.odb`, made in its synthesis from the slice's placed abstract; it is now made in the
-floorplan stage from the hand-off LEF, and the eighth routed top, built so, with the ECO's new
-size-up step (`flow/eco_size.tcl`), had not finished its ECO stage at this commit.
+floorplan stage from the hand-off LEF. On the eighth routed top, built so, the ECO's size-up of
+the failing paths (`flow/eco_size.tcl`) left 1,023 routing faults and its step was taken back;
+the top's ECO now runs without it, and was running again at this commit (runs/top-eighth-route).
 
 What closed most of the gap: the global router sends many nets round the slices, and repair on
 placement parasitics does not see it (-47.0 ps there, -1,009.8 ps on the same database's global
@@ -162,7 +163,8 @@ None of these faulty inputs is committed.
   east to the slices' `in_data`; the rest, mostly 50 to 85 ps, are band routes between the
   hops, the host port, the park macros and the ingress clock gates, which the global router
   sends round the slices. A size-up of the cells on those paths, timed on the unchanged wires,
-  reached -77.8 ps; the eighth routed top carries it through routing. Flat timing on the
+  reached -77.8 ps, but on the eighth routed top its 1,359 moved cells left 1,023 routing
+  faults that the router did not clear, and it is off at the top. Flat timing on the
   seventh top read -251.8 ps at SS and -19.5 ps of hold at FF, worse than sign-off with the
   slice's views; that difference has not been traced. Shorter routes (the feeders' row mux
   next to the slices' port edges, or a register half way along the fill rows) are the next
@@ -175,6 +177,9 @@ None of these faulty inputs is committed.
   area, and was not kept) and 12 differences between the slice LEF held in the top's database
   and the hand-off LEF, whose cause is mended in the floorplan stage but not yet signed off
   (`signoff/pending`).
+- `flow/eco.tcl`'s slew pass takes every slew violator for a cell pin and stops on a port
+  (eighth routed top). The script is shared with the slice, so it is unchanged; the top gives
+  that pass an unreachable target and sizes its slew drivers in the ECO's first step.
 - The hold fix's chains can break setup: a setup guard takes such delay cells back out, and
   a further step puts each endpoint's delay on its shortest path, in front of the first input
   with setup room (runs/top-twelfth-placement).
