@@ -390,6 +390,16 @@ the global router's overflow after routing. DRC is the detailed router's count.
      - 0
      - not counted
      - 110,949 (die)
+   * - :doc:`top-eighth-route`
+     - ``rae``
+     - eighth top, ECO stage with the trim (size-up off), sign-off
+     - -135.8 (sign-off); -338.0 before the Vt steps
+     - -19,260 (sign-off)
+     - +14.2 (SS), +1.2 (FF)
+     - 420 (global route, CUGR)
+     - 0
+     - not counted
+     - 110,949 (die)
 
 RTL freeze
 ----------

@@ -8,18 +8,18 @@ rae,bench_same_line_cycles_per_update,4
 rae,bench_spread_updates_per_cycle,1
 rae,bench_workload_end_ns,2591.5
 rae,bench_workload_start_ns,785.6
-rae,cell_area_um2,11762.5
+rae,cell_area_um2,11804.3
 rae,core_area_um2,108050
 rae,die_area_um2,110949
 rae,excepted_endpoints,0
 rae,exceptions,2
-rae,hold_slack_ns,-0.003502
+rae,hold_slack_ns,0.001213
 rae,period_ns,1.111
-rae,power_mw,177.945
-rae,setup_slack_ns,-0.157401
+rae,power_mw,177.875
+rae,setup_slack_ns,-0.135802
 rae,synth_cells,52538
-rae,timed_endpoints,79684
-rae,wire_length_um,1.11646e+06
+rae,timed_endpoints,79656
+rae,wire_length_um,1.09955e+06
 rae_slice,bench_cycles,6538
 rae_slice,bench_hot_fill_cycles_per_update,4
 rae_slice,bench_hot_fill_late_cycles_per_update,4

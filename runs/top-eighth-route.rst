@@ -214,3 +214,86 @@ every other cell held, and the faults that the router could not clear lay on the
 and beside them. The top's ECO now runs with no size-up rounds (``ECO_SIZE_ROUNDS=0`` in
 ``flow/top.mk``) and keeps the trim, the slew drivers' size-up, the repeaters and the hold
 chains.
+
+Second ECO of the eighth top (commit c33ae97)
+---------------------------------------------
+
+.. image:: top-eighth-route.png
+   :width: 600
+
+The flow's routing and congestion pictures of the ECO stage's final report; the second:
+
+.. image:: top-eighth-route-congestion.png
+   :width: 600
+
+From the logs (14 threads)::
+
+    ECO trim: 617 delay cells taken out on 634 paths that miss setup at SS, 126 kept for hold or repeaters
+    ECO size slew rounds: 84, 52 and 44 drivers of pins over 310 ps, 53, 17 and 4 kept one drive larger
+    ECO hold: 797 pins under 8 ps at FF or SS, 799 delay cells
+    ECO buffer: 55 repeaters (BUFx4_ASAP7_75t_L) on 612 nets (all changed nets counted)
+    detailed route        3637, 107, 59, 1, 1, 0 violations, no restart
+    ECO route: 0 routing faults on the changed nets, 0 on untouched wires, 0 nets with antenna violations
+    ECO before, slow: setup WNS -338.0 ps, TNS -108620.0 ps, hold WNS 14.2 ps
+    ECO before, fast: hold WNS 1.2 ps
+    ECO round 0: 244 cells to a faster Vt, setup WNS -200.9 ps
+    ECO round 3: 133 cells to a faster Vt, setup WNS -135.5 ps
+    ECO round 9: 29 cells to a faster Vt, setup WNS -135.8 ps
+    ECO after, slow: setup WNS -135.8 ps, TNS -19248.1 ps, hold WNS 14.2 ps
+    ECO after, fast: setup WNS 163.7 ps, TNS 0.0 ps, hold WNS 1.2 ps
+
+The Vt step's slew pass listed 17 drivers against the Liberty limit of 0.32 ns, which it reads
+together with its own unreachable target, and moved 15 of them to a faster Vt.
+
+Sign-off
+--------
+
+``signoff run signoff/rae.toml -j 12 --record`` in full on the second ECO's database (about 30
+minutes) ended SIGNOFF FAIL with 24 passed: open ``size``, ``slack`` and ``electrical``;
+failed ``macros`` only on its pending row, under which nothing failed any more (the row was
+then removed), and ``clocks`` on port skew, which passed on the seventh top and is now on the
+pending list. ``drc``, ``lvs``, ``routing``, ``equiv``, ``rtl``, ``gatesim``, ``mutants``,
+``ir`` and ``levels`` passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - seventh top, trim
+     - eighth top
+   * - setup at SS
+     - -158.0 ps, 904 endpoints, 22.03 ns in all
+     - -135.8 ps, 851 of 39,069 endpoints, 19.26 ns in all (fill row to ``u_slice1/in_data[20]``)
+   * - output setup at SS
+     - -30.4 ps at ``scan_out[8]``
+     - -31.3 ps at ``scan_out[39]``
+   * - hold
+     - +0.04 ps at FF
+     - +1.2 ps at FF, +14.2 ps at SS
+   * - slew over 0.32 ns at SS
+     - 4 pins, worst 0.4156 ns
+     - 3 pins, worst 0.3561 ns (``place26054/A``)
+   * - slice LEF in the database
+     - 12 differences
+     - none
+   * - port skew at SS (limit 55.6 ps)
+     - passed
+     - 56.6 ps: ``u_host_port.r_data[284]`` at 431.2 ps against a mean of 487.7 ps
+   * - clock pin slew at TT
+     - passed
+     - 40.7 ps
+   * - static IR drop
+     - 1.285%
+     - 1.272% (``scripts/ir_split.py``: 0.760% + 1.272% = 2.033%, passes)
+   * - power at TT, ``workload``
+     - 177.9 mW
+     - 177.9 mW
+
+The failing endpoints of the eighth top, grouped as above: 195 from ``u_slice1/in_ready`` to
+the park banks' list heads (worst -54.3 ps), 93 from the hops to the host port's write FIFO
+(-57.8), 71 from the hops to its write rows (-53.9), 67 from ``u_slice1/in_ready`` to the park
+slots' clock gates (-70.2), and the fill rows to slices 1 and 3 (-135.8).
+
+Own checks on the eighth top: ``scripts/cell_usage.py`` on the final netlist passed (no banned
+instance, SLVT 7.1%); ``scripts/ir_split.py`` passed. The scan shift, flat timing and the
+floorplan check were not run on it.
