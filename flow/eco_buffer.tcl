@@ -38,7 +38,7 @@ set ::eco_new [dict create]
 # covered. The design is timed again after each removal. A cell on a net that takes repeaters
 # here is left alone. The merged net loses its wire and is routed with the rest.
 proc eco_chain_cell {name} {
-  return [regexp {^(hold_delay|eco_hold)_\d+$} $name]
+  return [regexp {^(hold_delay|eco\d*_hold)_\d+$} $name]
 }
 # The cell's delay from A to Y on the worst hold path through it at one corner, and that path's slack.
 proc eco_hold_through {name corner} {
@@ -136,9 +136,10 @@ utl::info FLW 621 "ECO trim: $trimmed delay cells taken out on $trim_paths paths
 # SIZE-UP (eco_size.tcl)
 source $::env(RAE_FLOW)/eco_size.tcl
 for {set round 0} {$round < $::env(ECO_SIZE_ROUNDS)} {incr round} {
-  lassign [eco_size_up $::env(ECO_SIZE_STAGE) $::env(ECO_SIZE_PATHS) $::env(ECO_TRIM_HOLD)] tried kept
-  utl::info FLW 622 [format "ECO size round %d: %d of %d cells kept one drive larger, setup WNS %.1f ps, TNS %.1f ps at SS" \
-    $round $kept $tried [worst_slack -corner slow -max] [total_negative_slack -corner slow -max]]
+  lassign [eco_size_up $::env(ECO_SIZE_STAGE) $::env(ECO_SIZE_PATHS) $::env(ECO_TRIM_HOLD)] tried kept unfit
+  utl::info FLW 622 [format "ECO size round %d: %d of %d cells kept one drive larger (%d without room in place),\
+    setup WNS %.1f ps, TNS %.1f ps at SS" $round $kept $tried $unfit [worst_slack -corner slow -max] \
+    [total_negative_slack -corner slow -max]]
   if {!$kept} {
     break
   }
@@ -258,7 +259,7 @@ utl::info FLW 971 $planner
 file delete $::env(RESULTS_DIR)/eco_buffer.def
 
 # EDITS
-set count [repeater_insert $::env(RESULTS_DIR)/eco_buffer_plan.txt $::env(ECO_BUFFER_CELL) eco_buffer 972]
+set count [repeater_insert $::env(RESULTS_DIR)/eco_buffer_plan.txt $::env(ECO_BUFFER_CELL) $::env(ECO_NAME)_buffer 972]
 utl::info FLW 973 "ECO buffer: $count repeaters ($::env(ECO_BUFFER_CELL)) on [expr {[dict size $::eco_changed] - $count}] nets"
 
 set delays 0
@@ -269,8 +270,8 @@ dict for {name cells} $chains {
   lassign [$iterm getAvgXY] found x y
   $iterm disconnect
   foreach cell $cells {
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco_hold_$delays]
-    set output [odb::dbNet_create $block eco_hold_net_$delays]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $::env(ECO_NAME)_hold_$delays]
+    set output [odb::dbNet_create $block $::env(ECO_NAME)_hold_net_$delays]
     $output setSigType SIGNAL
     [$delay findITerm A] connect $net
     [$delay findITerm Y] connect $output

@@ -6,8 +6,13 @@
 # the wire and pins behind it, is over the stage limit moves to the next larger drive of the same
 # function and Vt. Each change is kept only when its endpoint's setup slack at SS improves and
 # the worst hold slack through the cell at each corner stays at or over ECO_TRIM_HOLD ps;
-# otherwise it is taken back. A kept cell is legalized with the new cells and its nets are routed
-# again. Clock cells, flops, clock gates and delay cells are left alone.
+# otherwise it is taken back. With ECO_SIZE_FIT = 1 a change is made only where the larger cell
+# fits on its own row at its place, grown to the right, to the left or both ways, clear of every
+# other cell, macro, block and hard blockage (eco_size_room), so that the detailed placer leaves it
+# there and no neighbour moves: on the eighth routed top, 1,359 resized cells legalized wherever
+# the placer found room left 1,023 routing faults that the router did not clear in 60 rounds
+# (runs/top-eighth-route). A kept cell's nets are routed again. Clock cells, flops, clock gates and
+# delay cells are left alone.
 proc eco_size_siblings {} {
   set siblings [dict create]
   foreach lib [[ord::get_db] getLibs] {
@@ -62,6 +67,82 @@ proc eco_size_bigger {siblings name} {
   return $best
 }
 
+# ROOM
+# Each row's cells by their x extent, read once after the fillers are taken out; a resized cell's
+# new extent replaces its old one.
+proc eco_size_index {} {
+  set block [ord::get_db_block]
+  set ::eco_rows [dict create]
+  set ::eco_row_span [dict create]
+  set ::eco_boxes {}
+  set height 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set ::eco_row_span [$box yMin] [list [$box xMin] [$box xMax]]
+    set height [expr {max($height, [$box yMax] - [$box yMin])}]
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] || [$box yMax] - [$box yMin] > $height} {
+      lappend ::eco_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      dict set ::eco_rows [$box yMin] [$inst getName] [list [$box xMin] [$box xMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend ::eco_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set pad [expr {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] ? $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) : 0}]
+  set site [[lindex [$block getRows] 0] getSite]
+  set ::eco_site [$site getWidth]
+  set ::eco_gap [expr {2 * $pad * $::eco_site}]
+}
+
+# The lower-left x at which a cell of the given width fits over the cell's own place, or "" when
+# it fits nowhere there.
+proc eco_size_room {inst width} {
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  set grow [expr {$width - [$box xMax] + $x0}]
+  if {![dict exists $::eco_row_span $y0]} {
+    return ""
+  }
+  lassign [dict get $::eco_row_span $y0] row_x0 row_x1
+  set half [expr {($grow / 2 / $::eco_site) * $::eco_site}]
+  foreach x [list $x0 [expr {$x0 - $grow}] [expr {$x0 - $half}]] {
+    set x1 [expr {$x + $width}]
+    if {$x < $row_x0 || $x1 > $row_x1} {
+      continue
+    }
+    set clear 1
+    dict for {other extent} [dict get $::eco_rows $y0] {
+      lassign $extent a b
+      if {$other ne [$inst getName] && $a < $x1 + $::eco_gap && $b > $x - $::eco_gap} {
+        set clear 0
+        break
+      }
+    }
+    foreach obstacle $::eco_boxes {
+      lassign $obstacle a c b d
+      if {$clear && $a < $x1 && $b > $x && $c < $y1 && $d > $y0} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      return $x
+    }
+  }
+  return ""
+}
+
 proc eco_size_hold_ok {name margin} {
   set inst [[ord::get_db_block] findInst $name]
   foreach iterm [$inst getITerms] {
@@ -101,6 +182,10 @@ proc eco_size_up {stage_limit max_paths hold_margin} {
   }
   set tried 0
   set kept 0
+  set unfit 0
+  if {$::env(ECO_SIZE_FIT)} {
+    eco_size_index
+  }
   foreach item $work {
     lassign $item endpoint stages
     foreach stage [lsort -real -decreasing -index 1 $stages] {
@@ -117,6 +202,15 @@ proc eco_size_up {stage_limit max_paths hold_margin} {
       if {$to eq ""} {
         continue
       }
+      set fit $::env(ECO_SIZE_FIT)
+      set location [$inst getLocation]
+      if {$fit} {
+        set x [eco_size_room $inst [[[ord::get_db] findMaster $to] getWidth]]
+        if {$x eq ""} {
+          incr unfit
+          continue
+        }
+      }
       set end_pin [sta::find_pin $endpoint]
       set before [get_property $end_pin slack_max]
       $inst swapMaster [[ord::get_db] findMaster $to]
@@ -125,6 +219,11 @@ proc eco_size_up {stage_limit max_paths hold_margin} {
       if {$after > $before + 1.0 && [eco_size_hold_ok $inst_name $hold_margin]} {
         incr kept
         dict set ::eco_new $inst_name 1
+        if {$fit} {
+          $inst setLocation $x [lindex $location 1]
+          set box [$inst getBBox]
+          dict set ::eco_rows [$box yMin] $inst_name [list [$box xMin] [$box xMax]]
+        }
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
           if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
@@ -136,7 +235,7 @@ proc eco_size_up {stage_limit max_paths hold_margin} {
       }
     }
   }
-  return [list $tried $kept]
+  return [list $tried $kept $unfit]
 }
 
 # The drivers of the pins still over the slew target at SS move up one drive a round, where the

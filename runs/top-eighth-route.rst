@@ -295,5 +295,55 @@ the park banks' list heads (worst -54.3 ps), 93 from the hops to the host port's
 slots' clock gates (-70.2), and the fill rows to slices 1 and 3 (-135.8).
 
 Own checks on the eighth top: ``scripts/cell_usage.py`` on the final netlist passed (no banned
-instance, SLVT 7.1%); ``scripts/ir_split.py`` passed. The scan shift, flat timing and the
-floorplan check were not run on it.
+instance, SLVT 7.1%); ``scripts/ir_split.py`` passed. ``make own-checks`` on the same databases
+(commit 213c305, run at the start of the next session) gave::
+
+    rae_slice: 8 chains, 6584 scan flops, longest 823, 951 cycles
+    SCAN SHIFT PASS: 8 chains, 951 cycles at 10 ns
+    rae: 48 chains, 44026 scan flops, longest 918, 1046 cycles
+    SCAN SHIFT PASS: 48 chains, 1046 cycles at 10 ns
+    PASS utilization:start            52.0% (56181 um2 in a core of 108050 um2), plan 52% within 1 point
+    PASS macros:slices                orientations R0 MY MX R180, channels 11.916 and 11.900 um, centre off by 0.030 0.000 um
+    PASS scan:chains                  48 chains stitched of 48, longest 918, at most 1000
+    CHECK FLOORPLAN PASS
+    IR SPLIT PASS
+
+and flat timing across both final netlists (``scripts/flat_timing.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - hold TNS
+   * - func, SS
+     - -199.7 ps
+     - -48,356.7 ps
+     - -11.9 ps
+     - -111.6 ps
+   * - func, FF
+     - +130.0 ps
+     - 0
+     - -22.0 ps
+     - -2,483.8 ps
+   * - shift, SS
+     - +6,261.6 ps
+     - 0
+     - +20.3 ps
+     - 0
+   * - shift, FF
+     - +6,536.2 ps
+     - 0
+     - +3.7 ps
+     - 0
+
+The worst flat setup paths are the fill rows into the slices' first input registers
+(``u_slice3/u_input.s0_data[38]``, -199.7 ps), 64 ps worse than sign-off reads them at the
+slices' ``in_data`` pins through the timing views; the flat hold misses are all output hold at
+``axi_wdata`` (worst ``axi_wdata[85]``). The output budgets count from the mean clock arrival
+(``at_mean_arrival`` in the SDC); in the flat netlist the slices' registers, clocked 462 to
+664 ps at SS against 402 to 585 ps for the top's own, are registers of the design too, which
+would move that mean, and with it the outputs' hold reference, later than at sign-off. Neither
+difference has been traced further.

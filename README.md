@@ -164,10 +164,10 @@ None of these faulty inputs is committed.
   banks and the host port, which the global router sends round the slices. A size-up of the
   cells on the failing paths, timed on the unchanged wires, reached -77.8 ps on the seventh
   top, but on the eighth its 1,359 moved cells left 1,023 routing faults that the router did
-  not clear, and it is off at the top. Flat timing was last run on the seventh top (-251.8 ps
-  at SS, -19.5 ps of hold at FF), worse than sign-off with the slice's views; that difference
-  has not been traced, and flat timing, the scan shift and the cell and floorplan checks have
-  not been run on the eighth top. Shorter routes (the feeders' row mux next to the slices'
+  not clear, and it is off at the top. Flat timing on the eighth top reads -199.7 ps at SS and
+  -22.0 ps of hold at FF (all output hold at `axi_wdata`), worse than sign-off with the slice's
+  views; that difference has not been traced. The scan shift and the floorplan check pass on
+  the eighth top (runs/top-eighth-route). Shorter routes (the feeders' row mux next to the slices'
   port edges, or a register half way along the fill rows) are the next step; no RTL was
   changed for it.
 - The global route overflows by about 394 before the repeaters, at the top slices' port edge
