@@ -199,8 +199,7 @@ proc eco_port_clocks {early late} {
 }
 
 eco_port_clocks $::env(ECO_PORT_EARLY) $::env(ECO_PORT_LATE)
-foreach corner $::env(CORNERS) {
-  utl::info FLW 628 [format "ECO port clocks, %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \
-    [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] [worst_slack -corner $corner -min]]
-}
+# No design-wide figure is given here: after four clock gates had been swapped in a trial, the
+# session's own timing read setup WNS -1,151.1 ps on the eighth top's final database, where the
+# database it wrote, read again, gave -135.8 ps. The final report that follows times it afresh.
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_RESULT).odb

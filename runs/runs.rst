@@ -400,6 +400,16 @@ the global router's overflow after routing. DRC is the detailed router's count.
      - 0
      - not counted
      - 110,949 (die)
+   * - :doc:`top-eighth-route`
+     - ``rae``
+     - eighth top, third ECO: size-up with the room test (taken back, 166 routing faults), port clock gates, sign-off
+     - -135.8 (sign-off); -256.8 after the size-up, before routing
+     - -19,270 (sign-off)
+     - +14.2 (SS), +1.2 (FF)
+     - 420 (global route, CUGR)
+     - 0 (166 in the size-up's route, taken back)
+     - not counted
+     - 110,949 (die)
 
 RTL freeze
 ----------

@@ -347,3 +347,90 @@ slices' ``in_data`` pins through the timing views; the flat hold misses are all 
 664 ps at SS against 402 to 585 ps for the top's own, are registers of the design too, which
 would move that mean, and with it the outputs' hold reference, later than at sign-off. Neither
 difference has been traced further.
+
+Third ECO of the eighth top (commit a11bf0b)
+--------------------------------------------
+
+The ECO stage now runs in three stamped steps (``flow/top.mk``): the first routing step as
+before; a second routing step with the same script on the first one's routed and extracted
+result, which adds one round of size-up where the larger cell fits at its place
+(``ECO_SIZE_FIT``, ``flow/eco_size.tcl``); then the Vt steps and a last footprint step for the
+port registers' clocks (``flow/eco_port_clocks.tcl``). The layout is that of the pictures above,
+since the second step was taken back and the steps after it change only cell masters.
+
+Size-up with the room test, timed on the eighth top's final database without routing, in a
+session of its own (1,000 paths, stage limit 35 ps)::
+
+    TRIAL size: tried 1999 kept 672 unfit 3796 in 671 s
+    TRIAL before: setup WNS -335.5 TNS -144865.6    after: setup WNS -254.3 TNS -65125.1
+    TRIAL dpl: 0 of 672 resized cells moved
+
+The stage itself (14 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what the log says
+   * - first routing step (``eco_buffer``, 45 minutes)
+     - the same counts as the second ECO (617 delay cells trimmed, 74 slew drivers one drive up,
+       799 hold cells, 55 repeaters); ``ECO route: 0 routing faults on the changed nets, 0 on
+       untouched wires``; peak memory of the detailed router 44.5 GB
+   * - second routing step (``eco_size``, 67 minutes)
+     - ``ECO trim: 50 delay cells taken out on 55 paths``; ``ECO size round 0: 689 of 2040 cells
+       kept one drive larger (4226 without room in place), setup WNS -256.8 ps, TNS -41792.5 ps
+       at SS``; 8 slew drivers up; 64 hold cells; 8 repeaters; 1,248 changed nets. The detailed
+       router stopped once on DRT-1231 (``g_park[1].u_park_bank.g_list[23].head[0]/D``), lost
+       that net's wire and started again: 10,336, 483, 291, then 166 violations from its fourth
+       round to its 64th, and ``ECO route: 101 routing faults on the changed nets, 65 on
+       untouched wires`` (FLW-0993). The step was taken back as designed
+       (``eco_size_taken_back.txt``). The 166 were 60 end-of-line keep-outs, 57 shorts (most on
+       M2), 25 cut spacings, 15 end-of-line spacings and 9 metal spacings, spread over the die;
+       they were not traced to the resized cells
+   * - Vt steps
+     - as in the second ECO: 244, 186, 137, 133 ... 29 cells to a faster Vt, ``ECO after, slow:
+       setup WNS -135.8 ps, TNS -19248.1 ps, hold WNS 14.2 ps``
+   * - port clocks (``eco_port``)
+     - ``1815 port registers (0 launching no timed path), mean launch arrival 499.2 ps at SS, 7
+       more than 35 ps under it or 74 ps over it, 3 clock drivers swapped``: the split clock
+       gates of ``u_host_port.r_data[284]`` (460.6 ps), ``r_data[293]`` and
+       ``aw_line_inverted[21]``, ICGx5 from LVT to RVT, each kept with setup and hold at its
+       registers no worse (``r_data[284]``: setup 181.1 to 187.1 ps, hold 14.4 to 12.1 ps)
+   * - final report
+     - ``slow: setup WNS -135.8 ps, TNS -19263.0 ps, hold WNS 14.2 ps``; ``fast: hold WNS 1.2 ps``
+
+The port step's register set and measure are the flow's own and read differently from
+sign-off's (``r_data[284]`` 38.6 ps under a mean of 499.2 ps here, 56.6 ps under 487.7 at
+sign-off); its limits were set from that offset. Trials of the step on the second ECO's
+database gave two more findings: ``with_output_to_variable`` returned nothing for
+``report_checks`` there, though the Vt step's slew pass reads ``report_check_types`` with it and
+gets its lines (the step reads the report with ``utl::redirectStringBegin``), and after
+clock gates had been swapped the session's own timing read setup WNS -1,151.1 ps where the
+database it wrote, read again, gave -135.8 ps, so the step gives no design-wide figure of its
+own.
+
+``signoff run signoff/rae.toml -j 12 --record`` in full on this database (about 25 minutes)
+ended SIGNOFF FAIL with 25 passed: open ``size``, ``slack`` and ``electrical`` as before, and
+``clocks`` failed only on its pending row, under which nothing failed any more; the row was then
+removed, and ``signoff run --only clocks`` with the row gone passed (10 of 10 items). Port skew
+passes at every corner: 52.9 ps at SS (``u_host_port.r_data[166]`` at
+434.8 ps, mean 487.8 ps), 41.1 ps at TT, 34.4 ps at FF, against 55.6 ps. Setup at SS is
+-135.8 ps on 851 of 39,069 endpoints, 19.27 ns in all; output setup -31.3 ps at
+``scan_out[39]``; hold +1.2 ps at FF and +14.2 ps at SS; the same 3 slew pins (worst 0.3561 ns at
+``place26054/A``); clock-pin slew 40.7 ps; static drop 1.1056% on VDD and 1.2723% on VSS; power
+177.9 mW at TT on ``workload``; 49,380 cells. ``drc``, ``lvs``, ``routing``, ``equiv``, ``rtl``,
+``gatesim``, ``mutants`` (93.3% of all, 90% of control), ``ir``, ``power`` and ``macros`` passed.
+
+``make own-checks`` on this database passed every item: the scan shift through both final
+netlists (8 chains, 951 cycles; 48 chains, 1,046 cycles), ``scripts/cell_usage.py`` (no banned
+instance; SLVT 15.7% in the slice's final netlist and 7.1% in the top's, 22.0% and 12.2% in the
+synthesised ones), the floorplan check at
+both levels, and, run again after sign-off had written its report, ``scripts/ir_split.py``
+(0.760% + 1.272% = 2.033%; the first try inside ``make own-checks`` ran while sign-off was
+rewriting its folder and stopped on the missing report). Flat timing gave setup -199.7 ps at SS
+(TNS -48,371.6 ps) and hold -22.0 ps at FF (TNS -2,482.3 ps, all output hold at
+``axi_wdata``), as on the second ECO's database.
+
+Next, for the size-up: the faults that stayed were not traced to the resized cells, so the room
+test's margin (no gap to a neighbour) is not yet known to be their cause; the step's database
+is not kept when it is taken back, which a trace would need.

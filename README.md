@@ -15,18 +15,19 @@ subset at 900 MHz, as four identical `rae_slice` partitions under the top, with 
 **Status: not signed off.** Both levels are synthesized at full size, scan-stitched, placed,
 routed to GDS and run through `signoff` in full. The slice is signed off: SIGNOFF PASS (setup
 +5.4 ps, hold +2.7 ps, static drop 0.76%; runs/slice-route-eco, run again on the rebuild of
-runs/top-seventh-route). The latest top is the eighth routed top (runs/top-eighth-route, commit
-c33ae97), routed with no violation. Its sign-off run left three items open, each on the pending
-list: setup -135.8 ps at SS on 851 of 39,069 endpoints (19.26 ns in all), three pins over the
-slew limit at SS, and 49,380 cells against at most 48,000; and it failed port skew by 1 ps
-(56.6 ps against 55.6, on one register of 1,876 after the tree was built again), now on the
-pending list too. Hold passes at every corner (+1.2 ps
-at FF), and the slice LEF in the top's database now equals the hand-off LEF: the top's
-`1_synth.odb`, which reads the LEFs, is made in the floorplan stage after the hand-off views
-instead of in the synthesis from the placed abstract. Clock-pin slew (40.7 ps), static drop (1.272%),
-DRC, LVS, equivalence, the comparison with the RTL, gate-level simulation and the levels check
-pass. The run ended FAIL on port skew and on the pending row for the slice LEF, under which
-nothing failed any more; that row was then removed.
+runs/top-seventh-route). The latest top is the eighth routed top after its third ECO
+(runs/top-eighth-route, commit a11bf0b), routed with no violation. Its sign-off run left three
+items open, each on the pending list: setup -135.8 ps at SS on 851 of 39,069 endpoints
+(19.27 ns in all), three pins over the slew limit at SS, and 49,380 cells against at most
+48,000. Port skew, 1 ps over on the ECO before, now passes at every corner (52.9 ps at SS
+against 55.6): the ECO's last step moves the split clock gates of the three port registers
+clocked furthest early to RVT. Hold passes at every corner (+1.2 ps at FF). Clock-pin slew
+(40.7 ps), static drop (1.272%), DRC, LVS, equivalence, the comparison with the RTL, gate-level
+simulation, the macros and the levels check pass. The run ended FAIL only on the pending row
+for port skew, under which nothing failed any more; that row was then removed, and the clocks
+item run alone passed. The ECO's new size-up step, which resizes only cells that fit at their
+place, left 166 routing faults that the router did not clear and was taken back, so setup is
+where the ECO before left it.
 
 What closed most of the gap: the global router sends many nets round the slices, and repair on
 placement parasitics does not see it (-47.0 ps there, -1,009.8 ps on the same database's global
@@ -46,8 +47,10 @@ moved their scan pins below the north-west bank and did not lower the overflow
 (runs/top-thirteenth-placement). The global route overflows by about 410, at the top slices' port edge as we read the router's
 grid, and detailed routing still ends with no violation. The routed top has an ECO stage of
 its own (`make top-eco`): delay cells out of the paths that miss setup where hold allows, one
-drive up for the slow cells on those paths and for slew drivers, repeaters on slew nets and hold
-chains, all routed, then Vt swaps.
+drive up for slew drivers, repeaters on slew nets and hold chains, all routed; a second routed
+step that moves slow cells on the failing paths one drive up where the larger cell fits at its
+place (taken back when its route is not clean); Vt swaps; and a last swap of the clock gates of
+port registers clocked far from their mean.
 
 The RTL was frozen at commit b21a821. Four changes have been made since, three for a placement
 report and one for sign-off's comparison with the RTL: commit 3820bb9 registers dispatch's pick
@@ -61,9 +64,10 @@ freeze). What is open is listed below and in `signoff/pending`.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 900 MHz, WNS >= 0 after sign-off | slice, sign-off after its ECO stage: setup WNS +5.4 ps (SIGNOFF PASS); top, sign-off after its ECO stage: -135.8 ps on 851 of 39,069 endpoints (eighth routed top, commit c33ae97); -158.0 ps on 904 (seventh, with the trim, commit 1487227); -157.4 ps on 1,178 (seventh, commit d4e402a) | runs/slice-route-eco, runs/top-eighth-route, runs/top-seventh-route |
-| hold at FF | met | slice, sign-off: +2.7 ps; top, sign-off: +1.2 ps, none over (eighth routed top, commit c33ae97) | runs/slice-route-eco, runs/top-eighth-route |
+| core clock at SS, 0.63 V, 100 C | 900 MHz, WNS >= 0 after sign-off | slice, sign-off after its ECO stage: setup WNS +5.4 ps (SIGNOFF PASS); top, sign-off after its ECO stage: -135.8 ps on 851 of 39,069 endpoints (eighth routed top, third ECO, commit a11bf0b; the same on its second ECO, commit c33ae97); -158.0 ps on 904 (seventh, with the trim, commit 1487227); -157.4 ps on 1,178 (seventh, commit d4e402a) | runs/slice-route-eco, runs/top-eighth-route, runs/top-seventh-route |
+| hold at FF | met | slice, sign-off: +2.7 ps; top, sign-off: +1.2 ps, none over (eighth routed top, third ECO, commit a11bf0b) | runs/slice-route-eco, runs/top-eighth-route |
 | clock pin slew at TT | at most 60 ps | slice: 50.0 ps, none over; top: 40.7 ps, none over (eighth routed top) | runs/slice-route-eco, runs/top-eighth-route |
+| port skew, registers on port paths | within 5% of the period (55.6 ps) of their mean, every corner | top: 52.9 ps at SS, 41.1 at TT, 34.4 at FF (eighth routed top, third ECO, commit a11bf0b); 56.6 ps at SS on its second ECO | `signoff run`, runs/top-eighth-route |
 | data pin slew | at most the Liberty limit, 0.32 ns | slice: 0.318 ns at FF, none over; top: 0.3561 ns at SS, 3 pins over (eighth routed top) | runs/slice-route-eco, runs/top-eighth-route |
 | updates per cycle, consecutive lines | >= 1.0 | 1.000 | bench `+test=workload`, commit b21a821 |
 | cycles per update to one line | <= 4 | 4.000; 4.000 on a hot line after its fill | bench `+test=workload` and `+test=hot_fill`, commit b21a821 |
@@ -118,8 +122,9 @@ and scan check on both final databases, and the IR split).
 Other targets: `make slice-place`, `make slice-final` (the slice through the clock tree,
 routing, fill and GDS), `make slice-eco` (the ECO stage on the routed slice, a routing step
 then Vt swaps, whose database is the slice's final one), `make slice-views`, `make top-place`, `make top-grt`, `make top-final`
-(the top to GDS, on the slice's views), `make top-eco` (the top's ECO stage: trim, size-up,
-repeaters and hold chains routed, then Vt swaps; its database is the top's final one), `make scan-shift-slice-final` and
+(the top to GDS, on the slice's views), `make top-eco` (the top's ECO stage: trim,
+repeaters and hold chains routed, size-up routed, Vt swaps, port clock gates; its database is
+the top's final one), `make scan-shift-slice-final` and
 `make scan-shift-top-final`, `make flat-timing`, `make model` (the Murphi models, outside CI),
 `make lane-unit`, `make fourstate`. Each flow stage is redone when the content of its inputs
 changes, and `FLOW_BUILD` in the environment moves the whole build. `SLICE_ROUTE_CORES` and
@@ -158,18 +163,19 @@ None of these faulty inputs is committed.
 ## Open items
 
 - The eighth routed top misses setup by 135.8 ps at SS (851 endpoints), with 3 pins over the
-  slew limit (runs/top-eighth-route). The worst paths run from the host port's fill register in
-  the east column west to the feeders' row mux and back east to the slices' `in_data`; most of
-  the rest, 40 to 70 ps, are band routes from slice 1's `in_ready` and the hops to the park
-  banks and the host port, which the global router sends round the slices. A size-up of the
-  cells on the failing paths, timed on the unchanged wires, reached -77.8 ps on the seventh
-  top, but on the eighth its 1,359 moved cells left 1,023 routing faults that the router did
-  not clear, and it is off at the top. Flat timing on the eighth top reads -199.7 ps at SS and
-  -22.0 ps of hold at FF (all output hold at `axi_wdata`), worse than sign-off with the slice's
-  views; that difference has not been traced. The scan shift and the floorplan check pass on
-  the eighth top (runs/top-eighth-route). Shorter routes (the feeders' row mux next to the slices'
-  port edges, or a register half way along the fill rows) are the next step; no RTL was
-  changed for it.
+  slew limit (runs/top-eighth-route, third ECO). The worst paths run from the host port's fill
+  register in the east column west to the feeders' row mux and back east to the slices'
+  `in_data`; most of the rest, 40 to 70 ps, are band routes from slice 1's `in_ready` and the
+  hops to the park banks and the host port, which the global router sends round the slices. A
+  size-up of the cells on the failing paths, timed on the unchanged wires, reached -77.8 ps on
+  the seventh top; on the eighth its 1,359 moved cells left 1,023 routing faults. The third ECO
+  resized only cells that fit at their place (689 of them), but its route still stayed at
+  166 faults (101 on the changed nets) and the step was taken back; the faults were not traced
+  to the resized cells. Flat timing on the eighth top reads -199.7 ps at SS and -22.0 ps of hold
+  at FF (all output hold at `axi_wdata`), worse than sign-off with the slice's views; that
+  difference has not been traced. The scan shift, the cell list and the floorplan check pass on
+  the eighth top. Shorter routes (the feeders' row mux next to the slices' port edges, or a
+  register half way along the fill rows) are the next step; no RTL was changed for it.
 - The global route overflows by about 394 before the repeaters, at the top slices' port edge
   as we read the router's grid (runs/top-thirteenth-placement); detailed routing still ends
   with no violation.
