@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all test ci model lane-unit fourstate bench-slice bench-top signoff own-checks flat-timing
+.PHONY: all test ci model lane-unit fourstate bench-lanes bench-slice bench-top signoff own-checks flat-timing
 
 # Every level to GDS with its hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC).
 all: top-eco slice-views
@@ -22,6 +22,9 @@ lane-unit:
 fourstate:
 	bash tests/fourstate/run.sh
 
+bench-lanes:
+	bash tests/lanes/run.sh
+
 # SIGN-OFF
 bench-top:
 	signoff run signoff/rae.toml --only lock,design,bench --out build/signoff/rae.bench
@@ -39,23 +42,28 @@ signoff: all
 	signoff run signoff/rae.toml --out build/signoff/rae
 	$(MAKE) own-checks
 
-own-checks: scan-shift-slice-final scan-shift-top-final flat-timing
+own-checks: scan-shift-slice-final scan-shift-top-final
 	$(call flow_cells,rae_slice,6_final)
 	$(call flow_cells,rae,6_final)
 	$(call flow_checks,rae_slice,6_final)
 	$(call flow_checks,rae,6_final)
 	python3 scripts/ir_split.py --slice build/signoff/rae_slice/report.json --top build/signoff/rae/report.json
+	$(MAKE) --no-print-directory flat-timing
 
-# Flat timing of the top with its slices, both modes at SS and FF.
+# Flat timing of the top with its slices, both modes at SS and FF. Every report is written
+# before the judge fails the target on a negative setup or hold slack in any of them.
 FLAT_DIR := build/flat
+FLAT_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT_DIR)/$(mode)_$(corner).rpt))
 flat-timing: $(rae_eco_STAMP) $(rae_slice_eco_STAMP)
 	mkdir -p $(FLAT_DIR)
+	rm -f $(FLAT_REPORTS)
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP=$(call flow_results_of,rae,6_final) FLAT_SLICE=$(call flow_results_of,rae_slice,6_final) \
 	      FLAT_REPORT=$(FLAT_DIR)/$${mode}_$$corner.rpt sta -no_init -exit scripts/flat_timing.tcl || exit 1; \
 	  done; \
 	done
+	python3 scripts/flat_timing_judge.py $(FLAT_REPORTS)
 
 # SCAN
 # Shift through every chain of a level's netlist, placed or final. scripts/scan_shift/run.sh

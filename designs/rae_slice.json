@@ -66,13 +66,13 @@
       "+test=random",
       "+test=random +seed=2",
       "+test=park",
-      "+test=errors",
+      "+test=errors,fill_recovery",
       "+test=barriers",
       "+test=backpressure",
-      "+test=reset",
+      "+test=reset,credit_loop",
       "+test=barrier_cases",
       "+test=fill_cases",
-      "+test=hot_fill"
+      "+test=hot_fill,lanes"
     ]
   },
   "spec": "doc/plan.rst",

@@ -75,7 +75,7 @@ Ingress
 -------
 
 The receive pipeline sends one flit per credit. ``rx_credit`` high in a cycle returns one
-credit. After reset the engine returns exactly 8 credits, at most one per cycle, the first
+credit. After reset the engine returns exactly 9 credits, at most one per cycle, the first
 within two cycles after reset ends, and then one more each time a flit leaves its ingress
 buffer. A flit is taken at every rising edge at which ``rx_valid`` is high, except in reset and
 at the edge that ends it. The engine counts the credits it has returned and not yet had used.
@@ -154,13 +154,13 @@ where line byte ``i`` is bits ``8i+7:8i`` exactly as on ``axi_wdata``):
      - FP64 (fmt 0), FP32 (fmt 1), BF16 (fmt 2)
      - IEEE 754 addition ``L + P``
 
-Every other pair of op and fmt is invalid. An invalid update completes with status 1 and
-changes nothing. Floating-point addition rounds to nearest even, takes and returns subnormal
-numbers as they are, and returns the canonical quiet NaN (FP64 ``0x7FF8000000000000``, FP32
-``0x7FC00000``, BF16 ``0x7FC0``) for every NaN result, including the sum of two infinities of
-opposite sign. An exact zero sum is +0, except that -0 + -0 is -0. No exception flags are
-kept. BF16 is the upper half of FP32 (8-bit exponent, 7-bit fraction) and is rounded as its
-own format.
+Every other pair of op and fmt is invalid. An invalid update completes with status 1, also when
+its line lies outside the window, and changes nothing. Floating-point addition rounds to
+nearest even, takes and returns subnormal numbers as they are, and returns the canonical quiet
+NaN (FP64 ``0x7FF8000000000000``, FP32 ``0x7FC00000``, BF16 ``0x7FC0``) for every NaN result,
+including the sum of two infinities of opposite sign. An exact zero sum is +0, except that -0 +
+-0 is -0. No exception flags are kept. BF16 is the upper half of FP32 (8-bit exponent, 7-bit
+fraction) and is rounded as its own format.
 
 A configuration write takes its register index from the line field and its value from
 ``rx_payload[63:0]``. It writes the shadow register set and posts no record, unless the index
@@ -201,11 +201,14 @@ Configuration registers
 Other bits of the value are ignored. Only the active set acts. An update whose line lies
 outside the window (below base or above limit) completes with status 2 and changes nothing.
 
-When a slice has fewer free table entries than the watermark, it writes back its least
-recently used dirty line that has no update in flight or parked, or frees its least recently
-used clean one. Lines whose write-back is in flight count as free for this comparison, so one
-shortage starts one write-back and not all of them. When the idle interval is not zero and a slice has taken no new update for
-that many cycles, it writes back every dirty line it holds, and the lines stay resident.
+When a slice has fewer free table entries than the watermark, it takes its least recently used
+line that has no update in flight or parked and no write-back pending, and writes it back if it
+is dirty or frees it if it is clean. The time from a shortage to that write-back or free is not
+bounded, since the search moves one recency position a cycle and can take several tens of
+cycles. Lines whose write-back is in flight count as free for this comparison, so one shortage
+starts one write-back and not all of them. When the idle interval is not zero and a slice has
+taken no new update for that many cycles, it writes back every dirty line it holds, and the
+lines stay resident.
 
 Completion
 ----------
@@ -244,16 +247,19 @@ when they fail.
      - host write error only: the line whose write failed
    * - 85:70
      - dropped
-     - flush and commit only: count of dropped flits since reset
+     - flush and commit only: count of dropped flits since reset, taken when the record is posted
    * - 127:86
      - 
      - zero
 
-Fields that the table does not give for a type are zero. A flush or commit record has status
-4 when any write-back that it waited for had an error response. A host write error record,
-with status 4, is posted for every write-back whose response is an error, including those of a
-flush. A configuration error record has status 0. An update rejected with status 1 or 2
-carries in its slice field the slice that its line hashes to.
+Fields that the table does not give for a type are zero. A flush or commit record has status 4
+when an error response arrives for a write-back of a slice after the barrier has reached that
+slice, which happens once every earlier update has completed, or later while the slice's
+write-back rows wait on the W channel. An earlier error response is reported by its host write
+error record alone. A host write error record, with status 4, is posted for every write-back
+whose response is an error, including those of a flush. A host write error record and a flush
+or commit record come out in either order. A configuration error record has status 0. An update
+rejected with status 1 or 2 carries in its slice field the slice that its line hashes to.
 
 Host port
 ---------
@@ -294,19 +300,21 @@ Order and outcome where requests meet
 - Records of updates to different lines come out in any order.
 - An update to a line that is not resident fetches it. The update, and every later one to that
   line, waits until the fill has arrived, and then all are applied in arrival order.
-- A fill with an error response fails the line: the waiting updates, and new ones to it until
-  the last of them has completed, complete with status 3 and change nothing. The next update
-  after that fetches the line again.
+- A fill with an error response fails the line. The updates parked behind that fill complete
+  with status 3 and change nothing, and so does a new update that reaches the line's slice
+  while they are still being replayed. Once they have all been replayed, the next update to the
+  line, including one that waited in the ingress buffer, fetches it again and is applied to the
+  new read.
 - An update to a line whose write-back is in flight proceeds, and leaves the line dirty. A
   second write-back of a line never starts before the first one's response.
 - A write-back with an error response posts a host write error record. The line is taken as
   written, and the host memory of that line is undefined from then on.
 - A flush is a barrier. It starts once every earlier update has completed, then writes back
   every dirty line, waits for the responses of every write-back issued before its record, and
-  drops every resident line, and then posts its record. Every earlier update's record comes out
-  before it. Packets after it wait in the ingress buffer until its record is posted. An update
-  after the flush fetches its line again, so the host may change lines between a flush record
-  and the next update.
+  drops every resident line, and then posts its record. Every earlier packet's record,
+  configuration error records included, comes out before it. Packets after it wait in the
+  ingress buffer until its record is posted. An update after the flush fetches its line again,
+  so the host may change lines between a flush record and the next update.
 - A commit is the same barrier. It also copies the shadow registers to the active set just
   before its record is posted. No line is fetched under one set and written back under another.
 - Configuration writes take effect on the shadow set in arrival order, and never overtake an
@@ -317,8 +325,6 @@ Order and outcome where requests meet
 - A new ``awvalid`` never rises while an older W beat is pending, and a new ``wvalid`` never
   rises while an older AW is pending.
 - A credit returned in cycle t covers flits from cycle t+1 on.
-- Updates that arrive after a failed fill may complete with status 3 if they are taken before
-  the line is read again; those parked behind the failed fill always do.
 - Between barriers, updates to different slices are served in any order. The engine never
   stops taking flits while it has credits out, and all its internal buffers (park slots, table
   entries, completion queues) are reserved so that no full buffer stops a fill or a replay.
@@ -327,18 +333,19 @@ Reset
 -----
 
 ``rst_n`` resets the whole engine. The receive pipeline's credit counter and the host interface
-must be reset together with it, so the sender holds no credits after reset and no response to
-a transaction issued before reset arrives after it. Reset is sampled at the rising edge of
-``clk``. From the first edge at which ``rst_n`` is low until reset ends, ``rx_credit``,
-``cpl_valid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``, ``axi_bready`` and
-``axi_rready`` are low, and ``rx_valid`` is ignored. Reset ends at the first rising edge of
-``clk`` at which ``rst_n`` is high. The engine registers ``rst_n``, so ``rx_valid`` is still
-ignored at that edge, and the first credit comes in the second cycle after it. The sender must
-use a returned credit within two cycles for the engine to reach one update per cycle, since
-the round trip of a credit is about six cycles and the engine has eight. Resident lines,
-parked updates and the configuration are lost, the configuration returns to its reset values,
-and dirty data is not written back. The macros keep their contents, which the engine never
-reads before writing.
+must be reset together with it, so the sender holds no credits after reset and no response to a
+transaction issued before reset arrives after it. Reset is sampled at the rising edge of
+``clk``, and ``rst_n`` low at one rising edge resets the engine fully. From the first edge at
+which ``rst_n`` is low until reset ends, ``rx_credit``, ``cpl_valid``, ``axi_awvalid``,
+``axi_wvalid``, ``axi_arvalid``, ``axi_bready`` and ``axi_rready`` are low, and ``rx_valid`` is
+ignored. Reset ends at the first rising edge of ``clk`` at which ``rst_n`` is high. The engine
+registers ``rst_n``, so ``rx_valid`` is still ignored at that edge, and the first credit comes
+in the second cycle after it. The sender must use a returned credit within two cycles for the
+engine to reach one update per cycle, since the round trip of a credit is six cycles, up to
+nine when a flit waits for its slice, and the engine has nine. Resident lines, parked updates
+and the configuration are lost, the configuration returns to its reset values, and dirty data
+is not written back. The macros keep their contents, which the engine never reads before
+writing.
 
 Scan
 ----
@@ -486,13 +493,15 @@ The slice relies on the top for three reservations. The top launches a new updat
 only when that slice then still has a free table entry for it and its park bank a free slot,
 counting the updates already launched; it counts a slice's free entries as 32 after reset,
 less one for each ``in_taken_allocated`` and plus one for each ``in_freed``. The top sends
-replay rows of an entry only after the fill rows of that entry. The top sends a flush only
-when every update it has sent to the slice has completed.
+replay rows of an entry only after the fill rows of that entry. Fills of different entries may
+arrive in any order. The top sends a flush only when every update it has sent to the slice has
+completed.
 
 A flush makes the slice write back every dirty line, wait for the responses of all its
 write-backs, including those issued before the flush, free every entry (one ``in_freed`` pulse
-each), and then post one record of kind 1, with status 4 if any response since the flush
-arrived was an error. The slice treats a commit exactly as a flush and does not read ``in_op``
+each), and then post one record of kind 1, with status 4 if any response after the cycle in
+which the flush was taken on ``in_*`` was an error (one in that cycle may count or not). The
+slice treats a commit exactly as a flush and does not read ``in_op``
 on it.
 
 A slice never waits on ``fill_req_ready`` in S1. It marks the entry as wanting a fill and

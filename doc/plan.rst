@@ -24,7 +24,7 @@ Units of the top
 - **Ingress** (west band). The 577 input bits of ``rx_*`` go straight into capture registers
   at the west pins, because the receive pipeline leaves only 391 ps of the cycle. The next stage
   decodes kind, operation, format, tag and line, folds the 42-bit line address into a two-bit
-  slice number by XOR, and writes the flit into an 8-entry ingress buffer. The buffer depth is
+  slice number by XOR, and writes the flit into a 9-entry ingress buffer. The buffer depth is
   the credit count. A flit that arrives with no credit outstanding is dropped and counted.
 - **Dispatch** (west band, feeder muxes in the north and south bands). In every cycle dispatch
   picks the oldest buffer entry whose slice's feeder will be free in the next cycle, and
@@ -95,9 +95,12 @@ Units of the slice
   write-back is issued and cleared by its response. It is kept apart from the state, so that
   an update may hit a line under write-back and make it dirty again, while a second write-back
   of that entry waits for the first response. A new update to an entry with parked updates
-  parks too, which keeps replays in arrival order. In the failed state every parked and new
-  update completes with the fill-error status without touching the line buffer, and the entry
-  is freed without a write-back when the last of them is done. An entry is freed only when it
+  parks too, which keeps replays in arrival order. In the failed state the updates parked behind the fill complete with the fill-error status
+as they are replayed, without touching the line buffer, and the entry is freed without a
+write-back when the last of them is done. A new update parks behind them while any remain,
+since an earlier park may still be on its way to the bank. Once none remains, the failed entry
+takes part in no lookup, so a new update to its line allocates an entry of its own and reads
+the line again. An entry is freed only when it
   is clean, idle, has nothing parked and no write pending. Below the watermark of free
   entries, the least recently used idle line is written back or freed.
 - **Line buffer.** Two macros side by side make one 128-bit row, and line ``e`` occupies rows
@@ -238,11 +241,15 @@ the next flit on that credit is on ``rx_*`` in cycle 7. The round trip is 6 cycl
 waits in the buffer, as it was when the pick itself freed the entry and the credit left a cycle
 after it.
 
-Flits do wait. With consecutive lines the hash now and then puts two neighbours on one slice
-(lines 7 and 8 both go to slice 2), and the later one stays in the buffer for up to a feeder's
-four cycles while its credit is out. Counting cycles of this dispatch over consecutive lines
-gives 0.83 flits a cycle with 6 credits and one flit a cycle with 8, so we use 8. The bench's
-workload run measures the result.
+In that loop six credits are in use at one flit a cycle, and the rest wait at the sender.
+Flits do wait in the buffer, though. With consecutive lines the hash now and then puts two
+neighbours on one slice (lines 7 and 8 both go to slice 2), and the later one is picked only
+when the feeder reloads after the earlier one's row 3, three cycles late. Its credit then
+comes back three cycles late, and the sender must hold three spare credits to keep a flit on
+``rx_*`` each cycle meanwhile. The buffer and the credit count are therefore 6 + 3 = 9. With 8,
+one cycle is lost at each such pair, 0.94 flits a cycle over consecutive lines. The bench's
+workload run measures the result with a sender that uses each credit two cycles after it
+arrives.
 
 Done queue
 ~~~~~~~~~~

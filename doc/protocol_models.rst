@@ -21,6 +21,12 @@ receiving state does not expect stops the check with an error, for example a fil
 entry that is not filling, a replay for an entry that is neither resident nor failed, or a
 write response for an entry with no write pending.
 
+A failed entry takes part in no lookup. The updates parked behind its fill are replayed and
+complete with status 3, and the entry is freed when the last of them leaves W. A new update to
+that line misses, allocates an entry of its own and reads the line again, so for a while two
+entries may hold one line. The top starts no new update while a delivered park list holds
+parked updates or a park to a delivered list heads the out stream.
+
 The sender sends four updates to any of the three lines and two barriers, each a flush or a
 commit, in any order. Eviction runs with the watermark at one, its tightest value. An idle
 write-back may pick any dirty line at any time, including one with updates in flight or
@@ -29,14 +35,16 @@ register sets, and every write-back carries the set under which its line was fet
 
 Line data is the count of updates applied to the line. The model checks:
 
-- ownership: no two entries hold the same line, and the top's free-entry count equals the
-  table's;
+- ownership: no two entries hold the same line unless one of them has failed, and the top's
+  free-entry count equals the table's;
 - data: every update finds the line holding the count of updates applied before it, so each
   is applied exactly once and in arrival order, and at every barrier record the host memory
   of each line equals that count (unless a write error made the line undefined);
 - order: update records of a line come out in arrival order, and a barrier record comes
   after the record of every earlier update, after every write response and with no write
   pending;
+- fill error: only updates that reached the slice before the failed fill complete with
+  status 3, so every later one is applied to a new read of the line;
 - deadlock: no reachable state is stuck, and from every state a state in which every packet
   has been served is reachable (rumur's liveness property).
 
@@ -49,8 +57,9 @@ four consecutive rows, with any number of idle cycles between bursts, which also
 every S1 stall. There is no stall after S1. The line buffer has one cycle of read latency,
 and a read sampled at the same edge as a write of the same row returns undefined data. The
 table part holds the entry state and the count of bursts in the pipeline, with the S1
-increment and the W decrement of one cycle merged, and frees a failed entry when its last
-update leaves W.
+increment and the W decrement of one cycle merged. A failed entry keeps the count of the
+updates parked behind its fill, one or two, takes only those, and is freed when the last of
+them leaves W.
 
 Each line buffer row holds the number of writes it has taken. S1 gives every reader the number
 of writes to its row issued ahead of it, and the reader must find exactly that number in its
@@ -117,8 +126,14 @@ to fail by ``make model``.
 - Because no stage after S1 may stall, a write-back read enters S1 only when the ``out_*``
   buffer has room for its four rows. The models do not hold ``out_*`` back-pressure inside the
   pipeline, so this rule follows from the plan's fixed loop and is not model-checked.
-- A failed entry is freed at W only when the next-state in-flight count, including an S1
-  admission in the same cycle, is zero.
+- A failed entry is freed at W only when nothing is parked on it and the next-state in-flight
+  count, including a replay that S1 admits in the same cycle, is zero.
+- The top's rule that no new update starts while a delivered list holds parked updates must
+  also hold while a park to a delivered list heads the out stream. Counting only the lists
+  lets a new update miss on a failed line before the last park of that line is linked, and
+  its replay from the new entry then overtakes that park. With this rule the model never
+  meets a new update on an entry with parked updates, so ``message_new_overtakes_parked``
+  counts the delivered lists alone and has no host error.
 - Confirmed as planned: a new update to an entry with parked updates parks, no second
   write-back of an entry starts while one is pending, an entry is freed only with no write
   pending, and a new update is launched only with a table entry reserved.
@@ -181,11 +196,23 @@ Counterexamples and bench tests
      - model (rule removed)
      - Two resident lines updated alternately every four cycles.
    * - ``pipeline_free_misses_admission``
-     - A failed entry is freed at W while S1 admits another update to it in the same cycle.
+     - A failed entry is freed at W while S1 admits another replay to it in the same cycle.
      - model (rule removed)
-     - Fail a fill, then send new updates to that line spaced so that one reaches S1 as the
-       last failed update completes, and check the status of each and that the table keeps
-       32 entries.
+     - Fail a fill with three updates parked behind it, space the replays so that one reaches
+       S1 as the one before it completes, and check the status of each and that the table
+       keeps 32 entries.
+   * - ``message_failed_takes_new_updates``
+     - A line fails, and an update that arrives after the error hits the failed entry and
+       completes with status 3 instead of reading the line again.
+     - plan (rule changed)
+     - Fail a fill with one update parked, send more updates to that line after the error
+       response, and check that they complete with status 0 on a new read of the line.
+   * - ``message_replays_owed_by_list``
+     - A fill error is delivered before its allocating park is linked, a new update misses on
+       the failed line, and its replay from the new entry completes ahead of the parked one.
+     - plan (not stated)
+     - Fail a fill while the park bank is busy with the other slice's park stream, send an
+       update to that line right after the error response, and check the order of records.
    * - ``message_new_overtakes_parked``, ``message_second_write_back``,
        ``message_free_with_write_pending``, ``message_no_entry_reservation``
      - Removing a rule of the plan breaks order, the write-pending response or the
@@ -207,11 +234,11 @@ Measured with ``make model`` on 4 threads of the build machine.
      - run time
    * - message
      - 3 lines, 2 entries, 2 park slots, 4 updates, 2 barriers, 1 host error, queues of 1 or 2
-     - 1,014,734
-     - 28 s (liveness included)
+     - 800,324
+     - 20 s (liveness included)
    * - pipeline
-     - 2 entries of 4 rows, 6 bursts
-     - 50,586
+     - 2 entries of 4 rows, 6 bursts, 2 updates parked behind a failed fill
+     - 71,996
      - 1 s
 
 Every rejected-rule run fails within one second. The whole ``make model`` takes about four
@@ -231,8 +258,8 @@ What the models leave out
 - Configuration writes, the window and invalid operations have no protocol state and are left
   out. A commit is only a swap of two register sets.
 - Credits over the count, reset and scan are left out.
-- The pipeline model has no parked count, no ``out_*`` back-pressure and no flush, and its
-  table holds only what S1 and W exchange.
+- The pipeline model keeps a parked count for failed entries only, has no ``out_*``
+  back-pressure and no flush, and its table holds only what S1 and W exchange.
 - The host never writes memory itself, so a line kept across a flush is not an error here.
 - Line data is a count of applied updates, so operations are not told apart. The order
   check needs no more, because every update changes the count.

@@ -3,8 +3,28 @@ Verification
 
 The top-level bench (``tb/``) drives the engine through its ports and checks every completion
 record and the final host memory image against the bit-exact reference model. It has twelve
-runs, listed in ``design.json``, each with its own watchdog. The slice is checked where it
-stands, inside the same bench (``designs/rae_slice.json``).
+runs, listed in ``design.json``. A run may hold several tests (``+test=errors,fill_recovery``),
+and the bench resets the engine and its own defaults between them, with a watchdog for each
+test. The slice is checked where it stands, inside the same bench (``designs/rae_slice.json``).
+
+Three tests measure what the ports promise under the sender and traffic that the interface
+allows:
+
+- ``credit_loop`` streams updates to 64 resident lines in turn from a sender that uses every
+  credit exactly two cycles after it arrives, and needs one update a cycle over 4,100 records.
+  The ``workload`` run uses the same sender.
+- ``fill_recovery`` fails the first read of a line while updates to it keep coming every 4, 8
+  or 12 cycles (SLVERR, and DECERR at 4). The line must be read again within 200 cycles of the
+  error response, the statuses of its records must run 3 and then 0 in arrival order, and the
+  host memory must match after a flush. From the ports the bench cannot tell a parked update
+  from one held at the top, so it does not check the exact number of status-3 records.
+- ``lanes`` offers back-to-back updates to 16 resident lines of one slice, then to one line,
+  and measures the spacing of their records (4 cycles at two lanes, 8 at one).
+
+``tests/lanes/run.sh`` (``make bench-lanes``, in CI) builds the bench with every slice at
+``LANES`` = 1, from a copy of the slice's RTL that differs in that declaration alone, and runs
+every test there, with the per-slice rates halved and the time limits doubled. The workload's
+figures are printed there and not judged, since the targets hold at two lanes only.
 
 Mutants
 -------

@@ -34,27 +34,22 @@ $(rae_cts_STAMP): $(rae_slice_views_STAMP)
 
 # ECO
 # The routed top's last misses are mended on its final database in a variant of its own. The
-# first step takes delay cells out of the paths that miss setup where hold allows, puts repeaters
+# routing step takes delay cells out of the paths that miss setup where hold allows, puts repeaters
 # along the routed wires of the nets over the slew target once routed round the slices, moves
 # their slew drivers one drive up, puts delay cells in front of the pins that miss hold, and routes
-# them (flow/eco_buffer.tcl). The second step runs the same script on the first one's routed and
-# extracted result, and moves cells on the paths that still miss setup one drive up where the
-# larger cell fits at its place (flow/eco_size.tcl), with another trim, slew pass and hold pass on
-# the new wires. Where the detailed router leaves
-# faults on the changed nets, a step is taken back: the stage goes on from that step's input as
-# it was, and says so in the log and in eco_buffer_taken_back.txt or eco_size_taken_back.txt.
+# them (flow/eco_buffer.tcl). Where the detailed router leaves faults on the changed nets, the
+# step is taken back: the stage goes on from its input as it was, and says so in the log and in
+# eco_buffer_taken_back.txt.
 # The slice's ECO script follows: footprint-only Vt swaps, which leave every wire in place. The
 # clock step reads the typical corner alone, as sign-off's clock-pin slew does. The last step
 # swaps the clock drivers of port registers whose clock arrival lies far from their mean, where
 # setup and hold at their registers allow (flow/eco_port_clocks.tcl).
-# On the eighth routed top the size-up of the failing paths in the first step, without the room
-# test, moved 1,359 cells, and the ECO route then stayed at 1,023 faults for 60 rounds, so the
-# step was taken back (runs/top-eighth-route). The Vt step's own slew pass stopped on that top
-# on a port among the slew violators (eco.tcl reads it as a cell pin), so the top gives it a
-# target that nothing reaches, and its slew drivers are sized in the first two steps instead.
+# The Vt step's own slew pass stops on a port among the slew violators (eco.tcl reads it as a
+# cell pin), so the top gives it a target that nothing reaches, and its slew drivers are sized in
+# the routing step instead.
 TOP_ECO_DIR := $(FLOW_BUILD)/rae/results/asap7/rae/eco
 TOP_ECO_RUN = $(call flow_orfs,rae,run RUN_SCRIPT=$(abspath flow/eco.tcl) FLOW_VARIANT=eco \
-  ECO_SPEF=$(abspath $(TOP_ECO_DIR))/6_eco_size.spef ECO_CLOCK_SLEW=54 ECO_SETUP_MARGIN=5 \
+  ECO_SPEF=$(abspath $(TOP_ECO_DIR))/6_eco_buffer.spef ECO_CLOCK_SLEW=54 ECO_SETUP_MARGIN=5 \
   ECO_DATA_SLEW=1000 ECO_HOLD_MARGIN=6 ECO_HOLD_SETUP_SLACK=20 $(1))
 # $(1) step name, $(2) source, $(3) parasitics of the source, $(4) own settings
 TOP_ECO_BUFFER = $(call flow_orfs,rae,run RUN_SCRIPT=$(abspath flow/eco_buffer.tcl) RUN_LOG_NAME_STEM=eco_$(1) \
@@ -72,7 +67,7 @@ TOP_ECO_BUFFER = $(call flow_orfs,rae,run RUN_SCRIPT=$(abspath flow/eco_buffer.t
 rae_eco_buffer_KEY := $(call flow_hash,flow/eco_buffer.tcl flow/eco_size.tcl flow/eco_reroute.tcl flow/repeaters.tcl scripts/eco_buffer_plan.py,$(rae_final_KEY) $(MAKEOVERRIDES))
 rae_eco_buffer_STAMP := $(FLOW_BUILD)/rae/stamps/eco_buffer.$(rae_eco_buffer_KEY)
 $(rae_eco_buffer_STAMP): $(rae_final_STAMP)
-	rm -f $(FLOW_BUILD)/rae/stamps/eco_buffer.* $(FLOW_BUILD)/rae/stamps/eco_size.* $(FLOW_BUILD)/rae/stamps/eco.*
+	rm -f $(FLOW_BUILD)/rae/stamps/eco_buffer.* $(FLOW_BUILD)/rae/stamps/eco.*
 	rm -rf $(TOP_ECO_DIR)
 	mkdir -p $(TOP_ECO_DIR)
 	cp $(call flow_results,rae)/6_final.odb $(TOP_ECO_DIR)/6_eco_in.odb
@@ -83,22 +78,15 @@ $(rae_eco_buffer_STAMP): $(rae_final_STAMP)
 	mkdir -p $(@D)
 	touch $@
 
-rae_eco_size_KEY := $(call flow_hash,flow/eco_buffer.tcl flow/eco_size.tcl flow/eco_reroute.tcl flow/repeaters.tcl scripts/eco_buffer_plan.py,$(rae_eco_buffer_KEY))
-rae_eco_size_STAMP := $(FLOW_BUILD)/rae/stamps/eco_size.$(rae_eco_size_KEY)
-$(rae_eco_size_STAMP): $(rae_eco_buffer_STAMP)
-	rm -f $(FLOW_BUILD)/rae/stamps/eco_size.* $(FLOW_BUILD)/rae/stamps/eco.*
-	$(call TOP_ECO_BUFFER,size,6_eco_buffer,$(abspath $(TOP_ECO_DIR))/6_eco_buffer.spef,ECO_NAME=eco2 ECO_SIZE_ROUNDS=1)
-	touch $@
-
 # The footprint-only steps, the port clocks, the final report and the GDS.
-rae_eco_KEY := $(call flow_hash,flow/eco.tcl flow/eco_port_clocks.tcl,$(rae_eco_size_KEY))
+rae_eco_KEY := $(call flow_hash,flow/eco.tcl flow/eco_port_clocks.tcl,$(rae_eco_buffer_KEY))
 rae_eco_STAMP := $(FLOW_BUILD)/rae/stamps/eco.$(rae_eco_KEY)
-$(rae_eco_STAMP): $(rae_eco_size_STAMP)
+$(rae_eco_STAMP): $(rae_eco_buffer_STAMP)
 	rm -f $(FLOW_BUILD)/rae/stamps/eco.*
-	$(call TOP_ECO_RUN,RUN_LOG_NAME_STEM=eco_clock CORNERS=typ ECO_STEP=clock ECO_SOURCE=6_eco_size ECO_RESULT=6_eco_clock)
+	$(call TOP_ECO_RUN,RUN_LOG_NAME_STEM=eco_clock CORNERS=typ ECO_STEP=clock ECO_SOURCE=6_eco_buffer ECO_RESULT=6_eco_clock)
 	$(call TOP_ECO_RUN,RUN_LOG_NAME_STEM=eco_setup ECO_STEP=setup ECO_SOURCE=6_eco_clock ECO_RESULT=6_eco_setup)
 	$(call flow_orfs,rae,run RUN_SCRIPT=$(abspath flow/eco_port_clocks.tcl) RUN_LOG_NAME_STEM=eco_port FLOW_VARIANT=eco \
-	  ECO_SOURCE=6_eco_setup ECO_RESULT=6_1_fill ECO_SPEF=$(abspath $(TOP_ECO_DIR))/6_eco_size.spef ECO_PORT_EARLY=35 \
+	  ECO_SOURCE=6_eco_setup ECO_RESULT=6_1_fill ECO_SPEF=$(abspath $(TOP_ECO_DIR))/6_eco_buffer.spef ECO_PORT_EARLY=35 \
 	  ECO_PORT_LATE=74 ECO_HOLD_MARGIN=6)
 	$(call flow_orfs,rae,FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds)
 	touch $@

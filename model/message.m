@@ -1,7 +1,7 @@
 -- SIZES
 const
   NUM_LINES: 3;
-  NUM_ENTRIES: 2;
+  NUM_ENTRIES: 3;
   NUM_SLOTS: 2;
   MAX_UPDATES: 4;
   MAX_BARRIERS: 2;
@@ -28,6 +28,13 @@ const
   RESERVE_ENTRY_AT_LAUNCH: true;
   FILL_REQUEST_QUEUED: true;
   DELIVERED_CLEARED_BY: 2;      -- 0 fill read issue, 1 allocating park, 2 entry freed
+  FAILED_ENTRY_LOOKUP: 2;       -- 0 always, 1 never, 2 while updates are parked on it
+
+-- TOP HOLD OF NEW UPDATES
+-- The hold keeps a hot line from crossing the park bank twice per update. Order
+-- and data must not depend on it, and make model checks them without it.
+const
+  NEW_WAITS_FOR_REPLAYS: 2;     -- 0 never, 1 delivered list with parks, 2 also a park on out
 
 type
   LineId: scalarset(NUM_LINES);
@@ -61,6 +68,7 @@ type
     entry: EntryId;
     line: LineId;
     seq: Count;
+    replayed: boolean;          -- failed updates only
   end;
 
   OutKind: enum { OUT_PARK, OUT_WRITEBACK };
@@ -162,6 +170,7 @@ var
   applied: array [LineId] of Count;
   completed: array [LineId] of Count;
   undefined_in_memory: array [LineId] of boolean;
+  reached_before_close: array [EntryId] of Count;
 
 -- QUEUE HELPERS
 
@@ -184,7 +193,7 @@ begin
   undefine in_queue[in_count];
 end;
 
-procedure push_pipe(kind: PipeKind; entry: EntryId; line: LineId; seq: Count);
+procedure push_pipe(kind: PipeKind; entry: EntryId; line: LineId; seq: Count; replayed: boolean);
 begin
   assert pipe_count < PIPE_DEPTH "pipeline overflow";
   pipe[pipe_count].kind := kind;
@@ -194,6 +203,11 @@ begin
     undefine pipe[pipe_count].seq;
   else
     pipe[pipe_count].seq := seq;
+  endif;
+  if kind = PIPE_FAILED then
+    pipe[pipe_count].replayed := replayed;
+  else
+    undefine pipe[pipe_count].replayed;
   endif;
   pipe_count := pipe_count + 1;
 end;
@@ -267,6 +281,57 @@ begin
   return n;
 end;
 
+-- A failed entry closes when its last parked update replays. From then on a
+-- new update to its line misses and reads the line again.
+function in_lookup(e: EntryId): boolean;
+begin
+  switch state[e]
+  case FREE:
+    return false;
+  case FAILED:
+    return FAILED_ENTRY_LOOKUP = 0 | (FAILED_ENTRY_LOOKUP = 2 & parked[e] > 0);
+  else
+    return true;
+  endswitch;
+end;
+
+function line_hits(line: LineId): boolean;
+begin
+  return exists e: EntryId do in_lookup(e) & line_of[e] = line endexists;
+end;
+
+function replays_owed(): boolean;
+begin
+  if NEW_WAITS_FOR_REPLAYS = 0 then
+    return false;
+  endif;
+  for e: EntryId do
+    if delivered[e] & park_count[e] > 0 then
+      return true;
+    endif;
+  endfor;
+  if NEW_WAITS_FOR_REPLAYS = 2 & out_count > 0 then
+    if out_queue[0].kind = OUT_PARK & delivered[out_queue[0].entry] then
+      return true;
+    endif;
+  endif;
+  return false;
+end;
+
+function reached_slice(line: LineId): Count;
+var n: Count;
+begin
+  n := launched[line];
+  for i := 0 to IN_DEPTH - 1 do
+    if i < in_count then
+      if in_queue[i].kind = IN_NEW & in_queue[i].line = line then
+        n := n - 1;
+      endif;
+    endif;
+  endfor;
+  return n;
+end;
+
 function idle(e: EntryId): boolean;
 begin
   return in_flight[e] = 0 & parked[e] = 0;
@@ -282,6 +347,7 @@ begin
   parked[e] := 0;
   in_flight[e] := 0;
   fill_wanted[e] := false;
+  undefine reached_before_close[e];
   top_free_entries := top_free_entries + 1;
   if DELIVERED_CLEARED_BY = 2 then
     delivered[e] := false;
@@ -348,6 +414,7 @@ rule "launch update"
   & in_count < IN_DEPTH
   & (!RESERVE_ENTRY_AT_LAUNCH | top_free_entries > entries_reserved)
   & top_free_slots > slots_reserved
+  & !replays_owed()
 ==>
 var item: InItem;
 begin
@@ -609,8 +676,7 @@ end;
 
 rule "S1 new update"
   in_count > 0 & in_queue[0].kind = IN_NEW & pipe_count < PIPE_DEPTH & out_count < OUT_DEPTH
-  & (FILL_REQUEST_QUEUED | read_count + read_data_count < READ_LIMIT
-     | exists f: EntryId do state[f] != FREE & line_of[f] = in_queue[0].line endexists)
+  & (FILL_REQUEST_QUEUED | read_count + read_data_count < READ_LIMIT | line_hits(in_queue[0].line))
 ==>
 var
   line: LineId;
@@ -622,7 +688,7 @@ begin
   seq := in_queue[0].seq;
   hit := false;
   for f: EntryId do
-    if state[f] != FREE then
+    if in_lookup(f) then
       if line_of[f] = line then
         hit := true;
         e := f;
@@ -636,18 +702,20 @@ begin
   if hit then
     cover "update hits a line being written back" write_pending[e] & state[e] != FILLING;
     cover "update parks behind parked updates on a resident line" parked[e] > 0 & state[e] = CLEAN;
-    cover "update to a failed line" state[e] = FAILED;
+    cover "update parks on a failed entry" state[e] = FAILED & parked[e] > 0;
     if state[e] = FILLING | (PARK_BEHIND_PARKED & parked[e] > 0) then
       park(e, line, seq, false);
     elsif state[e] = FAILED then
-      push_pipe(PIPE_FAILED, e, line, seq);
+      push_pipe(PIPE_FAILED, e, line, seq, false);
       in_flight[e] := in_flight[e] + 1;
     else
-      push_pipe(PIPE_UPDATE, e, line, seq);
+      push_pipe(PIPE_UPDATE, e, line, seq, false);
       in_flight[e] := in_flight[e] + 1;
       state[e] := DIRTY;
     endif;
   else
+    cover "update misses a line whose failed entry has closed"
+      exists f: EntryId do state[f] = FAILED & line_of[f] = line endexists;
     if free_entries() = 0 then
       error "miss at S1 with no free entry";
     endif;
@@ -707,9 +775,12 @@ begin
   endif;
   parked[e] := parked[e] - 1;
   if state[e] = FAILED then
-    push_pipe(PIPE_FAILED, e, in_queue[0].line, in_queue[0].seq);
+    push_pipe(PIPE_FAILED, e, in_queue[0].line, in_queue[0].seq, true);
+    if parked[e] = 0 then
+      reached_before_close[e] := reached_slice(line_of[e]);
+    endif;
   else
-    push_pipe(PIPE_UPDATE, e, in_queue[0].line, in_queue[0].seq);
+    push_pipe(PIPE_UPDATE, e, in_queue[0].line, in_queue[0].seq, false);
     state[e] := DIRTY;
   endif;
   in_flight[e] := in_flight[e] + 1;
@@ -747,7 +818,7 @@ ruleset e: EntryId do
   begin
     state[e] := CLEAN;
     write_pending[e] := true;
-    push_pipe(PIPE_WRITEBACK, e, line_of[e], 0);
+    push_pipe(PIPE_WRITEBACK, e, line_of[e], 0, false);
   end;
 
   rule "S1 free clean line"
@@ -808,6 +879,9 @@ begin
     complete(item.line, item.seq);
     in_flight[e] := in_flight[e] - 1;
   case PIPE_FAILED:
+    assert isundefined(reached_before_close[e]) | item.seq < reached_before_close[e]
+      "update that reached the slice after its failed entry closed completed with status 3";
+    assert item.replayed "status 3 for an update that did not park on the failed entry";
     complete(item.line, item.seq);
     in_flight[e] := in_flight[e] - 1;
     if state[e] = FAILED & idle(e) then
@@ -895,18 +969,24 @@ begin
     delivered[e] := false;
     park_count[e] := 0;
     undefine park_list[e];
+    undefine reached_before_close[e];
   endfor;
 end;
 
 -- PROPERTIES
 
-invariant "one entry per line"
+invariant "one entry per line in the lookup"
   forall a: EntryId do forall b: EntryId do
-    (a != b & state[a] != FREE & state[b] != FREE) -> line_of[a] != line_of[b]
+    (a != b & in_lookup(a) & in_lookup(b)) -> line_of[a] != line_of[b]
   endforall endforall;
 
 invariant "top free-entry count matches the table"
   top_free_entries = free_entries();
+
+invariant "a failed entry is freed once its replays are done"
+  forall e: EntryId do
+    state[e] = FAILED -> !idle(e)
+  endforall;
 
 invariant "failed and free entries hold no pending write"
   forall e: EntryId do

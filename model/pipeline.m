@@ -3,6 +3,7 @@ const
   NUM_ENTRIES: 2;
   NUM_ROWS: 4;
   MAX_BURSTS: 6;
+  MAX_PARKED: 2;
 
 -- DECISIONS
 -- Setting a switch to false removes one forwarding path or one rule, and make
@@ -36,7 +37,7 @@ type
     result: Version;
   end;
 
-  Action: enum { IDLE, START_UPDATE, START_FILL, START_FILL_ERROR, START_WRITEBACK, FREE_CLEAN };
+  Action: enum { IDLE, START_UPDATE, PARK_UPDATE, START_FILL, START_FILL_ERROR, START_WRITEBACK, FREE_CLEAN };
 
 var
   stage: array [StageId] of Item;
@@ -44,6 +45,7 @@ var
   written: array [EntryId] of array [RowId] of Version;
   state: array [EntryId] of EntryState;
   busy: array [EntryId] of 0..3;
+  parked: array [EntryId] of 0..MAX_PARKED;    -- failed entries only
   bursts: 0..MAX_BURSTS;
 
   -- S1 burst in progress
@@ -206,11 +208,15 @@ begin
         state[e] := FILLING;
       case FAILED:
         kind := FAILED_UPDATE;
+        parked[e] := parked[e] - 1;
         starting := true;
       case RESIDENT:
         kind := UPDATE;
         starting := true;
       endswitch;
+    case PARK_UPDATE:
+      cover "update parks on a failed entry with a replay in flight" busy[e] > 0;
+      parked[e] := parked[e] + 1;
     case START_FILL:
       state[e] := RESIDENT;
       kind := FILL;
@@ -255,15 +261,18 @@ begin
     undefine burst_entry;
   endif;
 
-  -- Free a failed entry when its last update leaves W. The decision must see
-  -- a failed update that S1 admits to the same entry in the same cycle.
+  -- Free a failed entry when its last parked update leaves W. The decision
+  -- must see a replay that S1 admits to the same entry in the same cycle, in
+  -- the in-flight count as well as in the parked count.
   if free_at_w then
     item := stage[W];
     cover "failed update admitted as the last one leaves" starting & e = item.entry;
-    if busy[item.entry] = 0 then
-      state[item.entry] := FREE;
-    elsif !FREE_SEES_S1_ADMISSION & starting & e = item.entry & busy[item.entry] = 1 then
-      state[item.entry] := FREE;
+    if parked[item.entry] = 0 then
+      if busy[item.entry] = 0 then
+        state[item.entry] := FREE;
+      elsif !FREE_SEES_S1_ADMISSION & starting & e = item.entry & busy[item.entry] = 1 then
+        state[item.entry] := FREE;
+      endif;
     endif;
   endif;
 
@@ -275,6 +284,7 @@ end;
 ruleset e: EntryId do
   rule "start update"
     burst_rows_left = 0 & bursts < MAX_BURSTS & state[e] != FILLING
+    & (state[e] != FAILED | parked[e] > 0)
   ==>
   begin
     clock(START_UPDATE, e);
@@ -287,11 +297,24 @@ ruleset e: EntryId do
     clock(START_FILL, e);
   end;
 
-  rule "fill error"
-    burst_rows_left = 0 & state[e] = FILLING
+  -- The updates parked behind the fill, the allocating one included.
+  ruleset waiting: 1..MAX_PARKED do
+    rule "fill error"
+      burst_rows_left = 0 & state[e] = FILLING
+    ==>
+    begin
+      parked[e] := waiting;
+      clock(START_FILL_ERROR, e);
+    end;
+  end;
+
+  -- A failed entry takes a new update only while updates are parked on it,
+  -- and the new one parks behind them.
+  rule "park on failed entry"
+    burst_rows_left = 0 & state[e] = FAILED & parked[e] > 0 & parked[e] < MAX_PARKED
   ==>
   begin
-    clock(START_FILL_ERROR, e);
+    clock(PARK_UPDATE, e);
   end;
 
   rule "start write-back read"
@@ -336,6 +359,7 @@ begin
   for e: EntryId do
     state[e] := FREE;
     busy[e] := 0;
+    parked[e] := 0;
     for r: RowId do
       line_buffer[e][r] := 0;
       written[e][r] := 0;
@@ -352,6 +376,11 @@ end;
 invariant "free entries have nothing in the pipeline"
   forall e: EntryId do
     state[e] = FREE -> busy[e] = 0
+  endforall;
+
+invariant "a failed entry is freed once its parked updates are done"
+  forall e: EntryId do
+    state[e] = FAILED -> (busy[e] > 0 | parked[e] > 0)
   endforall;
 
 invariant "no pipeline item on a free entry"

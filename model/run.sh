@@ -45,7 +45,9 @@ check() {
       echo "PASS $name: no error, $states states, $seconds s"
       passed=$((passed + 1))
     else
-      echo "FAIL $name: $(sed -n '/error trace for the error/{n;n;p;q}' "$build/$name.log" | sed 's/^[[:space:]]*//')"
+      reason=$(sed -n '/error trace for the error/{n;n;p;q}' "$build/$name.log" | sed 's/^[[:space:]]*//')
+      [ -n "$reason" ] || reason=$(grep -m1 "not hit" "$build/$name.log" | sed 's/^[[:space:]]*//')
+      echo "FAIL $name: $reason"
       failed=$((failed + 1))
     fi
   elif [ $status -ne 0 ] && grep -qE "$expected" "$build/$name.log"; then
@@ -61,6 +63,9 @@ check() {
 check message message ""
 check pipeline pipeline ""
 
+# TOP HOLD OFF
+check message_no_update_hold message "" NEW_WAITS_FOR_REPLAYS=0
+
 # REJECTED RULES, MESSAGE MODEL
 # Each run below brings back one rule that was rejected, and passes only when
 # the checker fails on it with the expected message.
@@ -73,6 +78,8 @@ check message_no_entry_reservation message "miss at S1 with no free entry" RESER
 check message_fill_request_stalls message "deadlock" FILL_REQUEST_QUEUED=false IN_DEPTH=1
 check message_delivered_cleared_at_read message "replay for an entry that is neither resident nor failed" DELIVERED_CLEARED_BY=0
 check message_delivered_cleared_at_park message "deadlock" DELIVERED_CLEARED_BY=1
+check message_failed_takes_new_updates message "after its failed entry closed" FAILED_ENTRY_LOOKUP=0
+check message_failed_closed_while_parked message "update record out of order" FAILED_ENTRY_LOOKUP=1
 
 # REJECTED RULES, PIPELINE MODEL
 check pipeline_no_c4_to_c1 pipeline "reader did not see its predecessor's result" FORWARD_C4_TO_C1=false

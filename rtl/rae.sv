@@ -59,7 +59,7 @@ module rae
   output logic [47:0]  scan_out
 );
 
-  localparam int unsigned DEPTH = 8;
+  localparam int unsigned DEPTH = 9;
   localparam int unsigned HOP_BITS = 1 + 2 + ROW_BITS + 4 + 2 + TAG_BITS + ENTRY_BITS + LINE_BITS;
 
   // RESET REGISTER

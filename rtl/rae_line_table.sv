@@ -151,11 +151,18 @@ module rae_line_table
   logic [ENTRIES-1:0]   match;
   logic                 hit;
   logic                 hit_waits;
-  logic                 hit_failed;
   logic [ENTRY_BITS-1:0] hit_entry;
 
+  // A failed entry with nothing parked takes no new update, so one that arrives after its
+  // parked updates misses and allocates an entry of its own, which reads the line again. While
+  // parked updates remain, a new update still parks behind them, since the park of an earlier
+  // one may not yet have reached its list, and a new entry's replays could overtake it.
+  logic [ENTRIES-1:0] closed;
+
+  assign closed = failed & ~parked;
+
   for (genvar e = 0; e < ENTRIES; e++) begin : g_match
-    assign match[e] = in_use[e] & (line[e] == s0_line);
+    assign match[e] = in_use[e] & ~closed[e] & (line[e] == s0_line);
   end
 
   always_comb begin
@@ -169,7 +176,6 @@ module rae_line_table
 
   assign hit = |match;
   assign hit_waits = |(match & (filling | parked));
-  assign hit_failed = |(match & failed);
 
   // ALLOCATION POINTER
   logic [ENTRY_BITS-1:0] free_first;
@@ -199,8 +205,8 @@ module rae_line_table
   assign update_allocates = lookup & ~hit;
   assign update_parks = lookup & hit & hit_waits | update_allocates;
   assign update_proceeds = lookup & hit & ~hit_waits;
-  assign combine = update_proceeds & ~hit_failed | replay & ~replay_failed;
-  assign complete = update_proceeds & hit_failed | replay & replay_failed;
+  assign combine = update_proceeds | replay & ~replay_failed;
+  assign complete = replay & replay_failed;
   assign fill_writes = fill & ~s0_error;
 
   assign decide_read = combine | writeback;
@@ -389,7 +395,7 @@ module rae_line_table
 
         if (allocate | writeback & addressed[e]) begin
           dirty[e] <= 1'b0;
-        end else if (proceed & ~failed[e] | replay & addressed[e] & ~failed[e]) begin
+        end else if (proceed | replay & addressed[e] & ~failed[e]) begin
           dirty[e] <= 1'b1;
         end
 

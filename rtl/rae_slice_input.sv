@@ -66,6 +66,7 @@ module rae_slice_input
   logic       ready;
   logic       burst_open;
   logic       buffer_busy_next;
+  logic       buffer_ends_next;
   logic       injecting;
   logic [2:0] inject_beat;
   logic [2:0] done_held;
@@ -132,9 +133,15 @@ module rae_slice_input
 
   assign burst_open_next = ~accept_last & (accept_first | burst_open);
   assign injecting_next = writeback_start | injecting & (inject_beat != 3'(BEATS - 1));
+  // A one-lane buffer whose last beat leaves next cycle can take the next burst's row 0 in that
+  // cycle, so ready rises a cycle ahead of the boundary. A write-back burst still waits for
+  // the boundary itself, since it shares S0 with the buffer's beats.
+  logic admit_next;
+
   assign boundary_next = ~burst_open_next & ~injecting_next & ~buffer_busy_next;
+  assign admit_next = ~burst_open_next & ~injecting_next & (~buffer_busy_next | buffer_ends_next);
   assign inject_next = boundary_next & writeback_request & out_room_next;
-  assign ready_next = burst_open_next | boundary_next & ~writeback_request & done_room_next & out_room_next;
+  assign ready_next = burst_open_next | admit_next & ~writeback_request & done_room_next & out_room_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -199,6 +206,7 @@ module rae_slice_input
   if (LANES == 2) begin : g_direct
     // One beat per row, taken straight from the stream.
     assign buffer_busy_next = 1'b0;
+    assign buffer_ends_next = 1'b0;
     assign source_valid = accept;
     assign source_first = in_row == 2'd0;
     assign source_last = in_row == 2'd3 | in_kind == IN_FLUSH;
@@ -272,7 +280,11 @@ module rae_slice_input
 
     assign source_valid = buffer_busy & arrived[emit_beat[2:1]];
     assign emit_last = emit_beat == 3'd7 | head_kind == IN_FLUSH;
-    assign buffer_busy_next = ~(source_valid & emit_last) & (buffer_busy | accept_first);
+    // Row 0 of the next burst may arrive in the cycle in which the last beat leaves: its
+    // register was read five cycles earlier, and the head registers are read by that beat
+    // before the edge that loads them.
+    assign buffer_busy_next = accept_first | buffer_busy & ~(source_valid & emit_last);
+    assign buffer_ends_next = source_valid & (emit_beat == 3'd6) & (head_kind != IN_FLUSH);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -281,8 +293,8 @@ module rae_slice_input
         emit_beat <= '0;
       end else begin
         if (source_valid & emit_last) begin
-          buffer_busy <= 1'b0;
-          arrived <= '0;
+          buffer_busy <= accept_first;
+          arrived <= {3'b000, accept_first};
           emit_beat <= '0;
         end else begin
           if (accept_first) begin

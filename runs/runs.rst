@@ -460,3 +460,16 @@ is listed here.
   record leaves the unit only while it is held, after it was loaded, so the values at the ports
   are unchanged. The bench passes with the same figures, with 28 of 30 mutants and 18 of 20 in
   control logic caught, the same four survivors, and coverage passes (doc/verification.rst).
+- The next change mends three faults that tests at the ports found, and the three tests
+  (``credit_loop``, ``fill_recovery``, ``lanes``) fail on the RTL before it and pass after it
+  (doc/verification.rst). The ingress buffer and the credit count go from 8 to 9, since a flit
+  that waits three cycles for its slice's feeder keeps its credit that much longer, and a
+  sender that uses each credit two cycles after it arrives got 0.941 updates a cycle over
+  consecutive lines (now 1.000). A failed table entry with nothing parked takes part in no
+  lookup, so a line whose fill failed is read again once its parked updates have been
+  replayed. Before, every new update to it ran through the pipeline with status 3 and kept the
+  entry from being freed, and a line updated every 12 cycles or faster was never read again
+  (now read again 38 to 50 cycles after the error response). At ``LANES`` = 1 the slice's input
+  stage takes the next burst's row 0 in the cycle in which its buffer's last beat leaves, which
+  gives one update every 8 cycles instead of 9. The top gains 1,273 cells in synthesis with the
+  ninth buffer entry (53,348 against 52,075).

@@ -23,6 +23,7 @@ step() {
 function_stream() {
   step lock signoff lock
   step unit_combine_lane bash tests/unit/combine_lane/run.sh
+  step bench_lanes bash tests/lanes/run.sh
   step signoff_rae_function signoff run signoff/rae.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/rae.ci
   step signoff_slice_function signoff run signoff/rae_slice.toml --only lock,design,bench,coverage -j 6 --out build/signoff/rae_slice.ci
 }
@@ -46,7 +47,7 @@ cat build/ci/function.out build/ci/flow.out
 # SUMMARY
 passed=0
 failed=0
-for name in lock unit_combine_lane signoff_rae_function signoff_slice_function flow_slice_gp flow_slice_abstract flow_top_synth early_rae; do
+for name in lock unit_combine_lane bench_lanes signoff_rae_function signoff_slice_function flow_slice_gp flow_slice_abstract flow_top_synth early_rae; do
   if [ -f "build/ci/$name.status" ] && [ "$(cut -d' ' -f1 "build/ci/$name.status")" = 0 ]; then
     passed=$((passed + 1))
   else

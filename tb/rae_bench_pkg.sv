@@ -1,6 +1,7 @@
 package rae_bench_pkg;
 
   localparam int ERROR_LIMIT = 20;
+  localparam int ENGINE_CREDITS = 9;    // credits after reset, the ingress buffer's depth
 
   longint cycle = 0;
   int errors = 0;

@@ -40,7 +40,6 @@ module rae_port_checker
   input logic         axi_rready
 );
 
-  localparam int CREDITS = 8;
   localparam int OUTSTANDING = 16;
 
   // RESET
@@ -137,7 +136,7 @@ module rae_port_checker
         credits_out = credits_out + 1;
         credit_seen = 1'b1;
       end
-      if (credits_out > CREDITS) begin
+      if (credits_out > ENGINE_CREDITS) begin
         fail($sformatf("%0d credits returned and not used", credits_out));
       end
 

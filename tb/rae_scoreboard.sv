@@ -80,6 +80,7 @@ module rae_scoreboard
     longint index;              // position among the updates of its line
     logic [2:0] expected;
     bit either;                 // invalid pair outside the window: status 1 or 2
+    bit late_fail;              // taken after a failed fill's response while earlier updates of its line were open
     int drops_at_arrival;
     longint earlier_done;       // barrier: cycle when every earlier packet had its record
     bit shown;                  // barrier: its record is on cpl_*
@@ -91,7 +92,8 @@ module rae_scoreboard
     bit known;                  // fetched since reset, so the value is known
     bit undefined;              // a write-back failed, so host memory is undefined
     bit fill_failed;
-    longint fail_limit;         // packets taken before the first fetch after the failure may fail
+    longint fail_limit;         // packets taken before the latest failed fill's response may fail
+    longint fail_index;         // updates of the line taken by then
     longint sent;
     longint retired;
     longint applied;            // completed updates with status 0 since the value became known
@@ -159,6 +161,7 @@ module rae_scoreboard
       lines[line].undefined = 1'b0;
       lines[line].fill_failed = 1'b0;
       lines[line].fail_limit = NEVER;
+      lines[line].fail_index = 0;
       lines[line].sent = 0;
       lines[line].retired = 0;
       lines[line].applied = 0;
@@ -206,6 +209,7 @@ module rae_scoreboard
       state.undefined = 1'b0;
       state.fill_failed = 1'b0;
       state.fail_limit = NEVER;
+      state.fail_index = 0;
       state.sent = 0;
       state.retired = 0;
       state.applied = 0;
@@ -243,6 +247,12 @@ module rae_scoreboard
 
   function automatic logic [2:0] status_of_tag(input int tag);
     return status_of[tag];
+  endfunction
+
+  function automatic void forget_records();
+    status_of.delete();
+    record_cycle.delete();
+    taken_cycle.delete();
   endfunction
 
   function automatic longint record_cycle_of(input int tag);
@@ -329,8 +339,11 @@ module rae_scoreboard
     return value;
   endfunction
 
+  // An update taken after the error response may still reach the slice while the failed entry replays the
+  // updates parked behind the fill, and then fails as well. Those replays end before the last of the updates
+  // taken before the response has its record.
   function automatic bit may_fail(input packet_t packet);
-    return lines[packet.line].fill_failed && packet.seq < lines[packet.line].fail_limit;
+    return lines[packet.line].fill_failed && (packet.seq < lines[packet.line].fail_limit || packet.late_fail);
   endfunction
 
   function automatic bit ambiguous(input logic [41:0] line);
@@ -376,6 +389,7 @@ module rae_scoreboard
     lines[line].undefined = 1'b0;
     lines[line].fill_failed = 1'b0;
     lines[line].fail_limit = NEVER;
+    lines[line].fail_index = 0;
     lines[line].written_known = 1'b0;
   endfunction
 
@@ -415,6 +429,7 @@ module rae_scoreboard
     packet.taken = cycle;
     packet.expected = STATUS_OK;
     packet.either = 1'b0;
+    packet.late_fail = 1'b0;
     packet.drops_at_arrival = drops;
     packet.earlier_done = -1;
     packet.shown = 1'b0;
@@ -442,6 +457,7 @@ module rae_scoreboard
           packet.expected = STATUS_WINDOW;
         end
         touch(packet.line);
+        packet.late_fail = lines[packet.line].fill_failed && lines[packet.line].retired < lines[packet.line].fail_index;
         lines[packet.line].last_seq = packet.seq;
         packet.index = lines[packet.line].sent;
         lines[packet.line].sent++;
@@ -587,9 +603,6 @@ module rae_scoreboard
       if (lines[line].writes_open > 0) begin
         fail($sformatf("read of line %h while its write-back has no response", line));
       end
-      if (lines[line].fill_failed && lines[line].fail_limit == NEVER) begin
-        lines[line].fail_limit = seq;
-      end
       read_lines.push_back(line);
     end
 
@@ -609,7 +622,8 @@ module rae_scoreboard
           end
         end else begin
           lines[line].fill_failed = 1'b1;
-          lines[line].fail_limit = NEVER;
+          lines[line].fail_limit = seq;
+          lines[line].fail_index = lines[line].sent;
         end
       end
     end

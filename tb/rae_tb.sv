@@ -212,7 +212,12 @@ module rae_tb;
 
   // CLOCK AND WATCHDOG
   real period_ns;
-  longint cycle_limit = 20000;
+  longint cycle_limit = 20000;   // of the running test, from its start
+  longint test_start = 0;
+
+  // At one lane per slice a row takes two passes, so time limits and per-slice rates scale by row_passes.
+  int lanes = 2;
+  int row_passes = 1;
 
   initial begin
     period_ns = 1.111;
@@ -228,8 +233,8 @@ module rae_tb;
   end
 
   always @(posedge clk) begin
-    if (cycle > cycle_limit) begin
-      $display("ERROR cycle %0d: watchdog, the run did not finish within %0d cycles", cycle, cycle_limit);
+    if (cycle - test_start > cycle_limit * row_passes) begin
+      $display("ERROR cycle %0d: watchdog, the test did not finish within %0d cycles", cycle, cycle_limit * row_passes);
       $display("BENCH FAIL (watchdog)");
       $finish;
     end
@@ -290,8 +295,8 @@ module rae_tb;
     start = cycle;
     while (requests.size() + sender.pending() >= queue_depth) begin
       @(posedge clk);
-      if (cycle - start > 3000) begin
-        give_up("the engine took no flit for 3000 cycles");
+      if (cycle - start > 3000 * row_passes) begin
+        give_up($sformatf("the engine took no flit for %0d cycles", 3000 * row_passes));
       end
     end
   endtask
@@ -412,9 +417,9 @@ module rae_tb;
     while (requests.size() > 0 || sender.pending() > 0 || scoreboard.flits_seen != sender.sent
            || scoreboard.outstanding() > 0) begin
       @(posedge clk);
-      if (cycle - start > limit) begin
+      if (cycle - start > limit * row_passes) begin
         give_up($sformatf("%s: %0d packets or write error records still outstanding after %0d cycles", what,
-                          scoreboard.outstanding() + sender.pending(), limit));
+                          scoreboard.outstanding() + sender.pending(), limit * row_passes));
       end
     end
     repeat (2) @(posedge clk);
@@ -451,6 +456,7 @@ module rae_tb;
     host.read_error_percent = 0;
     host.write_error_percent = 0;
     host.exokay_percent = 0;
+    host.read_capacity = 0;
     host.clear_failures();
   endtask
 
@@ -535,7 +541,7 @@ module rae_tb;
   endtask
 
   // CLOSING CHECKS
-  task automatic close_run();
+  task automatic close_test();
     logic [13:0] tag;
     logic [41:0] line;
     int lines;
@@ -574,7 +580,23 @@ module rae_tb;
                    ports.most_writes_open));
     note($sformatf("final image: %0d lines compared, %0d write-backs matched and %0d not matched (undefined or after a fill error)",
                    lines, scoreboard.matched_writes, scoreboard.skipped_writes));
-    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // A run may hold several tests. Each later one starts from a reset and the bench's defaults.
+  task automatic next_test();
+    sender.gap_percent = 0;
+    sender.credit_delay = 1;
+    sender.noise_in_reset = 1'b0;
+    reset_engine(3);
+    host_defaults();
+    ready_percent = 100;
+    completion_hold = 1'b0;
+    completion_openings = 0;
+    queue_depth = 2;
+    stop_traffic = 1'b0;
+    scoreboard.forget_records();
+    tag_counter = 1;
+    cycle_limit = 20000;
   endtask
 
   // WORKLOAD
@@ -618,6 +640,10 @@ module rae_tb;
     cycle_limit = 30000;
     queue_depth = 4;
     base = 42'h0000_0001_0000;
+
+    // The figures are measured with the slowest sender that the interface allows, which uses a credit two
+    // cycles after it is returned.
+    sender.credit_delay = 2;
 
     // Warm 96 consecutive lines, 24 in each slice, below the default watermark.
     for (int n = 0; n < LINES; n++) begin
@@ -1082,18 +1108,22 @@ module rae_tb;
 
     // Reads return in order, so the slow first read holds back every failure until all 32 lines
     // are in the table. Otherwise the first failed entries are freed and taken again, and the
-    // upper entries never see a failed fill.
+    // upper entries never see a failed fill. The second update of the last line finds no free
+    // table entry at launch, so it waits at the top until a failed entry is freed and reaches the
+    // slice after its line's error response. Either status is right for it.
     note("a failed fill in every table entry of one slice");
     line = 42'h0000_0005_2000;
     reads = host.reads_done;
     for (int n = 0; n < 32; n++) begin
       line = line_in_slice(1, line + 42'd1);
       host.fail_next_read(line, n % 2 == 0 ? SLVERR : DECERR);
-      host.set_read_latency(line, n == 0 ? 500 : 100);
+      host.set_read_latency(line, n == 0 ? 500 * row_passes : 100);
       update_random(line, tag);
       failing.push_back(tag);
       update_random(line, tag);
-      failing.push_back(tag);
+      if (n < 31) begin
+        failing.push_back(tag);
+      end
     end
     while (scoreboard.taken_cycle_of(int'(tag)) < 0) begin
       @(posedge clk);
@@ -1106,6 +1136,7 @@ module rae_tb;
     foreach (failing[index]) begin
       expect_status(failing[index], 3'd3, "update behind a failed fill");
     end
+    note($sformatf("the update held at the top for a table entry completed with status %0d", scoreboard.status_of_tag(int'(tag))));
     failing.delete();
     host.clear_failures();
     line = 42'h0000_0005_2000;
@@ -1614,8 +1645,8 @@ module rae_tb;
     note("credits after a reset while idle");
     reset_engine(3);
     repeat (30) @(posedge clk);
-    if (sender.credits != 8) begin
-      fail($sformatf("%0d credits returned after reset, expected 8", sender.credits));
+    if (sender.credits != ENGINE_CREDITS) begin
+      fail($sformatf("%0d credits returned after reset, expected %0d", sender.credits, ENGINE_CREDITS));
     end
 
     note("flits sent without credit are dropped and counted");
@@ -1626,7 +1657,7 @@ module rae_tb;
         update_random(line + 42'($urandom_range(15)), tag);
       end
       @(posedge clk);
-      if (cycle > cycle_limit - 1000) begin
+      if (cycle - test_start > cycle_limit * row_passes - 1000) begin
         give_up("the engine kept returning credits with the completion stream held");
       end
     end
@@ -1970,7 +2001,7 @@ module rae_tb;
     note($sformatf("read data waited %0d cycles in all, at most %0d cycles for one beat, with up to %0d reads open",
                    host.read_wait_total, host.read_wait_longest, ports.most_reads_open));
     // A beat can wait behind the fill rows of at most four earlier misses of its slice, four cycles each.
-    if (host.read_wait_longest > 16) begin
+    if (host.read_wait_longest > 16 * row_passes) begin
       fail($sformatf("a fill's read data waited %0d cycles for rready", host.read_wait_longest));
     end
     host.read_capacity = 0;
@@ -2013,7 +2044,7 @@ module rae_tb;
       blocked = fillers % 4;
       what = $sformatf("updates behind a held packet of slice %0d and %0d fillers", blocked, fillers);
       slow = line_in_slice(blocked, 42'h0000_000A_3000 + 42'(fillers * 'h10));
-      host.set_read_latency(slow, 150);
+      host.set_read_latency(slow, 150 * row_passes);
       passing.delete();
 
       update_random(slow, missed);
@@ -2094,9 +2125,9 @@ module rae_tb;
                    real'(scoreboard.logged_cycle(COUNT / 2 - 1) - scoreboard.logged_cycle(0)) / real'(COUNT / 2 - 1)));
     per_update = real'(scoreboard.logged_cycle(COUNT - 1) - scoreboard.logged_cycle(COUNT / 2)) / real'(COUNT / 2 - 1);
     $display("FIGURE hot_fill_cycles_per_update %.3f", per_update);
-    if (per_update > 4.5) begin
-      fail($sformatf("the last %0d updates to a hot line took %.2f cycles each after its fill, expected 4",
-                     COUNT / 2, per_update));
+    if (per_update > 4.0 * row_passes + 0.5) begin
+      fail($sformatf("the last %0d updates to a hot line took %.2f cycles each after its fill, expected %0d",
+                     COUNT / 2, per_update, 4 * row_passes));
     end
     host.clear_failures();
     hot_fill_late_stream();
@@ -2182,16 +2213,16 @@ module rae_tb;
       // Spacing of the stream records
       for (int n = 1; n < COUNT; n++) begin
         gap = scoreboard.record_cycle_of(int'(tags[n])) - scoreboard.record_cycle_of(int'(tags[n - 1]));
-        if (gap > 4) begin
-          fail($sformatf("%s: record of stream update %0d (tag %0d) at cycle %0d, %0d cycles after the one before, expected 4",
-                         what, n, tags[n], scoreboard.record_cycle_of(int'(tags[n])), gap));
+        if (gap > 4 * row_passes) begin
+          fail($sformatf("%s: record of stream update %0d (tag %0d) at cycle %0d, %0d cycles after the one before, expected %0d",
+                         what, n, tags[n], scoreboard.record_cycle_of(int'(tags[n])), gap, 4 * row_passes));
           break;
         end
       end
       span = scoreboard.record_cycle_of(int'(tags[COUNT - 1])) - scoreboard.record_cycle_of(int'(parked));
-      if (span > 4 * COUNT + ALLOWANCE) begin
+      if (span > (4 * COUNT + ALLOWANCE) * row_passes) begin
         fail($sformatf("%s: %0d stream records end %0d cycles after the parked update's record, expected at most %0d",
-                       what, COUNT, span, 4 * COUNT + ALLOWANCE));
+                       what, COUNT, span, (4 * COUNT + ALLOWANCE) * row_passes));
       end
       per_update = real'(span) / real'(COUNT);
       if (per_update > worst) begin
@@ -2208,32 +2239,299 @@ module rae_tb;
     $display("FIGURE hot_fill_late_cycles_per_update %.3f", worst);
   endtask
 
-  // MAIN
-  initial begin
-    string test;
-    int seed;
+  // STREAM OVER A LIST OF LINES
+  task automatic stream_lines(input logic [41:0] targets[$], input int count, input int skip, output real per_cycle);
+    logic [13:0] tag;
+    logic [3:0] op;
+    logic [1:0] fmt;
 
-    rst_n = 1'b0;
-    cpl_ready = 1'b0;
-    reset_request = 1'b1;
-    stop_traffic = 1'b0;
-    if (!$value$plusargs("test=%s", test)) begin
-      test = "workload";
+    scoreboard.start_log();
+    for (int n = 0; n < count; n++) begin
+      stimulus::random_pair(op, fmt);
+      update_with(targets[n % targets.size()], op, fmt, stimulus::random_line(), tag);
     end
-    if ($value$plusargs("seed=%d", seed)) begin
-      void'($urandom(seed));
+    wait_quiet(8 * count + 1000, "stream");
+    scoreboard.stop_log();
+    if (scoreboard.logged() != count) begin
+      give_up($sformatf("stream logged %0d records for %0d updates", scoreboard.logged(), count));
+    end
+    per_cycle = real'(count - 2 * skip - 1) / real'(scoreboard.logged_cycle(count - skip - 1) - scoreboard.logged_cycle(skip));
+  endtask
+
+  // CREDIT LOOP
+  // Counts the sender's late credits and starved edges between two record counts of a stream.
+  task automatic watch_sender(input int first, input int last, output int late, output int starved);
+    int late_start;
+    int starved_start;
+    @(posedge clk);
+    while (scoreboard.logged() < first) begin
+      @(posedge clk);
+    end
+    late_start = sender.late_credits;
+    starved_start = sender.starved_edges;
+    while (scoreboard.logged() < last) begin
+      @(posedge clk);
+    end
+    late = sender.late_credits - late_start;
+    starved = sender.starved_edges - starved_start;
+  endtask
+
+  task automatic test_credit_loop();
+    localparam int LINES = 64;
+    localparam int COUNT = 4700;
+    localparam int SKIP = 300;
+    logic [41:0] base;
+    logic [41:0] targets[$];
+    logic [13:0] tag;
+    real per_cycle;
+    real target;
+    int late;
+    int starved;
+
+    cycle_limit = 12000;
+    base = 42'h0000_000C_0000;
+    target = 1.0 / real'(row_passes);
+
+    note($sformatf("%0d consecutive lines made resident, one update each", LINES));
+    for (int n = 0; n < LINES; n++) begin
+      targets.push_back(base + 42'(n));
+      update_random(base + 42'(n), tag);
+    end
+    wait_quiet(2000, "resident lines");
+    repeat (100) @(posedge clk);
+
+    note("updates to them in turn, each on a credit returned two cycles before");
+    sender.credit_delay = 2;
+    queue_depth = 16;
+    fork
+      stream_lines(targets, COUNT, SKIP, per_cycle);
+      watch_sender(SKIP, COUNT - SKIP, late, starved);
+    join
+    queue_depth = 2;
+
+    $display("FIGURE credit_loop_updates_per_cycle %.3f", per_cycle);
+    note($sformatf("%.3f updates a cycle over %0d records, target %.2f", per_cycle, COUNT - 2 * SKIP, target));
+    if (late != 0 || starved != 0) begin
+      fail($sformatf("the sender used %0d credits late and held a credit with no flit at %0d edges, so the case was not reached",
+                     late, starved));
+    end
+    if (per_cycle < target) begin
+      fail($sformatf("%.3f updates a cycle from a sender that uses each credit two cycles after it is returned, expected %.2f",
+                     per_cycle, target));
+    end
+  endtask
+
+  // FAILED FILL UNDER A STEADY STREAM
+  logic [41:0] watched_line = '1;
+  longint watched_reads[$];         // read address handshakes of the watched line
+  longint watched_errors[$];        // its error responses
+  logic [41:0] reads_in_order[$];
+
+  always @(posedge clk) begin
+    logic [41:0] line;
+    if (!rst_n) begin
+      reads_in_order.delete();
     end else begin
-      seed = 0;
+      if (axi_rvalid && axi_rready && reads_in_order.size() > 0) begin
+        line = reads_in_order.pop_front();
+        if (line == watched_line && axi_rresp[1]) begin
+          watched_errors.push_back(cycle);
+        end
+      end
+      if (axi_arvalid && axi_arready) begin
+        reads_in_order.push_back(axi_araddr[47:6]);
+        if (axi_araddr[47:6] == watched_line) begin
+          watched_reads.push_back(cycle);
+        end
+      end
     end
-    void'($value$plusargs("case=%s", only_case));
-    host_defaults();
-    load_vectors();
-    check_model();
+  end
 
-    repeat (10) @(posedge clk);
-    reset_request = 1'b0;
-    repeat (2) @(posedge clk);
+  // An update every gap cycles from the miss on, whose read fails. The updates parked behind the failed fill
+  // fail, and the line is read again once they are replayed. An update taken before the response but held
+  // at the top may reach the slice after the replays and be applied, and one taken after the response may
+  // reach it during the replays, which end before the last update taken before the response has its record.
+  // Along the arrival order the statuses are therefore a run of 3 and then a run of 0.
+  task automatic case_fill_recovery(input int gap, input logic [1:0] code, input int slice, output longint again);
+    localparam int DURATION = 3000;
+    localparam int FILL_LATENCY = 40;
+    localparam int READ_AGAIN_LIMIT = 200;
+    logic [13:0] tag;
+    logic [13:0] mark;
+    logic [13:0] tags[$];
+    logic [41:0] line;
+    logic [2:0] status;
+    longint start;
+    longint error_at;
+    longint replays_end;
+    longint read_at;
+    longint taken;
+    int failed;
+    int late;
+    int held;
+    int applied;
+    int wrong;
+    string what;
 
+    what = $sformatf("update every %0d cycles behind a fill with %s", gap, code == SLVERR ? "SLVERR" : "DECERR");
+    note(what);
+    line = line_in_slice(slice, 42'h0000_000D_0000 + 42'(gap * 'h100) + 42'(code * 'h10));
+    watched_line = line;
+    watched_reads.delete();
+    watched_errors.delete();
+    host.set_read_latency(line, FILL_LATENCY);
+    host.fail_next_read(line, code);
+
+    start = cycle;
+    for (int n = 0; cycle - start < DURATION; n++) begin
+      while (cycle < start + longint'(n * gap)) begin
+        @(posedge clk);
+      end
+      update_random(line, tag);
+      tags.push_back(tag);
+    end
+    wait_quiet(2000, what);
+    flush_and_wait(2000, what, mark);
+    host.clear_failures();
+
+    // Read again after the error response
+    again = -1;
+    if (watched_errors.size() != 1) begin
+      fail($sformatf("%s: %0d error responses for line %h, expected 1", what, watched_errors.size(), line));
+      return;
+    end
+    error_at = watched_errors[0];
+    foreach (watched_reads[index]) begin
+      if (again < 0 && watched_reads[index] > error_at) begin
+        again = watched_reads[index] - error_at;
+      end
+    end
+    read_at = again < 0 ? cycle : error_at + again;
+    replays_end = -1;
+    foreach (tags[index]) begin
+      if (scoreboard.taken_cycle_of(int'(tags[index])) <= error_at) begin
+        replays_end = scoreboard.record_cycle_of(int'(tags[index]));
+      end
+    end
+    if (again < 0) begin
+      fail($sformatf("%s: line %h not read again after its error response at cycle %0d", what, line, error_at));
+    end else if (again > READ_AGAIN_LIMIT) begin
+      fail($sformatf("%s: line %h read again %0d cycles after its error response, expected at most %0d", what, line,
+                     again, READ_AGAIN_LIMIT));
+    end
+
+    // Statuses along the arrival order
+    failed = 0;
+    late = 0;
+    held = 0;
+    applied = 0;
+    wrong = 0;
+    foreach (tags[index]) begin
+      taken = scoreboard.taken_cycle_of(int'(tags[index]));
+      status = scoreboard.status_of_tag(int'(tags[index]));
+      if (index > 0 && scoreboard.record_cycle_of(int'(tags[index])) <= scoreboard.record_cycle_of(int'(tags[index - 1]))) begin
+        fail($sformatf("%s: record of update %0d at cycle %0d, not after the one before", what, index,
+                       scoreboard.record_cycle_of(int'(tags[index]))));
+      end
+      if (status == 3'd3 && applied == 0 && held == 0 && taken <= error_at) begin
+        failed++;
+      end else if (status == 3'd3 && applied == 0 && held == 0 && taken < replays_end && taken < read_at) begin
+        late++;
+      end else if (status == 3'd0 && taken <= error_at && index > 0) begin
+        held++;
+      end else if (status == 3'd0 && taken > error_at) begin
+        applied++;
+      end else begin
+        wrong++;
+        if (wrong == 1) begin
+          fail($sformatf("%s: update %0d taken at cycle %0d has status %0d after %0d failed and %0d applied, error response at cycle %0d",
+                         what, index, taken, status, failed + late, held + applied, error_at));
+        end
+      end
+    end
+    if (wrong > 0) begin
+      fail($sformatf("%s: %0d of %0d updates with a status out of place", what, wrong, tags.size()));
+    end
+
+    // Host memory after the flush
+    if (!scoreboard.checkable(line)) begin
+      fail($sformatf("%s: line %h had no good read, so its value after the flush is not known", what, line));
+    end else if (host.peek(line) != scoreboard.committed_of(line)) begin
+      fail($sformatf("%s: line %h holds %h after the flush, model %h", what, line, host.peek(line),
+                     scoreboard.committed_of(line)));
+    end
+    note($sformatf("%s: read again %0d cycles after the error response; %0d updates failed, %0d of them taken after the response; %0d taken before it and %0d after it applied",
+                   what, again, failed + late, late, held, applied));
+  endtask
+
+  task automatic test_fill_recovery();
+    longint again;
+    longint worst;
+
+    cycle_limit = 16000;
+    worst = 0;
+    for (int variant = 0; variant < 4; variant++) begin
+      case_fill_recovery(variant == 3 ? 4 : 4 * (variant + 1), variant == 3 ? DECERR : SLVERR, variant, again);
+      if (again < 0 || (worst >= 0 && again > worst)) begin
+        worst = again;
+      end
+    end
+    watched_line = '1;
+    $display("FIGURE fill_recovery_read_again_cycles %0d", worst);
+  endtask
+
+  // ONE SLICE AT FULL RATE
+  // Every update goes to slice 0, so its rate of four rows an update binds, and the same-line loop too for one line.
+  task automatic test_lanes();
+    localparam int LINES = 16;
+    localparam int COUNT = 320;
+    localparam int SKIP = 32;
+    logic [41:0] targets[$];
+    logic [41:0] single[$];
+    logic [41:0] line;
+    logic [13:0] tag;
+    real per_cycle;
+    real spread;
+    real one_line;
+    real expected;
+
+    cycle_limit = 8000;
+    expected = 4.0 * real'(row_passes);
+    line = line_in_slice(0, 42'h0000_000E_0000);
+    for (int n = 0; n < LINES; n++) begin
+      targets.push_back(line);
+      update_random(line, tag);
+      line = line_in_slice(0, line + 42'd1);
+    end
+    wait_quiet(1000, "resident lines of slice 0");
+    repeat (50) @(posedge clk);
+
+    sender.credit_delay = 2;
+    queue_depth = 16;
+    note($sformatf("back-to-back updates to %0d resident lines of slice 0 in turn", LINES));
+    stream_lines(targets, COUNT, SKIP, per_cycle);
+    spread = 1.0 / per_cycle;
+    note("back-to-back updates to one resident line of slice 0");
+    single.push_back(targets[0]);
+    stream_lines(single, COUNT, SKIP, per_cycle);
+    one_line = 1.0 / per_cycle;
+    queue_depth = 2;
+
+    $display("FIGURE slice_cycles_per_update %.3f", spread);
+    $display("FIGURE slice_one_line_cycles_per_update %.3f", one_line);
+    note($sformatf("slice 0 with LANES = %0d: %.3f cycles per update over %0d lines, %.3f on one line, expected %.1f", lanes,
+                   spread, LINES, one_line, expected));
+    if (spread > expected + 0.005 || one_line > expected + 0.005) begin
+      fail($sformatf("slice 0 takes an update every %.3f cycles over %0d lines and every %.3f on one line, expected %.1f",
+                     spread, LINES, one_line, expected));
+    end else if (spread < expected - 0.005 || one_line < expected - 0.005) begin
+      fail($sformatf("slice 0 takes an update every %.3f cycles, faster than four rows at %0d lane allow, so the slices do not have the bench's lane count",
+                     spread, lanes));
+    end
+  endtask
+
+  // MAIN
+  task automatic run_test(input string test, input int seed);
     case (test)
       "workload": test_workload();
       "formats": test_formats();
@@ -2246,10 +2544,68 @@ module rae_tb;
       "barrier_cases": test_barrier_cases();
       "fill_cases": test_fill_cases();
       "hot_fill": test_hot_fill();
+      "credit_loop": test_credit_loop();
+      "fill_recovery": test_fill_recovery();
+      "lanes": test_lanes();
       default: give_up($sformatf("unknown test %s", test));
     endcase
+  endtask
 
-    close_run();
+  initial begin
+    string test_list;
+    string tests[$];
+    int seed;
+    int first;
+
+    rst_n = 1'b0;
+    cpl_ready = 1'b0;
+    reset_request = 1'b1;
+    stop_traffic = 1'b0;
+    if (!$value$plusargs("test=%s", test_list)) begin
+      test_list = "workload";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end else begin
+      seed = 0;
+    end
+    void'($value$plusargs("case=%s", only_case));
+    if ($value$plusargs("lanes=%d", lanes)) begin
+      if (lanes != 1 && lanes != 2) begin
+        give_up($sformatf("+lanes=%0d, the slice takes 1 or 2", lanes));
+      end
+      row_passes = 2 / lanes;
+      note($sformatf("%0d lane per slice: time limits and per-slice rates taken %0d times as long", lanes, row_passes));
+    end
+
+    // Tests are separated by commas.
+    first = 0;
+    for (int position = 0; position <= test_list.len(); position++) begin
+      if (position == test_list.len() || test_list[position] == ",") begin
+        tests.push_back(test_list.substr(first, position - 1));
+        first = position + 1;
+      end
+    end
+
+    host_defaults();
+    load_vectors();
+    check_model();
+
+    repeat (10) @(posedge clk);
+    reset_request = 1'b0;
+    repeat (2) @(posedge clk);
+
+    foreach (tests[index]) begin
+      if (index > 0) begin
+        next_test();
+      end
+      note($sformatf("test %s", tests[index]));
+      test_start = cycle;
+      run_test(tests[index], seed);
+      close_test();
+    end
+
+    $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

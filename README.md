@@ -12,22 +12,26 @@ subset at 900 MHz, as four identical `rae_slice` partitions under the top, with 
 
 ![The top after routing and fill: four slices in a 2 x 2 grid, park macros in the west corners](runs/top-eighth-route.png)
 
-**Status: not signed off.** Both levels are synthesized at full size, scan-stitched, placed,
-routed to GDS and run through `signoff` in full. The slice is signed off: SIGNOFF PASS (setup
-+5.4 ps, hold +2.7 ps, static drop 0.76%; runs/slice-route-eco, run again on the rebuild of
-runs/top-seventh-route). The latest top is the eighth routed top after its third ECO
-(runs/top-eighth-route, commit a11bf0b), routed with no violation. Its sign-off run left three
-items open, each on the pending list: setup -135.8 ps at SS on 851 of 39,069 endpoints
-(19.27 ns in all), three pins over the slew limit at SS, and 49,380 cells against at most
-48,000. Port skew, 1 ps over on the ECO before, now passes at every corner (52.9 ps at SS
-against 55.6): the ECO's last step moves the split clock gates of the three port registers
-clocked furthest early to RVT. Hold passes at every corner (+1.2 ps at FF). Clock-pin slew
-(40.7 ps), static drop (1.272%), DRC, LVS, equivalence, the comparison with the RTL, gate-level
-simulation, the macros and the levels check pass. The run ended FAIL only on the pending row
-for port skew, under which nothing failed any more; that row was then removed, and the clocks
-item run alone passed. The ECO's new size-up step, which resizes only cells that fit at their
-place, left 166 routing faults that the router did not clear and was taken back, so setup is
-where the ECO before left it.
+**Status: not signed off.** The RTL now has the fixes of three faults seen at the ports (a
+ninth ingress buffer entry and credit, a failed line read again once its parked updates are
+replayed, and the one-lane slice's intake at one update every 8 cycles; runs/runs.rst, RTL
+freeze). Every layout figure below is of the RTL before them (commit a11bf0b), and the layout
+of the present RTL is not yet signed off. Timing figures through the park and line-buffer
+macros are estimates, on the macro's typical view with its 10% derate, and the top's also rest
+on the slice's timing views.
+
+On that RTL both levels were synthesized at full size, scan-stitched, placed, routed to GDS and
+run through `signoff` in full. The slice passed: SIGNOFF PASS (setup +5.4 ps, hold +2.7 ps,
+estimates; static drop 0.76%; runs/slice-route-eco, run again on the rebuild of
+runs/top-seventh-route). The eighth routed top after its third ECO (runs/top-eighth-route,
+commit a11bf0b) was routed with no violation. Its sign-off run left three items open, each on
+the pending list: setup -135.8 ps at SS on 851 of 39,069 endpoints (19.27 ns in all, an
+estimate), three pins over the slew limit at SS, and 49,380 cells against at most 48,000. Port
+skew passed at every corner (52.9 ps at SS against 55.6), and so did hold (+1.2 ps at FF, an
+estimate), clock-pin slew (40.7 ps), static drop (1.272%), DRC, LVS, equivalence, the
+comparison with the RTL, gate-level simulation, the macros and the levels check. Flat timing
+across the hierarchy missed (setup -199.7 ps at SS, hold -22.0 ps at FF) and stands on the
+pending list as `flat_timing`.
 
 What closed most of the gap: the global router sends many nets round the slices, and repair on
 placement parasitics does not see it (-47.0 ps there, -1,009.8 ps on the same database's global
@@ -52,24 +56,28 @@ step that moves slow cells on the failing paths one drive up where the larger ce
 place (taken back when its route is not clean); Vt swaps; and a last swap of the clock gates of
 port registers clocked far from their mean.
 
-The RTL was frozen at commit b21a821. Four changes have been made since, three for a placement
-report and one for sign-off's comparison with the RTL: commit 3820bb9 registers dispatch's pick
+The RTL was frozen at commit b21a821. Five changes have been made since, three for a placement
+report, one for sign-off's comparison with the RTL and one for three faults that tests at the
+ports found: commit 3820bb9 registers dispatch's pick
 (a cycle of latency), commit 7b4d736 gives the pick its own copy of the launch register (proved
 equal to the earlier dispatch by `scripts/module_equiv.sh`), commit 039c33f loads the host
 port's read beat registers from flops, and the next holds only the line and slice of the
-completion unit's host record, whose constant bits synthesis dropped (runs/runs.rst, RTL
-freeze). What is open is listed below and in `signoff/pending`.
+completion unit's host record, whose constant bits synthesis dropped, and the last gives the
+ingress buffer a ninth entry, takes a failed table entry with nothing parked out of the lookup
+and lets the one-lane input stage take a burst's row 0 while the last beat of the one before
+leaves (runs/runs.rst, RTL freeze). What is open is listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 900 MHz, WNS >= 0 after sign-off | slice, sign-off after its ECO stage: setup WNS +5.4 ps (SIGNOFF PASS); top, sign-off after its ECO stage: -135.8 ps on 851 of 39,069 endpoints (eighth routed top, third ECO, commit a11bf0b; the same on its second ECO, commit c33ae97); -158.0 ps on 904 (seventh, with the trim, commit 1487227); -157.4 ps on 1,178 (seventh, commit d4e402a) | runs/slice-route-eco, runs/top-eighth-route, runs/top-seventh-route |
-| hold at FF | met | slice, sign-off: +2.7 ps; top, sign-off: +1.2 ps, none over (eighth routed top, third ECO, commit a11bf0b) | runs/slice-route-eco, runs/top-eighth-route |
+| core clock at SS, 0.63 V, 100 C | 900 MHz, WNS >= 0 after sign-off | estimates on the macro's typical view with its 10% derate, the top's also on the slice's timing views, all of the RTL before the port fixes: slice, sign-off after its ECO stage: setup WNS +5.4 ps (SIGNOFF PASS); top, sign-off after its ECO stage: -135.8 ps on 851 of 39,069 endpoints (eighth routed top, third ECO, commit a11bf0b; the same on its second ECO, commit c33ae97); -158.0 ps on 904 (seventh, with the trim, commit 1487227); -157.4 ps on 1,178 (seventh, commit d4e402a) | runs/slice-route-eco, runs/top-eighth-route, runs/top-seventh-route |
+| hold at FF | met | estimates as above, of the RTL before the port fixes: slice, sign-off: +2.7 ps; top, sign-off: +1.2 ps, none over (eighth routed top, third ECO, commit a11bf0b) | runs/slice-route-eco, runs/top-eighth-route |
 | clock pin slew at TT | at most 60 ps | slice: 50.0 ps, none over; top: 40.7 ps, none over (eighth routed top) | runs/slice-route-eco, runs/top-eighth-route |
 | port skew, registers on port paths | within 5% of the period (55.6 ps) of their mean, every corner | top: 52.9 ps at SS, 41.1 at TT, 34.4 at FF (eighth routed top, third ECO, commit a11bf0b); 56.6 ps at SS on its second ECO | `signoff run`, runs/top-eighth-route |
 | data pin slew | at most the Liberty limit, 0.32 ns | slice: 0.318 ns at FF, none over; top: 0.3561 ns at SS, 3 pins over (eighth routed top) | runs/slice-route-eco, runs/top-eighth-route |
-| updates per cycle, consecutive lines | >= 1.0 | 1.000 | bench `+test=workload`, commit b21a821 |
+| updates per cycle, consecutive lines | >= 1.0 | 1.000 with a sender that uses each credit two cycles after it arrives (0.941 with 8 credits) | bench `+test=workload` and `+test=reset,credit_loop`, RTL with the port fixes |
+| updates per slice at `LANES` = 1 | throughput halves | one every 8.000 cycles (9.000 before the port fixes) | `tests/lanes/run.sh`, RTL with the port fixes |
 | cycles per update to one line | <= 4 | 4.000; 4.000 on a hot line after its fill | bench `+test=workload` and `+test=hot_fill`, commit b21a821 |
 | resident latency, flit to record | <= 20 cycles | 18 (17 before commit 3820bb9) | bench `+test=workload`, commit 3820bb9 |
 | coverage, lines and branches | >= 90% | top 100% and 100% (commit 3820bb9), slice 100% and 100% | `signoff run --only coverage`, doc/verification.rst |
@@ -83,7 +91,7 @@ freeze). What is open is listed below and in `signoff/pending`.
 | static IR drop | at most 3% per rail (slice 1.0%, top 2.0%) | slice 0.76% (fed over its M6 pins); top 1.272% (bump feed points, eighth routed top); IR split passes, 2.033% in all | `signoff run`, `scripts/ir_split.py`, runs/slice-eco-second-version, runs/top-eighth-route |
 | power | reported | slice 23.0 mW, top 177.9 mW with its slices, at TT on the `workload` run (eighth routed top) | `signoff run`, runs/top-eighth-route |
 | scan shift | every chain shifts | slice: 8 chains pass (runs/top-third-route); top with its slices: 48 chains pass (final netlists) | `scripts/scan_shift`, runs/top-seventh-route |
-| flat timing across the hierarchy | reported | setup -251.8 ps at SS, hold -19.5 ps at FF (functional mode) | `scripts/flat_timing.tcl`, runs/top-seventh-route |
+| flat timing across the hierarchy | no negative setup or hold slack, both modes, SS and FF | miss: setup -199.7 ps at SS (TNS -48,371.6 ps), hold -22.0 ps at FF (TNS -2,482.3 ps, output hold at `axi_wdata`), function mode, eighth routed top after its third ECO (commit a11bf0b); pending as `flat_timing` | `make flat-timing`, runs/top-eighth-route |
 
 ## Layout of the repository
 
@@ -151,6 +159,7 @@ module, Python 3, and rumur (Debian package) for `make model`.
 | long-route list of the top's global-route stage (`flow/rae/grt_post.tcl`) | a wire-length file with one line it cannot read (the stage stops with an error) |
 | `scripts/scan_shift` (shift through every chain of a netlist at 100 MHz, inversions counted) | a slice netlist with one SI pin moved to skip a flop (chain 3: 61 bits wrong), the same on a top flop (chain 17), a chain report one flop short, a missing netlist |
 | `scripts/flat_timing.tcl` (both levels' final netlists and SPEF, each slice copy by path) | a missing top netlist (exit 1); on the routed top its first run stopped on two faults of its own, since fixed |
+| `scripts/flat_timing_judge.py` (`make flat-timing` fails on a negative setup or hold WNS in any mode and corner) | reports with the eighth routed top's function-mode figures (setup -199.7 ps at SS, hold -22.0 ps at FF; exit 1), a report without its hold line, one with an infinite slack, one with an unparsed figure, and a missing report |
 | `scripts/ir_split.py` (slice and top drops against their shares of 3%) | a missing report (exit 1), and the routed top's drop (exit 1, 4.50% against 3%) |
 | `scripts/ci_flow.sh` log checks | an SDC with a misspelled port (`scan_enable`, STA-0366), a floating M6 shape (PSM-0069), a supply pin on no net (FLW-0931) |
 | `tests/fourstate` (no unknown control output after reset) | no reset applied (304 cycles unknown), and `axi_rvalid` forced unknown for three cycles |
