@@ -11,7 +11,7 @@ checker does not catch (see below).
 Message model
 -------------
 
-``model/message.m`` holds one slice with two table entries, three lines, two park slots, a
+``model/message.m`` holds one slice with three table entries, three lines, two park slots, a
 sender, the top's ingress buffer, reservations, barriers and park unit, in-order read and
 write channels, and a host memory that can answer any one read or write with an error.
 Every message between these parts is a queue entry, and every transfer is one rule. The slice
@@ -21,11 +21,21 @@ receiving state does not expect stops the check with an error, for example a fil
 entry that is not filling, a replay for an entry that is neither resident nor failed, or a
 write response for an entry with no write pending.
 
-A failed entry takes part in no lookup. The updates parked behind its fill are replayed and
-complete with status 3, and the entry is freed when the last of them leaves W. A new update to
-that line misses, allocates an entry of its own and reads the line again, so for a while two
-entries may hold one line. The top starts no new update while a delivered park list holds
-parked updates or a park to a delivered list heads the out stream.
+A failed entry takes part in lookup only while updates are parked on it. The slice counts a
+park at S1, so a park that is still on its way to the park bank counts too. A new update that
+finds the failed entry in that state parks behind the others, and every parked update
+completes with status 3 when it is replayed. The entry closes when its last parked update
+replays. From then on a new update to its line misses, allocates an entry of its own and reads
+the line again, so for a while two entries may hold one line. The failed entry is freed when
+its last replay leaves W.
+
+The top starts no new update while a delivered park list holds parked updates or a park to a
+delivered list heads the out stream, as the RTL does. The hold serves throughput, and order and
+data do not depend on it. ``make model`` checks this with a second run without the hold, which
+reaches every state of the held model because the hold only delays launches. Three table
+entries is the smallest table at which, under the hold, a new update meets a failed entry that
+still has parked updates, because a third entry must put a write-back or a park on the out
+stream ahead of the allocating park.
 
 The sender sends four updates to any of the three lines and two barriers, each a flush or a
 commit, in any order. Eviction runs with the watermark at one, its tightest value. An idle
@@ -35,16 +45,20 @@ register sets, and every write-back carries the set under which its line was fet
 
 Line data is the count of updates applied to the line. The model checks:
 
-- ownership: no two entries hold the same line unless one of them has failed, and the top's
-  free-entry count equals the table's;
+- ownership: no two entries that take part in lookup hold the same line, a failed entry is
+  freed as soon as nothing is parked on it or in flight, and the top's free-entry count equals
+  the table's;
 - data: every update finds the line holding the count of updates applied before it, so each
   is applied exactly once and in arrival order, and at every barrier record the host memory
   of each line equals that count (unless a write error made the line undefined);
 - order: update records of a line come out in arrival order, and a barrier record comes
   after the record of every earlier update, after every write response and with no write
   pending;
-- fill error: only updates that reached the slice before the failed fill complete with
-  status 3, so every later one is applied to a new read of the line;
+- fill error: a status 3 completion comes only from the replay of an update that parked on
+  the failed entry, which is while the entry was filling or still had parked updates, and no
+  update that reaches the slice after the failed entry closed completes with status 3. Because
+  every update completes (below) and its data is checked, the first update after the close is
+  read again and applied;
 - deadlock: no reachable state is stuck, and from every state a state in which every packet
   has been served is reachable (rumur's liveness property).
 
@@ -57,9 +71,9 @@ four consecutive rows, with any number of idle cycles between bursts, which also
 every S1 stall. There is no stall after S1. The line buffer has one cycle of read latency,
 and a read sampled at the same edge as a write of the same row returns undefined data. The
 table part holds the entry state and the count of bursts in the pipeline, with the S1
-increment and the W decrement of one cycle merged. A failed entry keeps the count of the
-updates parked behind its fill, one or two, takes only those, and is freed when the last of
-them leaves W.
+increment and the W decrement of one cycle merged. A failed entry starts with one or two
+updates parked behind its fill. While any remain, a new update may park on it, up to two at a
+time, and the entry is freed when nothing is parked on it and its last replay leaves W.
 
 Each line buffer row holds the number of writes it has taken. S1 gives every reader the number
 of writes to its row issued ahead of it, and the reader must find exactly that number in its
@@ -128,12 +142,11 @@ to fail by ``make model``.
   pipeline, so this rule follows from the plan's fixed loop and is not model-checked.
 - A failed entry is freed at W only when nothing is parked on it and the next-state in-flight
   count, including a replay that S1 admits in the same cycle, is zero.
-- The top's rule that no new update starts while a delivered list holds parked updates must
-  also hold while a park to a delivered list heads the out stream. Counting only the lists
-  lets a new update miss on a failed line before the last park of that line is linked, and
-  its replay from the new entry then overtakes that park. With this rule the model never
-  meets a new update on an entry with parked updates, so ``message_new_overtakes_parked``
-  counts the delivered lists alone and has no host error.
+- A failed entry takes part in lookup only while updates are parked on it, counted from S1.
+  The plan let it take every new update until it was freed, so an update that arrived after
+  the last replay still completed with status 3. Taking the failed entry out of lookup at the
+  fill error instead lets a new update miss while a park of that line is still on its way to
+  the bank, and the replay from its new entry then overtakes the parked update.
 - Confirmed as planned: a new update to an entry with parked updates parks, no second
   write-back of an entry starts while one is pending, an entry is freed only with no write
   pending, and a new update is launched only with a table entry reserved.
@@ -202,17 +215,21 @@ Counterexamples and bench tests
        S1 as the one before it completes, and check the status of each and that the table
        keeps 32 entries.
    * - ``message_failed_takes_new_updates``
-     - A line fails, and an update that arrives after the error hits the failed entry and
-       completes with status 3 instead of reading the line again.
+     - A line fails, its parked update is replayed, and an update that reaches the slice
+       before the failed entry is freed hits it and completes with status 3 instead of
+       reading the line again.
      - plan (rule changed)
-     - Fail a fill with one update parked, send more updates to that line after the error
-       response, and check that they complete with status 0 on a new read of the line.
-   * - ``message_replays_owed_by_list``
-     - A fill error is delivered before its allocating park is linked, a new update misses on
-       the failed line, and its replay from the new entry completes ahead of the parked one.
-     - plan (not stated)
-     - Fail a fill while the park bank is busy with the other slice's park stream, send an
-       update to that line right after the error response, and check the order of records.
+     - Fail a fill with one update parked, send another update to that line so that it
+       reaches the slice while the replay is still in the pipeline, and check that it
+       completes with status 0 on a new read of the line.
+   * - ``message_failed_closed_while_parked``
+     - A fill fails while its allocating park waits on ``out_*`` behind a write-back of another
+       line. A new update reaches S1 before that park is linked, misses on the failed line,
+       and its replay from a new entry completes ahead of the parked update.
+     - model (rejected fix)
+     - Fail a fill while a write-back of another line of the slice leaves ahead of the
+       allocating park, send a second update to the line right after the error response, and
+       check that both complete with status 3 in arrival order.
    * - ``message_new_overtakes_parked``, ``message_second_write_back``,
        ``message_free_with_write_pending``, ``message_no_entry_reservation``
      - Removing a rule of the plan breaks order, the write-pending response or the
@@ -233,19 +250,59 @@ Measured with ``make model`` on 4 threads of the build machine.
      - states
      - run time
    * - message
-     - 3 lines, 2 entries, 2 park slots, 4 updates, 2 barriers, 1 host error, queues of 1 or 2
-     - 800,324
-     - 20 s (liveness included)
+     - 3 lines, 3 entries, 2 park slots, 4 updates, 2 barriers, 1 host error, queues of 1 or 2
+     - 1,765,523
+     - 57 s (liveness included)
+   * - message without the hold of new updates
+     - as above
+     - 2,015,002
+     - 73 s (liveness included)
    * - pipeline
-     - 2 entries of 4 rows, 6 bursts, 2 updates parked behind a failed fill
-     - 71,996
+     - 2 entries of 4 rows, 6 bursts, up to 2 updates parked on a failed entry
+     - 85,117
      - 1 s
 
-Every rejected-rule run fails within one second. The whole ``make model`` takes about four
-minutes, most of it in compiling the generated C. Cover statements in both models confirm
-that the checked cases are reached, for example an update to a line being written back, a
-fill error with two updates parked, a flush arriving with a write-back pending, and each
-forwarding path used by an update and by a write-back read.
+Every rejected-rule run fails within five seconds. The whole ``make model`` takes about four
+and a half minutes, half of it in compiling the generated C. Cover statements in both models
+confirm that the checked cases are reached, for example an update to a line being written
+back, an update parking on a failed entry, an update missing on a line whose failed entry has
+closed, a flush arriving with a write-back pending, and each forwarding path used by an update
+and by a write-back read.
+
+We also ran the message model at larger sizes outside ``make model``, with the top's hold as in
+the RTL and room for four items on the stream into the slice. Every run below ends with no
+error. Runs without barriers cannot reach three of the covers, and rumur skips its liveness
+check after an unhit cover, so those covers were taken out of these copies. The final liveness
+pass of the largest run did not finish within five minutes, so it was run again without the
+liveness property.
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - states
+     - checks
+   * - 1 line, 3 entries, 3 updates, no barriers
+     - 1,000
+     - all
+   * - 1 line, 3 entries, 6 updates, no barriers
+     - 16,414
+     - all
+   * - 1 line, 4 entries, 3 park slots, 6 updates, 2 host errors, no barriers
+     - 33,791
+     - all
+   * - 2 lines, 3 entries, 4 updates, no barriers
+     - 37,251
+     - all
+   * - ``make model`` size
+     - 2,065,770
+     - all
+   * - ``make model`` size with 5 updates
+     - 11,199,232
+     - all but liveness
+
+With a failed entry taken out of lookup at the fill error, the first of these runs fails with
+an update record out of order after about 1,060 states.
 
 What the models leave out
 -------------------------
@@ -253,7 +310,7 @@ What the models leave out
 - One slice only. Dispatch across slices, the shared park bank and its one park stream at a
   time, and the merge of the four ``done_*`` streams are not modelled.
 - The done queue and ``cpl_ready`` back-pressure are left out, and records are taken at W.
-- The read limit is one read against two entries, which stands for 16 reads against 128.
+- The read limit is one read against three entries, which stands for 16 reads against 128.
 - LRU order is not modelled. Any eligible line may be evicted, which includes the LRU choice.
 - Configuration writes, the window and invalid operations have no protocol state and are left
   out. A commit is only a swap of two register sets.

@@ -91,6 +91,12 @@ same figures (1.000, 4.000, 18 cycles), 28 of 30 mutants caught and 18 of 20 in 
 the same four survivors, and coverage passes. ``scripts/module_equiv.sh`` was not used: it
 reads only the module's own file, and the completion unit instantiates clock gates.
 
+The port fixes (nine ingress entries, the failed entry out of the lookup, the one-lane
+intake) were run the same way on commit d40e7cc, in CI on a clean checkout: the bench passes
+with its new tests, 28 of 30 mutants caught (93.3%) and 18 of 20 in control logic (90%), with
+the same four survivors as on commit 3820bb9, and coverage of 1,393 of 1,393 lines and 501 of
+501 branches of the top, and 579 of 579 lines and 266 of 266 branches of the slice.
+
 The slice's own sign-off run draws its mutants from the slice's RTL alone and puts each one
 into all four slices of the top's bench. ``signoff run signoff/rae_slice.toml --only
 lock,design,bench,mutants`` on commit 8b24126 caught 28 of 30 (93.3%) and 19 of 20 in control

@@ -51,9 +51,8 @@ moved their scan pins below the north-west bank and did not lower the overflow
 (runs/top-thirteenth-placement). The global route overflows by about 410, at the top slices' port edge as we read the router's
 grid, and detailed routing still ends with no violation. The routed top has an ECO stage of
 its own (`make top-eco`): delay cells out of the paths that miss setup where hold allows, one
-drive up for slew drivers, repeaters on slew nets and hold chains, all routed; a second routed
-step that moves slow cells on the failing paths one drive up where the larger cell fits at its
-place (taken back when its route is not clean); Vt swaps; and a last swap of the clock gates of
+drive up for slew drivers, repeaters on slew nets and hold chains, all routed (taken back when
+its route is not clean); Vt swaps; and a last swap of the clock gates of
 port registers clocked far from their mean.
 
 The RTL was frozen at commit b21a821. Five changes have been made since, three for a placement
@@ -130,9 +129,8 @@ and scan check on both final databases, and the IR split).
 Other targets: `make slice-place`, `make slice-final` (the slice through the clock tree,
 routing, fill and GDS), `make slice-eco` (the ECO stage on the routed slice, a routing step
 then Vt swaps, whose database is the slice's final one), `make slice-views`, `make top-place`, `make top-grt`, `make top-final`
-(the top to GDS, on the slice's views), `make top-eco` (the top's ECO stage: trim,
-repeaters and hold chains routed, size-up routed, Vt swaps, port clock gates; its database is
-the top's final one), `make scan-shift-slice-final` and
+(the top to GDS, on the slice's views), `make top-eco` (the top's ECO stage: trim, repeaters and hold chains routed, Vt swaps, port
+clock gates; its database is the top's final one), `make scan-shift-slice-final` and
 `make scan-shift-top-final`, `make flat-timing`, `make model` (the Murphi models, outside CI),
 `make lane-unit`, `make fourstate`. Each flow stage is redone when the content of its inputs
 changes, and `FLOW_BUILD` in the environment moves the whole build. `SLICE_ROUTE_CORES` and
@@ -179,8 +177,10 @@ None of these faulty inputs is committed.
   size-up of the cells on the failing paths, timed on the unchanged wires, reached -77.8 ps on
   the seventh top; on the eighth its 1,359 moved cells left 1,023 routing faults. The third ECO
   resized only cells that fit at their place (689 of them), but its route still stayed at
-  166 faults (101 on the changed nets) and the step was taken back; the faults were not traced
-  to the resized cells. Flat timing on the eighth top reads -199.7 ps at SS and -22.0 ps of hold
+166 faults (101 on the changed nets) and the step was taken back; the faults were not traced
+to the resized cells. That second routed step is no longer in the build. It runs at commit
+754541b (`make top-eco` there), and its script `flow/eco_size.tcl` stays in the tree, since the
+routing step still sizes its slew drivers with it. Flat timing on the eighth top reads -199.7 ps at SS and -22.0 ps of hold
   at FF (all output hold at `axi_wdata`), worse than sign-off with the slice's views; that
   difference has not been traced. The scan shift, the cell list and the floorplan check pass on
   the eighth top. Shorter routes (the feeders' row mux next to the slices' port edges, or a
