@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all test ci model lane-unit fourstate bench-lanes bench-slice bench-top signoff own-checks flat-timing
+.PHONY: all test ci model lane-unit fourstate bench-lanes bench-slice bench-top signoff own-checks own-checks-slice flat-timing
 
 # Every level to GDS with its hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC).
 all: top-eco slice-views
@@ -49,6 +49,11 @@ own-checks: scan-shift-slice-final scan-shift-top-final
 	$(call flow_checks,rae,6_final)
 	python3 scripts/ir_split.py --slice build/signoff/rae_slice/report.json --top build/signoff/rae/report.json
 	$(MAKE) --no-print-directory flat-timing
+
+# The slice's part of the own checks, for a slice built ahead of its top.
+own-checks-slice: scan-shift-slice-final
+	$(call flow_cells,rae_slice,6_final)
+	$(call flow_checks,rae_slice,6_final)
 
 # Flat timing of the top with its slices, both modes at SS and FF. Every report is written
 # before the judge fails the target on a negative setup or hold slack in any of them.

@@ -95,7 +95,10 @@ The port fixes (nine ingress entries, the failed entry out of the lookup, the on
 intake) were run the same way on commit d40e7cc, in CI on a clean checkout: the bench passes
 with its new tests, 28 of 30 mutants caught (93.3%) and 18 of 20 in control logic (90%), with
 the same four survivors as on commit 3820bb9, and coverage of 1,393 of 1,393 lines and 501 of
-501 branches of the top, and 579 of 579 lines and 266 of 266 branches of the slice.
+501 branches of the top, and 579 of 579 lines and 266 of 266 branches of the slice. The
+slice's own draw (``signoff run signoff/rae_slice.toml --only lock,design,bench,mutants`` on
+the same RTL) caught 29 of 30 (96.7%) and 20 of 20 in control logic, and mutant 1, the stuck
+term of a park flag described below, survived again.
 
 The slice's own sign-off run draws its mutants from the slice's RTL alone and puts each one
 into all four slices of the top's bench. ``signoff run signoff/rae_slice.toml --only

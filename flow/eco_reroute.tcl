@@ -17,6 +17,37 @@ foreach inst $unlocked {
 }
 check_placement -verbose
 
+# PIN ACCESS
+# The detailed router can stop on a pin of an untouched net that has lost its access point next
+# to the new cells (DRT-1231, on a scan enable pin of the fourth routed top and on a flop's SE
+# pin of the slice). That net's wire is then taken off, and the router runs again.
+rename detailed_route stock_detailed_route
+proc detailed_route {args} {
+  set block [ord::get_db_block]
+  for {set attempt 0} {$attempt < 8} {incr attempt} {
+    # The error's own text names the pin, and only the log carries it.
+    utl::teeStringBegin
+    set failed [catch {stock_detailed_route {*}$args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {$message ne "DRT-1231" || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
+      error $message
+    }
+    set slash [string last / $pin]
+    set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    if {[$net getWire] eq "NULL"} {
+      error "DRT-1231 on $pin, whose net has no wire left"
+    }
+    odb::dbWire_destroy [$net getWire]
+    dict set ::eco_changed [$net getName] $net
+    utl::warn FLW 976 "ECO route: [$net getName] loses its wire, since its pin $pin had no access point"
+  }
+  utl::error FLW 977 "ECO route: the router stopped on pins without access eight times"
+}
+
 # ROUTING
 # The detailed router keeps every net that has wires and routes only those without, so the
 # changed nets lose their wires here.

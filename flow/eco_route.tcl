@@ -120,6 +120,32 @@ foreach inst [$block getInsts] {
 utl::info FLW 992 "ECO route: clock leaves to split: [join [dict keys $leaves] {, }];\
   data nets to split: [join [dict keys $wide] {, }]"
 
+# PORT BUFFERS
+# The flow buffers the ports before the scan chains are stitched, so a scan_in port meets its
+# chain's first SI pin directly unless the hold fix put a cell there. Such a port gets a delay
+# cell of the hold fix's kind, started beside its first load and legalized with the other new
+# cells, so that the port's own driver still drives the long wire. A plain buffer at the port
+# drove that wire faster than the port's modelled driver did, and hold at the SI pin fell from
+# -11.1 to -42.6 ps at SS; the delay cell at the port broke the slew limit at the SI pin.
+proc port_meets_logic {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set port_buffer [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL" && [port_meets_logic $net]} {
+    lappend bare_ports $bterm
+  }
+}
+utl::info FLW 996 "ECO route: input ports without a buffer: [join [lmap bterm $bare_ports {$bterm getName}] {, }]"
+
 # EDITS
 # Fillers come out first so that the copies find room, and every other cell is locked while
 # the copies are legalized, so that none of them moves.
@@ -132,6 +158,27 @@ foreach name [concat [dict keys $leaves] [dict keys $wide]] {
     dict set ::eco_changed [$net getName] $net
   }
   dict set ::eco_new ${name}_split 1
+}
+foreach bterm $bare_ports {
+  set net [$bterm getNet]
+  # A bus index inside a name breaks the SPEF's name map, so the new names have none.
+  set base [regsub -all {[][]} [$bterm getName] _]
+  set name "${base}buffer"
+  set buffer [odb::dbInst_create $block $port_buffer $name]
+  set buffered [odb::dbNet_create $block "${base}buffered"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set load [lindex [lmap iterm [$buffered getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  lassign [[$load getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  dict set ::eco_changed [$net getName] $net
+  dict set ::eco_changed [$buffered getName] $buffered
+  dict set ::eco_new $name 1
 }
 
 source $::env(RAE_FLOW)/eco_reroute.tcl

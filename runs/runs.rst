@@ -410,6 +410,16 @@ the global router's overflow after routing. DRC is the detailed router's count.
      - 0 (166 in the size-up's route, taken back)
      - not counted
      - 110,949 (die)
+   * - :doc:`slice-port-fixes-route`
+     - ``rae_slice``
+     - ECO stage with port delay cells, sign-off
+     - +5.6
+     - 0.0
+     - +2.9
+     - 0 (global route)
+     - 0
+     - 44,538
+     - 5,768 (54.3% of the core)
 
 RTL freeze
 ----------

@@ -21,8 +21,21 @@ set names [lsearch -all -inline -not -regexp $names {^(VDD|VSS)$}]
 set inputs [lsearch -all -inline $names in_*]
 set outputs [lsearch -all -inline $names out_*]
 set others [lsearch -all -inline -not -regexp $names {^(in|out)_}]
-set west_end [expr {$middle - 1.0}]
-set east_start [expr {$middle + 1.0}]
+
+# The line-buffer macros stand right under the middle of the edge, and a pin above them sends
+# its nets round the block (in_valid, placed there once, missed setup by 300 ps through a hold
+# cell's long wire). Pins keep 1 um clear of the macros' span; the other pins go east of it.
+set macro_west $middle
+set macro_east $middle
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set macro_west [expr {min($macro_west, [ord::dbu_to_microns [$box xMin]])}]
+    set macro_east [expr {max($macro_east, [ord::dbu_to_microns [$box xMax]])}]
+  }
+}
+set west_end [expr {min($middle - 1.0, $macro_west - 1.0)}]
+set east_start [expr {max($middle + 1.0, $macro_east + 1.0)}]
 set_io_pin_constraint -region top:$x_min-$west_end -pin_names $inputs
 set_io_pin_constraint -region top:$east_start-$x_max -pin_names $outputs
-set_io_pin_constraint -region top:* -pin_names $others
+set_io_pin_constraint -region top:$east_start-$x_max -pin_names $others

@@ -15,15 +15,14 @@ subset at 900 MHz, as four identical `rae_slice` partitions under the top, with 
 **Status: not signed off.** The RTL now has the fixes of three faults seen at the ports (a
 ninth ingress buffer entry and credit, a failed line read again once its parked updates are
 replayed, and the one-lane slice's intake at one update every 8 cycles; runs/runs.rst, RTL
-freeze). Every layout figure below is of the RTL before them (commit a11bf0b), and the layout
-of the present RTL is not yet signed off. Timing figures through the park and line-buffer
-macros are estimates, on the macro's typical view with its 10% derate, and the top's also rest
-on the slice's timing views.
+freeze). The slice of this RTL is routed to GDS and through its ECO stage and is signed off:
+SIGNOFF PASS (setup +5.6 ps, hold +2.9 ps, estimates; static drop 0.807%;
+runs/slice-port-fixes-route). The top of this RTL has not been laid out yet, so every top-level layout figure below is of the RTL before the fixes
+(commit a11bf0b). Timing figures through the park and line-buffer macros are estimates, on the
+macro's typical view with its 10% derate, and the top's also rest on the slice's timing views.
 
-On that RTL both levels were synthesized at full size, scan-stitched, placed, routed to GDS and
-run through `signoff` in full. The slice passed: SIGNOFF PASS (setup +5.4 ps, hold +2.7 ps,
-estimates; static drop 0.76%; runs/slice-route-eco, run again on the rebuild of
-runs/top-seventh-route). The eighth routed top after its third ECO (runs/top-eighth-route,
+On the RTL before the fixes both levels were synthesized at full size, scan-stitched, placed, routed to GDS and
+run through `signoff` in full. The eighth routed top after its third ECO (runs/top-eighth-route,
 commit a11bf0b) was routed with no violation. Its sign-off run left three items open, each on
 the pending list: setup -135.8 ps at SS on 851 of 39,069 endpoints (19.27 ns in all, an
 estimate), three pins over the slew limit at SS, and 49,380 cells against at most 48,000. Port
@@ -70,26 +69,26 @@ leaves (runs/runs.rst, RTL freeze). What is open is listed below and in `signoff
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 900 MHz, WNS >= 0 after sign-off | estimates on the macro's typical view with its 10% derate, the top's also on the slice's timing views, all of the RTL before the port fixes: slice, sign-off after its ECO stage: setup WNS +5.4 ps (SIGNOFF PASS); top, sign-off after its ECO stage: -135.8 ps on 851 of 39,069 endpoints (eighth routed top, third ECO, commit a11bf0b; the same on its second ECO, commit c33ae97); -158.0 ps on 904 (seventh, with the trim, commit 1487227); -157.4 ps on 1,178 (seventh, commit d4e402a) | runs/slice-route-eco, runs/top-eighth-route, runs/top-seventh-route |
-| hold at FF | met | estimates as above, of the RTL before the port fixes: slice, sign-off: +2.7 ps; top, sign-off: +1.2 ps, none over (eighth routed top, third ECO, commit a11bf0b) | runs/slice-route-eco, runs/top-eighth-route |
-| clock pin slew at TT | at most 60 ps | slice: 50.0 ps, none over; top: 40.7 ps, none over (eighth routed top) | runs/slice-route-eco, runs/top-eighth-route |
+| core clock at SS, 0.63 V, 100 C | 900 MHz, WNS >= 0 after sign-off | estimates on the macro's typical view with its 10% derate, the top's also on the slice's timing views, slice with the port fixes, sign-off after its ECO stage: setup WNS +5.6 ps (SIGNOFF PASS, runs/slice-port-fixes-route); of the RTL before the port fixes: top, sign-off after its ECO stage: -135.8 ps on 851 of 39,069 endpoints (eighth routed top, third ECO, commit a11bf0b; the same on its second ECO, commit c33ae97); -158.0 ps on 904 (seventh, with the trim, commit 1487227); -157.4 ps on 1,178 (seventh, commit d4e402a) | runs/slice-route-eco, runs/top-eighth-route, runs/top-seventh-route |
+| hold at FF | met | estimates as above: slice with the port fixes, sign-off: +2.9 ps (runs/slice-port-fixes-route); of the RTL before the port fixes: top, sign-off: +1.2 ps, none over (eighth routed top, third ECO, commit a11bf0b) | runs/slice-route-eco, runs/top-eighth-route |
+| clock pin slew at TT | at most 60 ps | slice with the port fixes: 34.2 ps, none over (runs/slice-port-fixes-route); top, RTL before the fixes: 40.7 ps, none over (eighth routed top) | runs/slice-route-eco, runs/top-eighth-route |
 | port skew, registers on port paths | within 5% of the period (55.6 ps) of their mean, every corner | top: 52.9 ps at SS, 41.1 at TT, 34.4 at FF (eighth routed top, third ECO, commit a11bf0b); 56.6 ps at SS on its second ECO | `signoff run`, runs/top-eighth-route |
-| data pin slew | at most the Liberty limit, 0.32 ns | slice: 0.318 ns at FF, none over; top: 0.3561 ns at SS, 3 pins over (eighth routed top) | runs/slice-route-eco, runs/top-eighth-route |
+| data pin slew | at most the Liberty limit, 0.32 ns | slice with the port fixes: 0.3177 ns at FF, none over (runs/slice-port-fixes-route); top, RTL before the fixes: 0.3561 ns at SS, 3 pins over (eighth routed top) | runs/slice-route-eco, runs/top-eighth-route |
 | updates per cycle, consecutive lines | >= 1.0 | 1.000 with a sender that uses each credit two cycles after it arrives (0.941 with 8 credits) | bench `+test=workload` and `+test=reset,credit_loop`, RTL with the port fixes |
 | updates per slice at `LANES` = 1 | throughput halves | one every 8.000 cycles (9.000 before the port fixes) | `tests/lanes/run.sh`, RTL with the port fixes |
 | cycles per update to one line | <= 4 | 4.000; 4.000 on a hot line after its fill | bench `+test=workload` and `+test=hot_fill`, commit b21a821 |
 | resident latency, flit to record | <= 20 cycles | 18 (17 before commit 3820bb9) | bench `+test=workload`, commit 3820bb9 |
-| coverage, lines and branches | >= 90% | top 100% and 100% (commit 3820bb9), slice 100% and 100% | `signoff run --only coverage`, doc/verification.rst |
-| mutants caught | bars of the locked limits | top: 93.3% of all (bar 85%), 90% of control (bar 70%); slice: 96.7% and 100% | `signoff run --only mutants`, commits 3820bb9 and abbfbdf, doc/verification.rst |
-| banned-cell instances | 0 at both levels | 0 (both final netlists) | `scripts/cell_usage.py`, runs/top-third-route (slice), runs/top-eighth-route (top) |
-| SLVT share | <= 32% | slice 15.7%, top 7.1% (final netlists) | `scripts/cell_usage.py`, runs/top-third-route (slice), runs/top-eighth-route (top) |
+| coverage, lines and branches | >= 90% | top 100% and 100%, slice 100% and 100% (commit d40e7cc) | `signoff run --only coverage`, doc/verification.rst |
+| mutants caught | bars of the locked limits | top: 93.3% of all (bar 85%), 90% of control (bar 70%); slice: 96.7% and 100% (RTL with the port fixes) | `signoff run --only mutants`, commit d40e7cc, doc/verification.rst |
+| banned-cell instances | 0 at both levels | 0 (both final netlists; the top's of the RTL before the fixes) | `scripts/cell_usage.py`, runs/slice-port-fixes-route (slice), runs/top-eighth-route (top) |
+| SLVT share | <= 32% | slice with the port fixes 13.4%, top 7.1% (RTL before the fixes) (final netlists) | `scripts/cell_usage.py`, runs/slice-port-fixes-route (slice), runs/top-eighth-route (top) |
 | starting utilization | slice 54%, top 52% | 53.9%, 52.0% | `scripts/check_floorplan.tcl`, runs/slice-second-route, runs/top-third-route |
 | channels between slices | at most 12 um | 11.916 and 11.900 um | `scripts/check_floorplan.tcl`, runs/top-third-route |
 | scan chains | about 1,000 flops at most | slice 8 of at most 823, top 48 of at most 918 | `scan_chains.rpt`, runs/top-third-route |
-| placed cells | about 120,000 | about 245,700 (4 x 44,454 in the slices, 67,877 at the top after routing) | runs/slice-second-route, runs/top-third-route |
-| static IR drop | at most 3% per rail (slice 1.0%, top 2.0%) | slice 0.76% (fed over its M6 pins); top 1.272% (bump feed points, eighth routed top); IR split passes, 2.033% in all | `signoff run`, `scripts/ir_split.py`, runs/slice-eco-second-version, runs/top-eighth-route |
-| power | reported | slice 23.0 mW, top 177.9 mW with its slices, at TT on the `workload` run (eighth routed top) | `signoff run`, runs/top-eighth-route |
-| scan shift | every chain shifts | slice: 8 chains pass (runs/top-third-route); top with its slices: 48 chains pass (final netlists) | `scripts/scan_shift`, runs/top-seventh-route |
+| placed cells | about 120,000 | about 246,000 (4 x 44,538 in the slices with the port fixes, 67,877 at the top after routing on the RTL before them) | runs/slice-port-fixes-route, runs/top-third-route |
+| static IR drop | at most 3% per rail (slice 1.0%, top 2.0%) | slice with the port fixes 0.807% (fed over its M6 pins, runs/slice-port-fixes-route); RTL before the fixes: top 1.272% (bump feed points, eighth routed top); IR split passes, 2.033% in all | `signoff run`, `scripts/ir_split.py`, runs/slice-eco-second-version, runs/top-eighth-route |
+| power | reported | slice with the port fixes 22.9 mW (runs/slice-port-fixes-route); RTL before the fixes: top 177.9 mW with its slices, at TT on the `workload` run (eighth routed top) | `signoff run`, runs/top-eighth-route |
+| scan shift | every chain shifts | slice with the port fixes: 8 chains pass (runs/slice-port-fixes-route); RTL before the fixes: top with its slices: 48 chains pass (final netlists) | `scripts/scan_shift`, runs/top-seventh-route |
 | flat timing across the hierarchy | no negative setup or hold slack, both modes, SS and FF | miss: setup -199.7 ps at SS (TNS -48,371.6 ps), hold -22.0 ps at FF (TNS -2,482.3 ps, output hold at `axi_wdata`), function mode, eighth routed top after its third ECO (commit a11bf0b); pending as `flat_timing` | `make flat-timing`, runs/top-eighth-route |
 
 ## Layout of the repository
@@ -124,11 +123,13 @@ runs/top-third-route, beside a detailed route.
 corner, netlist, SPEF, SDC). `make signoff` does the same from a clean checkout, then runs
 `signoff run` at both levels and the project's own checks (`make own-checks`: the scan shift
 through both final netlists, flat timing across the hierarchy, the cell list and the floorplan
-and scan check on both final databases, and the IR split).
+and scan check on both final databases, and the IR split, with flat timing last; `make
+own-checks-slice` runs the slice's part alone).
 
 Other targets: `make slice-place`, `make slice-final` (the slice through the clock tree,
-routing, fill and GDS), `make slice-eco` (the ECO stage on the routed slice, a routing step
-then Vt swaps, whose database is the slice's final one), `make slice-views`, `make top-place`, `make top-grt`, `make top-final`
+routing, fill and GDS), `make slice-eco` (the ECO stage on the routed slice, a routing step that splits wide nets and puts
+delay cells in front of input ports that meet logic directly, then Vt swaps; its database is the
+slice's final one), `make slice-views`, `make top-place`, `make top-grt`, `make top-final`
 (the top to GDS, on the slice's views), `make top-eco` (the top's ECO stage: trim, repeaters and hold chains routed, Vt swaps, port
 clock gates; its database is the top's final one), `make scan-shift-slice-final` and
 `make scan-shift-top-final`, `make flat-timing`, `make model` (the Murphi models, outside CI),
@@ -169,6 +170,11 @@ None of these faulty inputs is committed.
 
 ## Open items
 
+- The top has not been laid out on the RTL with the port fixes. Its synthesis with the ninth
+  ingress entry has 53,348 cells (52,075 before), so the cell count at the top will be further
+  over its bar. Until that layout is signed off, every top-level layout figure in this README
+  is of the RTL before the fixes (commit a11bf0b), and the slice of runs/slice-port-fixes-route
+  has not yet been read at the top through its views.
 - The eighth routed top misses setup by 135.8 ps at SS (851 endpoints), with 3 pins over the
   slew limit (runs/top-eighth-route, third ECO). The worst paths run from the host port's fill
   register in the east column west to the feeders' row mux and back east to the slices'
