@@ -95,14 +95,14 @@ Units of the slice
   write-back is issued and cleared by its response. It is kept apart from the state, so that
   an update may hit a line under write-back and make it dirty again, while a second write-back
   of that entry waits for the first response. A new update to an entry with parked updates
-  parks too, which keeps replays in arrival order. In the failed state the updates parked behind the fill complete with the fill-error status
-as they are replayed, without touching the line buffer, and the entry is freed without a
-write-back when the last of them is done. A new update parks behind them while any remain,
-since an earlier park may still be on its way to the bank. Once none remains, the failed entry
-takes part in no lookup, so a new update to its line allocates an entry of its own and reads
-the line again. An entry is freed only when it
-  is clean, idle, has nothing parked and no write pending. Below the watermark of free
-  entries, the least recently used idle line is written back or freed.
+  parks too, which keeps replays in arrival order. In the failed state the updates parked behind
+  the fill complete with the fill-error status as they are replayed, without touching the line
+  buffer, and the entry is freed without a write-back when the last of them is done. A new
+  update parks behind them while any remain, since an earlier park may still be on its way to
+  the bank. Once none remains, the failed entry takes part in no lookup, so a new update to its
+  line allocates an entry of its own and reads the line again. An entry is freed only when it is
+  clean, idle, has nothing parked and no write pending. Below the watermark of free entries, the
+  least recently used idle line is written back or freed.
 - **Line buffer.** Two macros side by side make one 128-bit row, and line ``e`` occupies rows
   ``4e`` to ``4e+3``. Both ports use ``clk``.
 - **Combine lanes.** ``LANES`` 64-bit lanes (2 planned) do integer add, signed and unsigned min

@@ -74,10 +74,10 @@ leaves (runs/runs.rst, RTL freeze). What is open is listed below and in `signoff
 | clock pin slew at TT | at most 60 ps | slice with the port fixes: 34.2 ps, none over (runs/slice-port-fixes-route); top, RTL before the fixes: 40.7 ps, none over (eighth routed top) | runs/slice-route-eco, runs/top-eighth-route |
 | port skew, registers on port paths | within 5% of the period (55.6 ps) of their mean, every corner | top: 52.9 ps at SS, 41.1 at TT, 34.4 at FF (eighth routed top, third ECO, commit a11bf0b); 56.6 ps at SS on its second ECO | `signoff run`, runs/top-eighth-route |
 | data pin slew | at most the Liberty limit, 0.32 ns | slice with the port fixes: 0.3177 ns at FF, none over (runs/slice-port-fixes-route); top, RTL before the fixes: 0.3561 ns at SS, 3 pins over (eighth routed top) | runs/slice-route-eco, runs/top-eighth-route |
-| updates per cycle, consecutive lines | >= 1.0 | 1.000 with a sender that uses each credit two cycles after it arrives (0.941 with 8 credits) | bench `+test=workload` and `+test=reset,credit_loop`, RTL with the port fixes |
-| updates per slice at `LANES` = 1 | throughput halves | one every 8.000 cycles (9.000 before the port fixes) | `tests/lanes/run.sh`, RTL with the port fixes |
+| updates per cycle, consecutive lines | >= 1.0 | 1.000 with a sender that uses each credit two cycles after it arrives | bench `+test=workload` and `+test=reset,credit_loop`, RTL with the port fixes |
+| updates per slice at `LANES` = 1 | throughput halves | one every 8.000 cycles | `tests/lanes/run.sh`, RTL with the port fixes |
 | cycles per update to one line | <= 4 | 4.000; 4.000 on a hot line after its fill | bench `+test=workload` and `+test=hot_fill`, commit b21a821 |
-| resident latency, flit to record | <= 20 cycles | 18 (17 before commit 3820bb9) | bench `+test=workload`, commit 3820bb9 |
+| resident latency, flit to record | <= 20 cycles | 18 | bench `+test=workload`, commit 3820bb9 |
 | coverage, lines and branches | >= 90% | top 100% and 100%, slice 100% and 100% (commit d40e7cc) | `signoff run --only coverage`, doc/verification.rst |
 | mutants caught | bars of the locked limits | top: 93.3% of all (bar 85%), 90% of control (bar 70%); slice: 96.7% and 100% (RTL with the port fixes) | `signoff run --only mutants`, commit d40e7cc, doc/verification.rst |
 | banned-cell instances | 0 at both levels | 0 (both final netlists; the top's of the RTL before the fixes) | `scripts/cell_usage.py`, runs/slice-port-fixes-route (slice), runs/top-eighth-route (top) |
