@@ -46,11 +46,15 @@ $(rae_cts_STAMP): $(rae_slice_views_STAMP)
 # setup and hold at their registers allow (flow/eco_port_clocks.tcl).
 # The Vt step's own slew pass stops on a port among the slew violators (eco.tcl reads it as a
 # cell pin), so the top gives it a target that nothing reaches, and its slew drivers are sized in
-# the routing step instead.
+# the routing step instead. Its hold pass stops in the same way on a port among the hold
+# endpoints under its margin (eco.tcl takes every endpoint for a cell pin, and a port has none):
+# with a margin of 6 ps it stopped so on the ninth routed top, whose worst hold at FF before that
+# step was +3.3 ps, so the top gives that pass a margin of 3 ps, after the routing step's hold
+# chains to 8 ps.
 TOP_ECO_DIR := $(FLOW_BUILD)/rae/results/asap7/rae/eco
 TOP_ECO_RUN = $(call flow_orfs,rae,run RUN_SCRIPT=$(abspath flow/eco.tcl) FLOW_VARIANT=eco \
-  ECO_SPEF=$(abspath $(TOP_ECO_DIR))/6_eco_buffer.spef ECO_CLOCK_SLEW=54 ECO_SETUP_MARGIN=5 \
-  ECO_DATA_SLEW=1000 ECO_HOLD_MARGIN=6 ECO_HOLD_SETUP_SLACK=20 $(1))
+  ECO_SPEF=$(abspath $(TOP_ECO_DIR))/6_eco_edge.spef ECO_CLOCK_SLEW=54 ECO_SETUP_MARGIN=5 \
+  ECO_DATA_SLEW=1000 ECO_HOLD_MARGIN=3 ECO_HOLD_SETUP_SLACK=20 $(1))
 # $(1) step name, $(2) source, $(3) parasitics of the source, $(4) own settings
 TOP_ECO_BUFFER = $(call flow_orfs,rae,run RUN_SCRIPT=$(abspath flow/eco_buffer.tcl) RUN_LOG_NAME_STEM=eco_$(1) \
   FLOW_VARIANT=eco ECO_SOURCE=$(2) ECO_RESULT=6_eco_$(1) ECO_SPEF=$(3) \
@@ -78,15 +82,35 @@ $(rae_eco_buffer_STAMP): $(rae_final_STAMP)
 	mkdir -p $(@D)
 	touch $@
 
+# Routing faults that the routing step leaves on wires that it did not change, and so does not
+# count against itself, are mended by a wire patch written for this layout (flow/eco_edge.tcl,
+# flow/rae/eco_edge.patch), which fails on any other set of faults. The faults are read from the
+# report of the routing that made the step's source: the ECO's own, or the flow's where the
+# routing step was taken back.
+TOP_ECO_REPORTS := $(FLOW_BUILD)/rae/reports/asap7/rae
+rae_eco_edge_KEY := $(call flow_hash,flow/eco_edge.tcl flow/rae/eco_edge.patch,$(rae_eco_buffer_KEY))
+rae_eco_edge_STAMP := $(FLOW_BUILD)/rae/stamps/eco_edge.$(rae_eco_edge_KEY)
+$(rae_eco_edge_STAMP): $(rae_eco_buffer_STAMP)
+	rm -f $(FLOW_BUILD)/rae/stamps/eco_edge.* $(FLOW_BUILD)/rae/stamps/eco.*
+	if [ -e $(TOP_ECO_DIR)/eco_buffer_taken_back.txt ]; then \
+	  cp $(TOP_ECO_REPORTS)/base/5_route_drc.rpt $(TOP_ECO_DIR)/eco_edge_faults.rpt; \
+	else \
+	  cp $(TOP_ECO_REPORTS)/eco/eco_route_drc.rpt $(TOP_ECO_DIR)/eco_edge_faults.rpt; \
+	fi
+	$(call flow_orfs,rae,run RUN_SCRIPT=$(abspath flow/eco_edge.tcl) RUN_LOG_NAME_STEM=eco_edge FLOW_VARIANT=eco \
+	  ECO_SOURCE=6_eco_buffer ECO_RESULT=6_eco_edge ECO_FAULTS=$(abspath $(TOP_ECO_DIR))/eco_edge_faults.rpt \
+	  ECO_EDGE_PATCH=$(abspath flow/rae/eco_edge.patch))
+	touch $@
+
 # The footprint-only steps, the port clocks, the final report and the GDS.
-rae_eco_KEY := $(call flow_hash,flow/eco.tcl flow/eco_port_clocks.tcl,$(rae_eco_buffer_KEY))
+rae_eco_KEY := $(call flow_hash,flow/eco.tcl flow/eco_port_clocks.tcl,$(rae_eco_edge_KEY))
 rae_eco_STAMP := $(FLOW_BUILD)/rae/stamps/eco.$(rae_eco_KEY)
-$(rae_eco_STAMP): $(rae_eco_buffer_STAMP)
+$(rae_eco_STAMP): $(rae_eco_edge_STAMP)
 	rm -f $(FLOW_BUILD)/rae/stamps/eco.*
-	$(call TOP_ECO_RUN,RUN_LOG_NAME_STEM=eco_clock CORNERS=typ ECO_STEP=clock ECO_SOURCE=6_eco_buffer ECO_RESULT=6_eco_clock)
+	$(call TOP_ECO_RUN,RUN_LOG_NAME_STEM=eco_clock CORNERS=typ ECO_STEP=clock ECO_SOURCE=6_eco_edge ECO_RESULT=6_eco_clock)
 	$(call TOP_ECO_RUN,RUN_LOG_NAME_STEM=eco_setup ECO_STEP=setup ECO_SOURCE=6_eco_clock ECO_RESULT=6_eco_setup)
 	$(call flow_orfs,rae,run RUN_SCRIPT=$(abspath flow/eco_port_clocks.tcl) RUN_LOG_NAME_STEM=eco_port FLOW_VARIANT=eco \
-	  ECO_SOURCE=6_eco_setup ECO_RESULT=6_1_fill ECO_SPEF=$(abspath $(TOP_ECO_DIR))/6_eco_buffer.spef ECO_PORT_EARLY=35 \
+	  ECO_SOURCE=6_eco_setup ECO_RESULT=6_1_fill ECO_SPEF=$(abspath $(TOP_ECO_DIR))/6_eco_edge.spef ECO_PORT_EARLY=35 \
 	  ECO_PORT_LATE=74 ECO_HOLD_MARGIN=6)
 	$(call flow_orfs,rae,FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds)
 	touch $@

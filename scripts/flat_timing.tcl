@@ -146,6 +146,94 @@ foreach slice $slices {
 set top_span [arrival_span $top_registers]
 puts $out [format "%-14s %10s %10s %10.1f %10.1f" "top registers" "" "" {*}$top_span]
 puts $out ""
+
+# PORT REFERENCE
+# The SDC's port budgets count from the register nearest the mean clock arrival (at_mean_arrival).
+# In this flat session every register counts, the slices' too; sign-off at the top reads the
+# slices as timing views, whose registers it does not see, so its mean is that of the top's own.
+lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+if {![dict size $clock_means]} {
+  puts "ERROR: no mean clock arrival for clk"
+  exit 1
+}
+set all_sum 0.0
+set all_count 0
+set own_sum 0.0
+set own_count 0
+dict for {pin corners} $clock_pins {
+  set time [lindex [dict values $corners] 0]
+  set all_sum [expr {$all_sum + $time}]
+  incr all_count
+  set inside 0
+  foreach slice $slices {
+    if {[string match $slice/* [get_full_name $pin]]} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    set own_sum [expr {$own_sum + $time}]
+    incr own_count
+  }
+}
+if {$own_count == 0} {
+  puts "ERROR: no register of the top's own among the clock's sinks"
+  exit 1
+}
+set chosen [lmap key [array names ::clock_arrival::chosen clk,*] {string range $key 4 end}]
+puts $out "port reference (mean clock arrival, ps)"
+puts $out [format "every register (%d): %.1f, the SDC's reference %s" $all_count \
+  [sta::time_sta_ui [expr {$all_sum / $all_count}]] [join $chosen {, }]]
+puts $out [format "the top's own registers (%d): %.1f" $own_count [sta::time_sta_ui [expr {$own_sum / $own_count}]]]
+puts $out ""
+
+# SLICE INPUT SLEW
+# The slices' timing views give each input's setup and hold as one figure, taken with an ideal
+# transition at the pin. The slew at the first cell inside the slice shows how far the flat
+# figures may differ from them. Loads are the cell inputs inside the slice on its input nets that
+# have a slew; untimed ones are counted apart and left out of the figures.
+puts $out "slew at the first cells inside each slice, from its inputs (ps)"
+puts $out [format "%-14s %8s %8s %10s %10s  %s" slice loads untimed "mean" "worst" "worst pin"]
+foreach slice $slices {
+  set count 0
+  set untimed 0
+  set sum 0.0
+  set worst -1.0
+  set worst_pin none
+  foreach pin [get_pins -filter "direction == input" $slice/*] {
+    if {[get_full_name $pin] eq "$slice/clk"} {
+      continue
+    }
+    # The net inside the slice carries the port's name.
+    set inner [get_nets -quiet [get_full_name $pin]]
+    if {[llength $inner] != 1} {
+      puts "ERROR: no net inside $slice for [get_full_name $pin]"
+      exit 1
+    }
+    foreach load [get_pins -quiet -of_objects $inner] {
+      set name [get_full_name $load]
+      if {![string match $slice/* $name] || [get_property $load direction] ne "input"} {
+        continue
+      }
+      set slew [get_property $load slew_max]
+      if {![string is double -strict $slew]} {
+        incr untimed
+        continue
+      }
+      incr count
+      set sum [expr {$sum + $slew}]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin $name
+      }
+    }
+  }
+  if {$count == 0} {
+    puts "ERROR: no timed load inside $slice on its inputs"
+    exit 1
+  }
+  puts $out [format "%-14s %8d %8d %10.1f %10.1f  %s" $slice $count $untimed [expr {$sum / $count}] $worst $worst_pin]
+}
+puts $out ""
 close $out
 
 # PATHS
