@@ -420,6 +420,26 @@ the global router's overflow after routing. DRC is the detailed router's count.
      - 0
      - 44,538
      - 5,768 (54.3% of the core)
+   * - :doc:`top-ninth-route`
+     - ``rae``
+     - ninth top, RTL with the port fixes, on the signed-off slice; final report before its ECO
+     - -323.5
+     - -82,264.6
+     - -38.8 (SS), -36.2 (FF)
+     - 27 (global route, CUGR)
+     - 3 (shorts at the slice edge)
+     - not counted
+     - 110,767 (die)
+   * - :doc:`top-ninth-route`
+     - ``rae``
+     - ninth top, ECO stage with the wire patch at the slice edge, sign-off
+     - -144.0 (sign-off); -321.1 before the Vt steps
+     - -28,320 (sign-off)
+     - +12.7 (SS), -6.2 (FF)
+     - 27 (global route, CUGR)
+     - 0 after the wire patch (3 left by the ECO's router)
+     - 75,581 (sign-off's count)
+     - 110,767 (die)
 
 RTL freeze
 ----------
