@@ -85,6 +85,10 @@ so nothing lies under the new margin::
     final report          slow: setup WNS -144.0 ps, TNS -29593.6 ps, hold WNS 17.1 ps
                           fast: hold WNS 3.3 ps
 
+The slew pass names its own target (1000 ps, which no pin reaches) in its lines; as on the
+eighth top, the drivers it lists are those over the Liberty limit of 0.32 ns, which it reads
+together with that target.
+
 The port step took back each of its three swaps on the host port's fill-row clock gates
 (``u_host_port.fill_data[72]`` at 427.2 ps against the mean of 470.7 ps): a later clock there
 costs setup on the fill rows' paths into the slices, which miss already (-114.1 to -123.3 ps at
@@ -101,15 +105,17 @@ The flow's routing and congestion pictures of the ECO stage's final report; the 
 Sign-off
 --------
 
-``signoff run signoff/rae.toml -j 12 --record`` in full on the final database (35 minutes)
-ended SIGNOFF FAIL with 25 passed: open ``size`` and ``slack``; failed ``clocks`` on port skew
-and ``electrical`` only on its pending row, under which nothing failed any more (the row was
-then removed). ``drc``, ``lvs``, ``routing``, ``equiv``, ``rtl``, ``gatesim``, ``mutants``
-(93.3% of all, 90% of control; survivors 12, 18, 104 and 109), ``ir``, ``power``, ``macros``,
-``crossings``, ``structure``, ``coverage``, ``bench`` and ``levels`` passed. The same run on
-the first patch's database had failed ``routing`` on its five faults and held one pin
-(``place28013/A``) at 0.323 ns of slew at SS; its setup, hold, port skew and cell count read as
-below, and its other figures were not read before the folder was written again.
+``signoff run signoff/rae.toml -j 12 --record`` in full on the final database (35 minutes) ended
+SIGNOFF FAIL with 25 passed: open ``size`` and ``slack``; failed ``clocks`` on port skew and
+``electrical`` only on its pending row, under which nothing failed any more (the row was then
+removed; ``signoff run --only clocks,electrical`` with the pending list as it now stands passed
+``electrical``, 13 of 13 items, and left ``clocks`` open on its new row). ``drc``, ``lvs``,
+``routing``, ``equiv``, ``rtl``, ``gatesim``, ``mutants`` (93.3% of all, 90% of control;
+survivors 12, 18, 104 and 109), ``ir``, ``power``, ``macros``, ``crossings``, ``structure``,
+``coverage``, ``bench`` and ``levels`` passed. The same run on the first patch's database had
+failed ``routing`` on its five faults and held one pin (``place28013/A``) at 0.323 ns of slew at
+SS; its setup, hold, port skew and cell count read as below, and its other figures were not read
+before the folder was written again.
 
 .. list-table::
    :header-rows: 1
@@ -150,6 +156,21 @@ below, and its other figures were not read before the folder was written again.
    * - die
      - 110,949 um2
      - 110,767 um2
+
+The hold misses at the top come from the flow's input budget at FF. The budgets count from the
+register that ``at_mean_arrival`` chooses, the one whose clock arrival lies nearest the mean at
+every corner loaded. Sign-off chooses on the final layout, one corner a run, and at FF takes
+``g_park[0].u_park_bank.g_slot[3].header[10]``, clocked at 275.1 ps. The flow chooses once,
+when the SDC is read again after the clock tree (``flow/cts_repair.tcl``), with SS and FF loaded
+and placement parasitics, and every later stage reads the written SDC, which names that
+register: ``g_feeder[2].u_feeder.feed_line_inverted[31]`` (4,112 budgets in ``6_1_fill.sdc``),
+clocked at 290.6 ps at FF on the final database. The input's minimum delay therefore starts
+15.5 ps later in the flow, which reads the path from ``scan_in[41]`` through
+``hold_delay_3488`` (HB3xp67, RVT) to ``g_park[1].u_park_bank.g_slot[23].header[0]/SI`` at
++9.4 ps where sign-off reads -6.2 ps (``scripts/flow_hold_reference.tcl`` on the final
+database), and gave it no more delay. The delay cell is already of the slowest Vt, so a
+footprint swap cannot mend it; budgets chosen again at each corner on the routed tree, before
+the ECO's hold chains, would.
 
 Port skew and setup pull the same registers two ways: the fill-row registers are the earliest
 port registers, and a later clock there would take setup from their paths into the slices,

@@ -73,10 +73,10 @@ leaves (runs/runs.rst, RTL freeze). What is open is listed below and in `signoff
 | clock pin slew at TT | at most 60 ps | slice 34.2 ps (runs/slice-port-fixes-route); top 35.6 ps (ninth routed top, commit 6113992); none over | runs/slice-port-fixes-route, runs/top-ninth-route |
 | port skew, registers on port paths | within 5% of the period (55.6 ps) of their mean, every corner | miss at the top: 69.8 ps at SS (227 of 1,867 port registers over), 55.9 at TT (4), 47.2 at FF (ninth routed top, commit 6113992) | `signoff run`, runs/top-ninth-route |
 | data pin slew | at most the Liberty limit, 0.32 ns | slice 0.3177 ns at FF (runs/slice-port-fixes-route); top 0.3171 ns at SS (ninth routed top, commit 6113992); none over | runs/slice-port-fixes-route, runs/top-ninth-route |
-| updates per cycle, consecutive lines | >= 1.0 | 1.000 with a sender that uses each credit two cycles after it arrives | bench `+test=workload` and `+test=reset,credit_loop`, RTL with the port fixes |
-| updates per slice at `LANES` = 1 | throughput halves | one every 8.000 cycles | `tests/lanes/run.sh`, RTL with the port fixes |
-| cycles per update to one line | <= 4 | 4.000; 4.000 on a hot line after its fill | bench `+test=workload` and `+test=hot_fill`, commit b21a821 |
-| resident latency, flit to record | <= 20 cycles | 18 | bench `+test=workload`, commit 3820bb9 |
+| updates per cycle, consecutive lines | >= 1.0 | 1.000 with a sender that uses each credit two cycles after it arrives | bench `+test=workload` and `+test=reset,credit_loop`, RTL with the port fixes (commit d40e7cc), again in the sign-off run of runs/top-ninth-route |
+| updates per slice at `LANES` = 1 | throughput halves | one every 8.000 cycles | `tests/lanes/run.sh`, RTL with the port fixes (commit d40e7cc) |
+| cycles per update to one line | <= 4 | 4.000; 4.000 on a hot line after its fill | bench `+test=workload` and `+test=hot_fill`, RTL with the port fixes (commit d40e7cc), again in the sign-off run of runs/top-ninth-route |
+| resident latency, flit to record | <= 20 cycles | 18 | bench `+test=workload`, RTL with the port fixes (commit d40e7cc), again in the sign-off run of runs/top-ninth-route |
 | coverage, lines and branches | >= 90% | top 100% and 100%, slice 100% and 100% (commit d40e7cc) | `signoff run --only coverage`, doc/verification.rst |
 | mutants caught | bars of the locked limits | top: 93.3% of all (bar 85%), 90% of control (bar 70%); slice: 96.7% and 100% (RTL with the port fixes) | `signoff run --only mutants`, commit d40e7cc, doc/verification.rst |
 | banned-cell instances | 0 at both levels | 0 (both synthesized and both final netlists) | `scripts/cell_usage.py`, runs/slice-port-fixes-route (slice), runs/top-ninth-route (top) |
@@ -140,7 +140,9 @@ runs/ name the count they used. `scripts/module_equiv.sh REVISION MODULE` proves
 cycle for cycle, to its version at an earlier commit, for RTL changes after the freeze that only
 restructure logic. `scripts/slice_input_slew.tcl` (a diagnostic run by hand, its header gives
 the command) reports how much setup each slice input loses at SS when its slew grows from the
-ideal transition of the slice's timing views.
+ideal transition of the slice's timing views, and `scripts/flow_hold_reference.tcl` (the same)
+the hold path from `scan_in[41]` as the flow's ECO sessions time it, with the port budgets'
+reference register that the flow keeps from the clock tree.
 
 `scripts/bumps.py` writes the top's bump feed points into `signoff/rae.toml`, from the bump
 array that doc/plan.rst gives.
@@ -184,8 +186,13 @@ None of these faulty inputs is committed.
   its script `flow/eco_size.tcl` stays in the tree, since the routing step still sizes its slew
   drivers with it.
 - Output setup misses by 43.3 ps at `rx_credit` (from the top reset register), and hold by
-  6.2 ps at FF and 0.7 ps at TT on three shift paths from `scan_in[41]` to park-bank SI pins,
-  which the flow's own timing reads at +3.3 ps (runs/top-ninth-route).
+  6.2 ps at FF and 0.7 ps at TT on three shift paths from `scan_in[41]` to park-bank SI pins
+  (runs/top-ninth-route). The flow reads that hold path at +9.4 ps: it chooses the port budgets'
+  reference register once, after the clock tree, with SS and FF loaded, and keeps it in every
+  later SDC, and that register is clocked 15.5 ps later at FF on the final layout than the one
+  sign-off chooses there with FF alone. The delay cell there is already of the slowest Vt;
+  budgets chosen again at each corner on the routed tree, before the ECO's hold chains, would
+  mend it.
 - Port skew is 69.8 ps at SS and 55.9 ps at TT against 55.6 ps: the host port's fill-row
   registers are clocked early, and the ECO's port step took back each swap that would clock
   them later, since their paths into the slices miss setup already.
