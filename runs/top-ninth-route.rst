@@ -157,6 +157,49 @@ before the folder was written again.
      - 110,949 um2
      - 110,767 um2
 
+The 1,054 endpoints that miss setup at SS, grouped by start and end register (bus indices and
+clock-gate copies folded; from sign-off's ``timing/func/SS/sta.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - endpoints
+     - worst (ps)
+   * - ``u_slice1/in_ready``
+     - ``g_park[].u_park_bank.g_list[].head``
+     - 307
+     - -66.3
+   * - ``u_slice3/in_ready``
+     - ``g_park[].u_park_bank.g_list[].head``
+     - 163
+     - -53.7
+   * - ``u_slice0/fill_req_valid``
+     - ``u_host_port.g_read_fifo[].entry``
+     - 80
+     - -51.7
+   * - ``u_slice1/in_ready``
+     - park slots' and lists' clock gates
+     - 107
+     - -75.4
+   * - ``u_slice0/fill_req_valid``
+     - ``u_host_port.ar_line_inverted``
+     - 42
+     - -144.0
+   * - ``u_host_port.fill_data``
+     - ``u_slice3/in_data`` and ``u_slice1/in_data``
+     - 77
+     - -114.1
+   * - ``u_slice3/in_ready``
+     - park lists' and slots' clock gates
+     - 65
+     - -58.9
+   * - ``g_hop[].u_hop.out_data``
+     - ``u_host_port.g_w_row[].row_inverted``
+     - 38
+     - -77.0
+
 The hold misses at the top come from the flow's input budget at FF. The budgets count from the
 register that ``at_mean_arrival`` chooses, the one whose clock arrival lies nearest the mean at
 every corner loaded. Sign-off chooses on the final layout, one corner a run, and at FF takes

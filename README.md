@@ -35,9 +35,13 @@ The global router sends many nets round the slices, and repair on placement para
 see it. The global-route stage therefore puts repeaters along the global routes of the nets over
 the slew target (`flow/rae/grt_repeaters.tcl`) and routes them again with CUGR (on the ninth top
 961 repeaters on 443 nets, -820.6 ps to -415.1 ps on global-route parasitics), and the ECO
-stage's Vt steps take the routed top from -321.1 ps to -144.0 ps. What is left runs from the
-host port's fill rows through the feeders' row mux in the west column into the slices'
-`in_data`, and from the slices' fill requests to the host port's read address. ABC's area
+stage's Vt steps take the routed top from -321.1 ps to -144.0 ps. What is left (sign-off's
+failing endpoints grouped by start and end, runs/top-ninth-route): the worst from slice 0's fill
+request to the host port's read address and read FIFO (-144.0 ps), the host port's fill rows
+through the feeders' row mux in the west column into the `in_data` of slices 1 and 3 (-114.1
+ps), and most endpoints (about 650) from the `in_ready` of slices 1 and 3 to the park banks'
+list heads and clock gates (-46.8 to -75.4 ps), over routes that the global router sends round
+the slices. ABC's area
 script brought the netlist of the RTL before the fixes under the size bar (46,226 cells) but
 made it slower (runs/top-fifth-route), so the speed script stays.
 
@@ -175,9 +179,10 @@ None of these faulty inputs is committed.
 ## Open items
 
 - The ninth routed top misses setup by 144.0 ps at SS on 1,054 endpoints (runs/top-ninth-route).
-  The worst paths run from the slices' fill requests to the host port's read address and from
-  the host port's fill registers in the east column west to the feeders' row mux and back east
-  to the slices' `in_data`; the Vt steps have little left to give there. Shorter routes (the
+  The worst paths run from slice 0's fill request to the host port's read address and from the
+  host port's fill registers in the east column west to the feeders' row mux and back east to
+  the slices' `in_data`; most failing endpoints are park-bank list heads and clock gates behind
+  the `in_ready` of slices 1 and 3. The Vt steps have little left to give there. Shorter routes (the
   feeders' row mux next to the slices' port edges, or a register half way along the fill rows)
   are the next step; no RTL was changed for it. A size-up of the cells on the failing paths,
   timed on the unchanged wires, reached -77.8 ps on the seventh top of the RTL before the fixes,
