@@ -53,7 +53,7 @@ $(rae_cts_STAMP): $(rae_slice_views_STAMP)
 # chains to 8 ps.
 TOP_ECO_DIR := $(FLOW_BUILD)/rae/results/asap7/rae/eco
 TOP_ECO_RUN = $(call flow_orfs,rae,run RUN_SCRIPT=$(abspath flow/eco.tcl) FLOW_VARIANT=eco \
-  ECO_SPEF=$(abspath $(TOP_ECO_DIR))/6_eco_edge.spef ECO_CLOCK_SLEW=54 ECO_SETUP_MARGIN=5 \
+  ECO_SPEF=$(abspath $(TOP_ECO_DIR))/6_eco_port_hold.spef ECO_CLOCK_SLEW=54 ECO_SETUP_MARGIN=5 \
   ECO_DATA_SLEW=1000 ECO_HOLD_MARGIN=3 ECO_HOLD_SETUP_SLACK=20 $(1))
 # $(1) step name, $(2) source, $(3) parasitics of the source, $(4) own settings
 TOP_ECO_BUFFER = $(call flow_orfs,rae,run RUN_SCRIPT=$(abspath flow/eco_buffer.tcl) RUN_LOG_NAME_STEM=eco_$(1) \
@@ -102,15 +102,27 @@ $(rae_eco_edge_STAMP): $(rae_eco_buffer_STAMP)
 	  ECO_EDGE_PATCH=$(abspath flow/rae/eco_edge.patch))
 	touch $@
 
+# Hold at the ports, timed with the fast corner alone and the timing SDC read afresh on the
+# routed database, so that the port budgets count from the register that sign-off chooses at FF
+# rather than the one that the flow kept from the clock tree (flow/eco_port_hold.tcl).
+rae_eco_port_hold_KEY := $(call flow_hash,flow/eco_port_hold.tcl flow/eco_reroute.tcl constraints/rae_flow.sdc constraints/rae_func.sdc,$(rae_eco_edge_KEY))
+rae_eco_port_hold_STAMP := $(FLOW_BUILD)/rae/stamps/eco_port_hold.$(rae_eco_port_hold_KEY)
+$(rae_eco_port_hold_STAMP): $(rae_eco_edge_STAMP)
+	rm -f $(FLOW_BUILD)/rae/stamps/eco_port_hold.* $(FLOW_BUILD)/rae/stamps/eco.*
+	$(call flow_orfs,rae,run RUN_SCRIPT=$(abspath flow/eco_port_hold.tcl) RUN_LOG_NAME_STEM=eco_port_hold FLOW_VARIANT=eco \
+	  CORNERS=fast ECO_SOURCE=6_eco_edge ECO_RESULT=6_eco_port_hold ECO_SPEF=$(abspath $(TOP_ECO_DIR))/6_eco_edge.spef \
+	  ECO_PORT_HOLD_MARGIN=5 ECO_PORT_HOLD_SETUP=200 NUM_CORES=$(TOP_ROUTE_CORES))
+	touch $@
+
 # The footprint-only steps, the port clocks, the final report and the GDS.
-rae_eco_KEY := $(call flow_hash,flow/eco.tcl flow/eco_port_clocks.tcl,$(rae_eco_edge_KEY))
+rae_eco_KEY := $(call flow_hash,flow/eco.tcl flow/eco_port_clocks.tcl,$(rae_eco_port_hold_KEY))
 rae_eco_STAMP := $(FLOW_BUILD)/rae/stamps/eco.$(rae_eco_KEY)
-$(rae_eco_STAMP): $(rae_eco_edge_STAMP)
+$(rae_eco_STAMP): $(rae_eco_port_hold_STAMP)
 	rm -f $(FLOW_BUILD)/rae/stamps/eco.*
-	$(call TOP_ECO_RUN,RUN_LOG_NAME_STEM=eco_clock CORNERS=typ ECO_STEP=clock ECO_SOURCE=6_eco_edge ECO_RESULT=6_eco_clock)
+	$(call TOP_ECO_RUN,RUN_LOG_NAME_STEM=eco_clock CORNERS=typ ECO_STEP=clock ECO_SOURCE=6_eco_port_hold ECO_RESULT=6_eco_clock)
 	$(call TOP_ECO_RUN,RUN_LOG_NAME_STEM=eco_setup ECO_STEP=setup ECO_SOURCE=6_eco_clock ECO_RESULT=6_eco_setup)
 	$(call flow_orfs,rae,run RUN_SCRIPT=$(abspath flow/eco_port_clocks.tcl) RUN_LOG_NAME_STEM=eco_port FLOW_VARIANT=eco \
-	  ECO_SOURCE=6_eco_setup ECO_RESULT=6_1_fill ECO_SPEF=$(abspath $(TOP_ECO_DIR))/6_eco_edge.spef ECO_PORT_EARLY=35 \
+	  ECO_SOURCE=6_eco_setup ECO_RESULT=6_1_fill ECO_SPEF=$(abspath $(TOP_ECO_DIR))/6_eco_port_hold.spef ECO_PORT_EARLY=35 \
 	  ECO_PORT_LATE=74 ECO_HOLD_MARGIN=6)
 	$(call flow_orfs,rae,FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds)
 	touch $@
