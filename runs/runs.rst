@@ -440,6 +440,16 @@ the global router's overflow after routing. DRC is the detailed router's count.
      - 0 after the wire patch (3 left by the ECO's router)
      - 75,581 (sign-off's count)
      - 110,767 (die)
+   * - :doc:`top-ninth-route`
+     - ``rae``
+     - ninth top, ECO stage with the port hold step (FF alone, budgets chosen afresh), sign-off
+     - -144.0 (sign-off)
+     - -28,320 (sign-off)
+     - +17.1 (SS), +4.0 (FF)
+     - 27 (global route, CUGR)
+     - 0
+     - 75,590 (sign-off's count)
+     - 110,767 (die)
 
 RTL freeze
 ----------

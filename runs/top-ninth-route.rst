@@ -5,7 +5,7 @@ The first top of the RTL with the fixes of the three port faults (a ninth ingres
 credit, a failed line read again once its parked updates are replayed, the one-lane intake;
 runs/runs.rst, RTL freeze), built from synthesis on the slice of runs/slice-port-fixes-route
 (commit de5108c) and its hand-off views. Flow and constraints are those of the eighth routed
-top after its third ECO (runs/top-eighth-route, commit a11bf0b), with two changes to the ECO
+top after its third ECO (runs/top-eighth-route, commit a11bf0b), with three changes to the ECO
 stage described below.
 
 Build
@@ -102,10 +102,11 @@ The flow's routing and congestion pictures of the ECO stage's final report; the 
 .. image:: top-ninth-route-congestion.png
    :width: 600
 
-Sign-off
---------
+Sign-off before the port hold step
+----------------------------------
 
-``signoff run signoff/rae.toml -j 12 --record`` in full on the final database (35 minutes) ended
+``signoff run signoff/rae.toml -j 12 --record`` in full on the ECO stage's database of commit
+6113992 (35 minutes) ended
 SIGNOFF FAIL with 25 passed: open ``size`` and ``slack``; failed ``clocks`` on port skew and
 ``electrical`` only on its pending row, under which nothing failed any more (the row was then
 removed; ``signoff run --only clocks,electrical`` with the pending list as it now stands passed
@@ -122,7 +123,7 @@ before the folder was written again.
 
    * - item
      - eighth top, third ECO (RTL before the fixes)
-     - ninth top
+     - ninth top, commit 6113992
    * - setup at SS
      - -135.8 ps, 851 of 39,069 endpoints, 19.27 ns in all
      - -144.0 ps, 1,054 of 40,358 endpoints, 28.32 ns in all (``u_slice0/fill_req_valid`` to
@@ -207,23 +208,62 @@ every corner loaded. Sign-off chooses on the final layout, one corner a run, and
 when the SDC is read again after the clock tree (``flow/cts_repair.tcl``), with SS and FF loaded
 and placement parasitics, and every later stage reads the written SDC, which names that
 register: ``g_feeder[2].u_feeder.feed_line_inverted[31]`` (4,112 budgets in ``6_1_fill.sdc``),
-clocked at 290.6 ps at FF on the final database. The input's minimum delay therefore starts
+clocked at 290.6 ps at FF on that database. The input's minimum delay therefore starts
 15.5 ps later in the flow, which reads the path from ``scan_in[41]`` through
 ``hold_delay_3488`` (HB3xp67, RVT) to ``g_park[1].u_park_bank.g_slot[23].header[0]/SI`` at
-+9.4 ps where sign-off reads -6.2 ps (``scripts/flow_hold_reference.tcl`` on the final
-database), and gave it no more delay. The delay cell is already of the slowest Vt, so a
-footprint swap cannot mend it; budgets chosen again at each corner on the routed tree, before
-the ECO's hold chains, would.
++9.4 ps where sign-off reads -6.2 ps (``scripts/flow_hold_reference.tcl`` on that database),
+and gave it no more delay. The delay cell is already of the slowest Vt, so a footprint swap
+cannot mend it; hence the port hold step below.
 
 Port skew and setup pull the same registers two ways: the fill-row registers are the earliest
 port registers, and a later clock there would take setup from their paths into the slices,
 which is why the ECO's port step took its three swaps there back.
 
+Port hold step and the final sign-off
+-------------------------------------
+
+``flow/eco_port_hold.tcl`` (commit 4d52b6a) runs between the wire patch and the Vt steps. It
+reads the timing SDC afresh on the patched, extracted database in a session of the fast corner
+alone, so that ``at_mean_arrival`` chooses the port budgets' reference at FF on the routed tree
+as sign-off does, and puts delay cells in front of each pin under 5 ps of hold on a path from or
+to a port, where setup at FF has 200 ps to spare; they are routed by ``eco_reroute.tcl``. The
+flow's own SDC passes on unchanged to the Vt steps. From its log (14 threads)::
+
+    ECO port hold: budgets count from u_ingress.capture_payload[339]$_DFF_P_/CLK at FF, clocked at 294.3 ps, mean 294.3 ps
+    ECO port hold: g_park[1].u_park_bank.g_slot[23].header[0]$_DFF_P_/SI, hold -6.3 ps, setup 471.4 ps at FF
+    ECO port hold: g_park[1].u_park_bank.slot_free[11]$_SDFFE_PN1P_/SI, hold -3.9 ps, setup 472.1 ps at FF
+    ECO port hold: u_slice2/scan_in[6], hold -1.6 ps, setup 478.6 ps at FF
+    ... 6 more between +2.5 and +4.6 ps (u_slice3/scan_in[6], top_rst_n/D, two u_ingress.capture_payload/D, ...)
+    ECO port hold: 9 port paths under 5 ps at FF, 9 pins get delay cells, 0 left alone for setup
+    (one HB1xp67_ASAP7_75t_R in front of each)
+    detailed route        13, 1, 1, 0 violations; 30 minutes, 42.8 GB peak
+    ECO route: 0 routing faults on the changed nets, 0 on untouched wires, 0 nets with antenna violations
+    ECO port hold: after, worst port path under the margin at FF none
+
+The session's reading of the ``scan_in[41]`` path (-6.3 ps) is within 0.2 ps of sign-off's. The
+arrival it prints is the clock arrival as the mean is taken, not the derated early arrival of a
+hold path's launch. The Vt steps and the port step then ran as before (``ECO after, slow: setup
+WNS -144.0 ps, TNS -29566.9 ps``; ``fast: hold WNS 3.2 ps``; the same 13 clock drivers swapped),
+and the final report read ``slow: setup WNS -144.0 ps, TNS -29596.2 ps, hold WNS 17.1 ps``.
+
+``signoff run signoff/rae.toml -j 12 --record`` in full on the final database (35 minutes) ended
+SIGNOFF OPEN with 26 passed: open ``size``, ``slack`` and ``clocks``, each on its pending row.
+Hold passes at every corner in both modes: +4.0 ps at FF (``g_hop[3].u_hop.spare_data[51]`` to
+``g_hop[3].u_hop.out_data[161]/SI``), +10.6 ps at TT, +17.1 ps at SS; output hold +19.2 ps at
+FF (``axi_wdata[73]``). Setup at SS is -144.0 ps on 1,053 of 40,358 endpoints (28.32 ns in
+all), output setup -42.8 ps at ``rx_credit``; port skew, slew, clock-pin slew, static drop,
+power and the cell count read as in the table above (69.8 ps at SS, none over the slew limit,
+35.6 ps, 1.174%, 177.9 mW, 50,099 cells); 75,590 placed cells by sign-off's count (75,581
+before). ``drc``, ``lvs``, ``routing``, ``equiv``, ``rtl``, ``gatesim``, ``mutants`` (93.3% and
+90%), ``ir``, ``power``, ``electrical`` and ``levels`` passed. The pictures above are of this
+database.
+
 Flat timing
 -----------
 
 ``make flat-timing`` (``scripts/flat_timing.tcl``, both final netlists with their SPEF, each
-slice copy by path) on the final database:
+slice copy by path) on the final database (after the port hold step; before it, setup read
+-185.4 ps at SS and TNS -73,695.1 ps, the rest the same):
 
 .. list-table::
    :header-rows: 1
@@ -234,8 +274,8 @@ slice copy by path) on the final database:
      - hold WNS
      - hold TNS
    * - func, SS
-     - -185.4 ps
-     - -73,695.1 ps
+     - -185.5 ps
+     - -73,694.0 ps
      - -3.4 ps
      - -53.8 ps
    * - func, FF
@@ -255,7 +295,7 @@ slice copy by path) on the final database:
      - -67.2 ps
 
 The worst setup paths end at the slices' first input registers
-(``u_slice3/u_input.s0_data[72]``, -185.4 ps; sign-off reads -144.0 ps at its worst through the
+(``u_slice3/u_input.s0_data[72]``, -185.5 ps; sign-off reads -144.0 ps at its worst through the
 slices' views). The hold misses are all at outputs: ``axi_wdata`` in function mode (worst
 ``axi_wdata[73]``, -15.9 ps at FF), ``axi_bready``, ``axi_wvalid`` and ``axi_awvalid`` in shift
 mode. The report's two new sections trace both:
@@ -263,7 +303,7 @@ mode. The report's two new sections trace both:
 - Slew at the slices' inputs. The slices' timing views give each input's setup and hold as one
   figure, written at an ideal transition (``constraints/rae_slice_views.sdc``). Flat timing
   reads at the first cells inside each slice on its 243 inputs a mean slew of 145.1, 125.5,
-  178.8 and 108.8 ps at SS (slices 0 to 3), worst 349.8 ps at ``u_slice1/scan_in_1_buffer/A``.
+  178.9 and 108.8 ps at SS (slices 0 to 3), worst 349.8 ps at ``u_slice1/scan_in_1_buffer/A``.
   ``scripts/slice_input_slew.tcl`` on the slice's final netlist and SPEF alone, at SS::
 
       slice inputs: 243 timed, 0 without a setup path ()
@@ -286,7 +326,8 @@ that allow for the offset), and neither is changed here.
 Own checks
 ----------
 
-``make own-checks`` on the final databases, after sign-off had written its report::
+``make own-checks`` on the final databases, after sign-off had written its report, before the
+port hold step and again after it, with the same lines both times::
 
     SCAN SHIFT PASS: 8 chains, 951 cycles at 10 ns          (rae_slice: 6584 scan flops, longest 823)
     SCAN SHIFT PASS: 48 chains, 1058 cycles at 10 ns        (rae: 44628 scan flops, longest 930)

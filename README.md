@@ -19,13 +19,13 @@ read again once its parked updates are replayed, and the one-lane slice's intake
 every 8 cycles; runs/runs.rst, RTL freeze). The slice is signed off: SIGNOFF PASS (setup
 +5.6 ps, hold +2.9 ps, estimates; static drop 0.807%; runs/slice-port-fixes-route, commit
 de5108c). The top, the ninth routed top after its ECO stage (runs/top-ninth-route, layout of
-commit 6113992), is routed with no violation and is not signed off: its sign-off run left open
-setup -144.0 ps at SS on 1,054 of 40,358 endpoints (28.32 ns in all), output setup -43.3 ps at
-`rx_credit`, hold -6.2 ps at FF on three shift paths from `scan_in[41]`, and 50,099 cells
-against at most 48,000, and failed port skew (69.8 ps at SS against 55.6), each on the pending
-list. No pin is over the slew limit, and DRC, LVS, routing, equivalence, the comparison with the
-RTL, gate-level simulation, mutants, the macros, static drop (1.174%), clock-pin slew
-(35.6 ps) and the levels check pass. Flat timing across the hierarchy misses (setup -185.4 ps at
+commit 4d52b6a), is routed with no violation and is not signed off: its sign-off run (SIGNOFF
+OPEN, 26 passed) left open setup -144.0 ps at SS on 1,053 of 40,358 endpoints (28.32 ns in all),
+output setup -42.8 ps at `rx_credit`, port skew (69.8 ps at SS against 55.6) and 50,099 cells
+against at most 48,000, each on the pending list. Hold passes at every corner (+4.0 ps at FF, an
+estimate), no pin is over the slew limit, and DRC, LVS, routing, equivalence, the comparison
+with the RTL, gate-level simulation, mutants, the macros, static drop (1.174%), clock-pin slew
+(35.6 ps) and the levels check pass. Flat timing across the hierarchy misses (setup -185.5 ps at
 SS, hold -15.9 ps at FF in function mode and -29.3 ps in shift mode) and stands on the pending
 list as `flat_timing`. Timing figures through the park and line-buffer macros are estimates, on
 the macro's typical view with its 10% derate, and the top's also rest on the slice's timing
@@ -54,7 +54,9 @@ delay cells out of the paths that miss setup where hold allows, one drive up for
 repeaters on slew nets and hold chains, all routed (taken back when its route is not clean); a
 wire patch for routing faults that the router left on wires it did not change
 (`flow/eco_edge.tcl`, with `flow/rae/eco_edge.patch` written for this layout, which fails on
-any other set of faults); Vt swaps; and a last swap of the clock gates of port registers clocked
+any other set of faults); delay cells, routed, at pins on port paths under 5 ps of hold when
+timed at FF alone with the port budgets chosen afresh on the routed tree, as sign-off chooses
+them (`flow/eco_port_hold.tcl`); Vt swaps; and a last swap of the clock gates of port registers clocked
 far from their mean.
 
 The RTL was frozen at commit b21a821. Five changes have been made since, three for a placement
@@ -72,11 +74,11 @@ leaves (runs/runs.rst, RTL freeze). What is open is listed below and in `signoff
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 900 MHz, WNS >= 0 after sign-off | estimates on the macro's typical view with its 10% derate, the top's also on the slice's timing views, sign-off after each level's ECO stage: slice +5.6 ps (SIGNOFF PASS, runs/slice-port-fixes-route, commit de5108c); top -144.0 ps on 1,054 of 40,358 endpoints, 28.32 ns in all, and output setup -43.3 ps at `rx_credit` (ninth routed top, commit 6113992) | runs/slice-port-fixes-route, runs/top-ninth-route |
-| hold at FF | met | estimates as above, sign-off: slice +2.9 ps (runs/slice-port-fixes-route); top -6.2 ps at FF on 3 endpoints and -0.7 ps at TT, all shift paths from `scan_in[41]`, +12.7 ps at SS (ninth routed top, commit 6113992) | runs/slice-port-fixes-route, runs/top-ninth-route |
-| clock pin slew at TT | at most 60 ps | slice 34.2 ps (runs/slice-port-fixes-route); top 35.6 ps (ninth routed top, commit 6113992); none over | runs/slice-port-fixes-route, runs/top-ninth-route |
-| port skew, registers on port paths | within 5% of the period (55.6 ps) of their mean, every corner | miss at the top: 69.8 ps at SS (227 of 1,867 port registers over), 55.9 at TT (4), 47.2 at FF (ninth routed top, commit 6113992) | `signoff run`, runs/top-ninth-route |
-| data pin slew | at most the Liberty limit, 0.32 ns | slice 0.3177 ns at FF (runs/slice-port-fixes-route); top 0.3171 ns at SS (ninth routed top, commit 6113992); none over | runs/slice-port-fixes-route, runs/top-ninth-route |
+| core clock at SS, 0.63 V, 100 C | 900 MHz, WNS >= 0 after sign-off | estimates on the macro's typical view with its 10% derate, the top's also on the slice's timing views, sign-off after each level's ECO stage: slice +5.6 ps (SIGNOFF PASS, runs/slice-port-fixes-route, commit de5108c); top -144.0 ps on 1,053 of 40,358 endpoints, 28.32 ns in all, and output setup -42.8 ps at `rx_credit` (ninth routed top, commit 4d52b6a) | runs/slice-port-fixes-route, runs/top-ninth-route |
+| hold at FF | met | estimates as above, sign-off: slice +2.9 ps (runs/slice-port-fixes-route); top +4.0 ps at FF, +10.6 ps at TT, +17.1 ps at SS, both modes (ninth routed top, commit 4d52b6a) | runs/slice-port-fixes-route, runs/top-ninth-route |
+| clock pin slew at TT | at most 60 ps | slice 34.2 ps (runs/slice-port-fixes-route); top 35.6 ps (ninth routed top, commit 4d52b6a); none over | runs/slice-port-fixes-route, runs/top-ninth-route |
+| port skew, registers on port paths | within 5% of the period (55.6 ps) of their mean, every corner | miss at the top: 69.8 ps at SS (227 of 1,867 port registers over), 55.9 at TT (4), 47.2 at FF (ninth routed top, commit 4d52b6a) | `signoff run`, runs/top-ninth-route |
+| data pin slew | at most the Liberty limit, 0.32 ns | slice 0.3177 ns at FF (runs/slice-port-fixes-route); top 0.3171 ns at SS (ninth routed top, commit 4d52b6a); none over | runs/slice-port-fixes-route, runs/top-ninth-route |
 | updates per cycle, consecutive lines | >= 1.0 | 1.000 with a sender that uses each credit two cycles after it arrives | bench `+test=workload` and `+test=reset,credit_loop`, RTL with the port fixes (commit d40e7cc), again in the sign-off run of runs/top-ninth-route |
 | updates per slice at `LANES` = 1 | throughput halves | one every 8.000 cycles | `tests/lanes/run.sh`, RTL with the port fixes (commit d40e7cc) |
 | cycles per update to one line | <= 4 | 4.000; 4.000 on a hot line after its fill | bench `+test=workload` and `+test=hot_fill`, RTL with the port fixes (commit d40e7cc), again in the sign-off run of runs/top-ninth-route |
@@ -88,11 +90,11 @@ leaves (runs/runs.rst, RTL freeze). What is open is listed below and in `signoff
 | starting utilization | slice 54%, top 52% | 53.9%, 52.0% | `scripts/check_floorplan.tcl`, runs/slice-port-fixes-route, runs/top-ninth-route |
 | channels between slices | at most 12 um | 11.916 and 11.900 um | `scripts/check_floorplan.tcl`, runs/top-ninth-route |
 | scan chains | about 1,000 flops at most | slice 8 of at most 823, top 48 of at most 930 | `scan_chains.rpt`, `scripts/check_floorplan.tcl`, runs/top-ninth-route |
-| placed cells | about 120,000 | about 254,000 (4 x 44,538 in the slices, 75,581 at the top; sign-off's counts) | runs/slice-port-fixes-route, runs/top-ninth-route |
+| placed cells | about 120,000 | about 254,000 (4 x 44,538 in the slices, 75,590 at the top; sign-off's counts) | runs/slice-port-fixes-route, runs/top-ninth-route |
 | static IR drop | at most 3% per rail (slice 1.0%, top 2.0%) | slice 0.807% (fed over its M6 pins, runs/slice-port-fixes-route); top 1.174% (bump feed points, ninth routed top); IR split passes, 1.981% in all | `signoff run`, `scripts/ir_split.py`, runs/slice-port-fixes-route, runs/top-ninth-route |
 | power | reported | slice 22.9 mW (runs/slice-port-fixes-route); top 177.9 mW with its slices, at TT on the `workload` run (ninth routed top) | `signoff run`, runs/top-ninth-route |
 | scan shift | every chain shifts | slice 8 chains pass, top with its slices 48 chains pass (final netlists of the ninth routed top and of runs/slice-port-fixes-route) | `scripts/scan_shift`, runs/top-ninth-route |
-| flat timing across the hierarchy | no negative setup or hold slack, both modes, SS and FF | miss: function mode setup -185.4 ps at SS (TNS -73,695.1 ps), hold -15.9 ps at FF (TNS -4,958.8 ps, output hold at `axi_wdata`); shift mode hold -29.3 ps at FF and -2.2 ps at SS (ninth routed top, commit 6113992); pending as `flat_timing` | `make flat-timing`, runs/top-ninth-route |
+| flat timing across the hierarchy | no negative setup or hold slack, both modes, SS and FF | miss: function mode setup -185.5 ps at SS (TNS -73,694.0 ps), hold -15.9 ps at FF (TNS -4,958.8 ps, output hold at `axi_wdata`); shift mode hold -29.3 ps at FF and -2.2 ps at SS (ninth routed top, commit 4d52b6a); pending as `flat_timing` | `make flat-timing`, runs/top-ninth-route |
 
 ## Layout of the repository
 
@@ -178,7 +180,7 @@ None of these faulty inputs is committed.
 
 ## Open items
 
-- The ninth routed top misses setup by 144.0 ps at SS on 1,054 endpoints (runs/top-ninth-route).
+- The ninth routed top misses setup by 144.0 ps at SS on 1,053 endpoints (runs/top-ninth-route).
   The worst paths run from slice 0's fill request to the host port's read address and from the
   host port's fill registers in the east column west to the feeders' row mux and back east to
   the slices' `in_data`; most failing endpoints are park-bank list heads and clock gates behind
@@ -190,18 +192,19 @@ None of these faulty inputs is committed.
   routed step is no longer in the build. It runs at commit 754541b (`make top-eco` there), and
   its script `flow/eco_size.tcl` stays in the tree, since the routing step still sizes its slew
   drivers with it.
-- Output setup misses by 43.3 ps at `rx_credit` (from the top reset register), and hold by
-  6.2 ps at FF and 0.7 ps at TT on three shift paths from `scan_in[41]` to park-bank SI pins
-  (runs/top-ninth-route). The flow reads that hold path at +9.4 ps: it chooses the port budgets'
-  reference register once, after the clock tree, with SS and FF loaded, and keeps it in every
-  later SDC, and that register is clocked 15.5 ps later at FF on the final layout than the one
-  sign-off chooses there with FF alone. The delay cell there is already of the slowest Vt;
-  budgets chosen again at each corner on the routed tree, before the ECO's hold chains, would
-  mend it.
+- Output setup misses by 42.8 ps at `rx_credit`, from the top reset register
+  (runs/top-ninth-route).
+- The flow chooses the port budgets' reference register once, after the clock tree, with SS and
+  FF loaded, and keeps it in every later SDC; on the ninth top it is clocked 15.5 ps later at FF
+  than the one sign-off chooses on the final layout with FF alone, so the flow read a hold path
+  from `scan_in[41]` at +9.4 ps where sign-off read -6.2 ps. The ECO's port hold step
+  (`flow/eco_port_hold.tcl`) mends the hold misses that this hides, at FF; the other stages,
+  setup budgets included, still count from the kept register. Budgets chosen again at each
+  corner on the routed tree throughout the flow need a new layout.
 - Port skew is 69.8 ps at SS and 55.9 ps at TT against 55.6 ps: the host port's fill-row
   registers are clocked early, and the ECO's port step took back each swap that would clock
   them later, since their paths into the slices miss setup already.
-- Flat timing misses on the ninth top (setup -185.4 ps at SS; hold -15.9 ps at FF, output hold
+- Flat timing misses on the ninth top (setup -185.5 ps at SS; hold -15.9 ps at FF, output hold
   at `axi_wdata`, and -29.3 ps at FF in shift mode at `axi_bready`, `axi_wvalid` and
   `axi_awvalid`). Two causes are traced (runs/top-ninth-route): the slice's timing views give
   each input's setup as one figure at an ideal transition, and the slice alone loses more than
