@@ -36,14 +36,14 @@ see it. The global-route stage therefore puts repeaters along the global routes 
 the slew target (`flow/rae/grt_repeaters.tcl`) and routes them again with CUGR (on the ninth top
 961 repeaters on 443 nets, -820.6 ps to -415.1 ps on global-route parasitics), and the ECO
 stage's Vt steps take the routed top from -321.1 ps to -144.0 ps. What is left (sign-off's
-failing endpoints grouped by start and end, runs/top-ninth-route): the worst from slice 0's fill
-request to the host port's read address and read FIFO (-144.0 ps), the host port's fill rows
-through the feeders' row mux in the west column into the `in_data` of slices 1 and 3 (-114.1
-ps), and most endpoints (about 650) from the `in_ready` of slices 1 and 3 to the park banks'
-list heads and clock gates (-46.8 to -75.4 ps), over routes that the global router sends round
-the slices. ABC's area
-script brought the netlist of the RTL before the fixes under the size bar (46,226 cells) but
-made it slower (runs/top-fifth-route), so the speed script stays.
+failing endpoints grouped by start and end, before the port hold step, runs/top-ninth-route):
+the worst from slice 0's fill request to the host port's read address and read FIFO (-144.0 ps),
+the host port's fill rows through the feeders' row mux in the west column into the `in_data` of
+slices 1 and 3 (-114.1 ps), and most endpoints (about 650) from the `in_ready` of slices 1 and 3
+to the park banks' list heads and clock gates (-46.8 to -75.4 ps), over routes that the global
+router sends round the slices. ABC's area script brought the netlist of the RTL before the fixes
+under the size bar (46,226 cells) but made it slower (runs/top-fifth-route), so the speed script
+stays.
 
 The floorplan puts the park banks on end in the core's north-west and south-west corners,
 beside ingress and dispatch and out of the bands' path, with the slices N, FN, FS and S in a
