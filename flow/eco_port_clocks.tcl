@@ -2,20 +2,22 @@
 # A step of the top's ECO of its own, after the Vt steps (flow/top.mk), since those also move
 # clock buffers on the failing paths to faster Vts and so shift the registers' clock arrivals.
 # Sign-off holds the clock arrival of every register on a port path to 5% of the period
-# (55.6 ps) from their mean, at each corner. On the eighth routed top one register of 1,876,
-# u_host_port.r_data[284], came 56.6 ps early at SS: its clock gate, a split gate with that
-# register alone, hangs on a short leaf of the east region (runs/top-eighth-route).
-# Here the registers that an input reaches or that reach an output are read with their launch
-# arrival at SS (derated, from the expanded clock path), and the clock gate or buffer that drives
-# one more than ECO_PORT_EARLY ps under their mean moves one Vt step slower, and one more than
-# ECO_PORT_LATE ps over it one step faster: a footprint swap that keeps every wire. This set and
-# measure are not sign-off's: on the eighth top's final database they put r_data[284] 38.6 ps
-# under a mean of 499.2 ps, where sign-off read 56.6 ps under 487.7, and the latest registers
-# (the host port's fill rows) 70 ps over it, where sign-off read less than 55.6 ps; the two
-# limits follow from that offset. A driver that also clocks registers off the port paths is left
-# alone, and a swap is taken back where the worst setup slack at SS or hold slack at either
-# corner at its registers' pins falls below the lower of its value before and the margin
-# (0 for setup, ECO_HOLD_MARGIN for hold).
+# (55.6 ps) from the mean over all registers, at each corner. The arrivals here are those of the
+# clock arrival helper that the SDCs source (/opt/signoff/sdc.tcl): each register's latency,
+# midway between early and late, at each corner loaded, and their mean over every register. The
+# port registers are those that an input reaches or that reach an output (scan ports aside).
+# On the ninth routed top all 601 port registers more than 40 ps early at SS, the host port's
+# read rows, fill rows, write rows and request fields, hang on the clock tree of the east region,
+# whose trunk is short (runs/top-ninth-route).
+# A round takes the port register farthest from the mean at any loaded corner, while that lies
+# over ECO_PORT_TARGET ps, and walks its clock path from the root down to its own clock driver.
+# Each buffer or clock gate on the way whose tree holds at most ECO_PORT_SUBTREE registers is
+# tried one Vt step slower (for an early register) or faster (a late one): a footprint swap that
+# keeps every wire. The first that passes is kept: the farthest offset over the port registers
+# falls, setup WNS at SS stays at or over the lower of its value before and ECO_PORT_SETUP_FLOOR
+# ps, and hold WNS at each corner at or over the lower of its value before and ECO_HOLD_MARGIN
+# ps; any other is taken back. The walk goes from the root down, so that a region's registers
+# move together where they can.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_SOURCE).odb $::env(ECO_SOURCE).sdc
 set_propagated_clock [all_clocks]
@@ -23,6 +25,7 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_RESULT).sdc
+source /opt/signoff/sdc.tcl
 
 proc eco_vt_step {master_name direction} {
   if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master_name -> stem flavor]} {
@@ -41,25 +44,8 @@ proc eco_vt_step {master_name direction} {
   }
   return [expr {[[ord::get_db] findMaster $name] ne "NULL" ? $name : ""}]
 }
-# The clock arrival at a register's clock pin at SS, as launch (late), read from the expanded clock
-# path of a path from it; a path's first point is the register's output.
-proc eco_launch_arrival {clock_pin} {
-  # OpenROAD's reports go through its logger, so the text is taken from there, out of the log.
-  utl::redirectStringBegin
-  report_checks -from $clock_pin -path_delay max -corner slow -format full_clock_expanded -digits 3
-  set report [utl::redirectStringEnd]
-  # The report prints names without the database's escapes.
-  set name [string map {\\ {}} [get_full_name $clock_pin]]
-  foreach line [split $report "\n"] {
-    if {[regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+[\^v]\s+(\S+)\s} $line -> time pin] && [string map {\\ {}} $pin] eq $name} {
-      return $time
-    }
-  }
-  return ""
-}
-
+# {register instance}: the port registers by the timer's names, with their database instances.
 proc eco_port_registers {} {
-  set block [ord::get_db_block]
   set registers [dict create]
   set pins {}
   # The scan ports are held by case analysis in the functional mode at sign-off and are free here.
@@ -93,113 +79,150 @@ proc eco_port_registers {} {
     if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
       continue
     }
-    set clock [$inst findITerm CLK]
-    if {$clock ne "NULL"} {
-      dict set registers [$inst getName] $clock
+    if {[$inst findITerm CLK] ne "NULL"} {
+      # By the timer's name, which has none of the database's escapes.
+      dict set registers [get_full_name [get_cells -of_objects $pin]] $inst
     }
   }
   return $registers
 }
-# The worst setup slack at SS and hold slack at each corner over the register pins on a clock net.
-proc eco_port_sink_slacks {net} {
-  set setup 1e9
-  set hold 1e9
-  foreach sink [$net getITerms] {
-    if {![$sink isInputSignal]} {
+# The clock tree cell that drives an instance's clock pin (CLK for registers and clock gates, A
+# for buffers), or "".
+proc eco_clock_driver {inst} {
+  foreach name {CLK A} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      set driver [[$iterm getNet] getFirstOutput]
+      return [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+    }
+  }
+  return ""
+}
+
+# The registers in the tree below a clock cell, counted once and kept.
+proc eco_tree_registers {inst} {
+  if {[dict exists $::eco_tree_count [$inst getName]]} {
+    return [dict get $::eco_tree_count [$inst getName]]
+  }
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] && [$iterm getIoType] ne "OUTPUT"} {
       continue
     }
-    set inst [$sink getInst]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] ne "SIGNAL" || $iterm eq $sink} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach sink [$net getITerms] {
+      if {$sink eq $iterm} {
         continue
       }
-      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-      if {$pin eq "NULL"} {
+      set child [$sink getInst]
+      set master [$child getMaster]
+      if {[$master isBlock]} {
+        incr count
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        incr count
+      } elseif {[[$sink getMTerm] getName] in {A CLK}} {
+        incr count [eco_tree_registers $child]
+      }
+    }
+  }
+  dict set ::eco_tree_count [$inst getName] $count
+  return $count
+}
+
+# {worst_offset register corner} over the port registers, and each loaded corner's mean, in ps.
+proc eco_port_offsets {registers} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set worst 0.0
+  set worst_name ""
+  set worst_corner ""
+  dict for {pin corners} $pins {
+    set inst_name [get_full_name [$pin instance]]
+    if {![dict exists $registers $inst_name]} {
+      continue
+    }
+    dict for {corner time} $corners {
+      set offset [expr {($time - [dict get $means $corner]) * 1e12}]
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+        set worst_name $inst_name
+        set worst_corner $corner
+      }
+    }
+  }
+  return [list $worst $worst_name $worst_corner [dict map {corner time} $means {expr {$time * 1e12}}]]
+}
+
+proc eco_port_slacks {} {
+  set figures [list [worst_slack -corner slow -max]]
+  foreach corner $::env(CORNERS) {
+    lappend figures [worst_slack -corner $corner -min]
+  }
+  return $figures
+}
+
+proc eco_port_clocks {target subtree setup_floor hold_margin} {
+  set registers [eco_port_registers]
+  set ::eco_tree_count [dict create]
+  lassign [eco_port_offsets $registers] worst worst_name worst_corner means
+  utl::info FLW 627 [format "ECO port clocks: %d port registers, means %s ps; farthest %s at %.1f ps (%s)" \
+    [dict size $registers] [join [lmap {corner mean} $means {format "%s %.1f" $corner $mean}] {, }] $worst_name $worst \
+    $worst_corner]
+  set swapped 0
+  set tried [dict create]
+  for {set round 0} {$round < 40 && abs($worst) > $target} {incr round} {
+    set direction [expr {$worst < 0 ? "slower" : "faster"}]
+    set path {}
+    for {set driver [eco_clock_driver [dict get $registers $worst_name]]} {$driver ne ""} {set driver [eco_clock_driver $driver]} {
+      set path [linsert $path 0 $driver]
+    }
+    lassign [eco_port_slacks] setup_before hold_before_slow hold_before_fast
+    set kept ""
+    foreach node $path {
+      set key "[$node getName] $direction"
+      if {[dict exists $tried $key] || [eco_tree_registers $node] > $subtree} {
         continue
       }
-      set value [get_property $pin slack_max]
-      if {$value ne "INF" && $value < $setup} {
-        set setup $value
+      dict set tried $key 1
+      set from [[$node getMaster] getName]
+      set to [eco_vt_step $from $direction]
+      if {$to eq ""} {
+        continue
       }
-      foreach corner $::env(CORNERS) {
-        set paths [find_timing_paths -path_delay min -corner $corner -through $pin -group_path_count 1 -endpoint_path_count 1]
-        if {[llength $paths] && [get_property [lindex $paths 0] slack] < $hold} {
-          set hold [get_property [lindex $paths 0] slack]
+      $node swapMaster [[ord::get_db] findMaster $to]
+      lassign [eco_port_offsets $registers] after after_name after_corner
+      set slacks [eco_port_slacks]
+      set ok [expr {abs($after) < abs($worst) - 0.05 && [lindex $slacks 0] >= min($setup_before, $setup_floor)}]
+      foreach before [list $hold_before_slow $hold_before_fast] hold [lrange $slacks 1 end] {
+        if {$hold < min($before, $hold_margin)} {
+          set ok 0
         }
       }
-    }
-  }
-  return [list $setup $hold]
-}
-
-proc eco_port_clocks {early late} {
-  set registers [eco_port_registers]
-  set arrivals [dict create]
-  set sum 0.0
-  dict for {name clock} $registers {
-    set arrival [eco_launch_arrival [sta::find_pin $name/CLK]]
-    if {$arrival ne ""} {
-      dict set arrivals $name $arrival
-      set sum [expr {$sum + $arrival}]
-    }
-  }
-  # A register that launches no timed path has no arrival read here and is counted apart.
-  if {![dict size $arrivals]} {
-    utl::error FLW 629 "ECO port clocks: no clock arrival read for any of [dict size $registers] port registers"
-  }
-  set mean [expr {$sum / [dict size $arrivals]}]
-  set swapped 0
-  set outside 0
-  set done [dict create]
-  dict for {name arrival} $arrivals {
-    set offset [expr {$arrival - $mean}]
-    if {$offset >= -$early && $offset <= $late} {
-      continue
-    }
-    incr outside
-    set driver [[[dict get $registers $name] getNet] getFirstOutput]
-    if {$driver ne "NULL" && [dict exists $done [[$driver getInst] getName]]} {
-      continue
-    }
-    set others 0
-    foreach sink [[[dict get $registers $name] getNet] getITerms] {
-      if {[$sink isInputSignal] && ![dict exists $registers [[$sink getInst] getName]]} {
-        incr others
+      utl::info FLW 626 [format "ECO port clocks: %s %s -> %s (%d registers) %s: farthest %.1f to %.1f ps, setup WNS\
+        %.1f ps at SS, hold WNS %s ps" [$node getName] $from $to [eco_tree_registers $node] \
+        [expr {$ok ? "kept" : "taken back"}] $worst $after [lindex $slacks 0] \
+        [join [lmap value [lrange $slacks 1 end] {format %.1f $value}] { and }]]
+      if {$ok} {
+        set kept $node
+        incr swapped
+        set worst $after
+        set worst_name $after_name
+        set worst_corner $after_corner
+        break
       }
+      $node swapMaster [[ord::get_db] findMaster $from]
     }
-    set to ""
-    if {$driver ne "NULL" && !$others} {
-      set to [eco_vt_step [[[$driver getInst] getMaster] getName] [expr {$offset < 0 ? "slower" : "faster"}]]
+    if {$kept eq ""} {
+      break
     }
-    if {$to eq ""} {
-      utl::warn FLW 625 [format "ECO port clocks: %s at %.1f ps against a mean of %.1f, no swap for its clock driver" \
-        $name $arrival $mean]
-      continue
-    }
-    set net [[dict get $registers $name] getNet]
-    set from [[[$driver getInst] getMaster] getName]
-    lassign [eco_port_sink_slacks $net] setup_before hold_before
-    [$driver getInst] swapMaster [[ord::get_db] findMaster $to]
-    lassign [eco_port_sink_slacks $net] setup_after hold_after
-    dict set done [[$driver getInst] getName] 1
-    set verdict "kept"
-    if {$setup_after < min($setup_before, 0.0) || $hold_after < min($hold_before, $::env(ECO_HOLD_MARGIN))} {
-      [$driver getInst] swapMaster [[ord::get_db] findMaster $from]
-      set verdict "taken back"
-    } else {
-      incr swapped
-    }
-    utl::info FLW 626 [format "ECO port clocks: %s at %.1f ps against a mean of %.1f; %s %s -> %s %s (setup %.1f to %.1f ps,\
-      hold %.1f to %.1f ps at its registers)" $name $arrival $mean [[$driver getInst] getName] $from $to $verdict \
-      $setup_before $setup_after $hold_before $hold_after]
   }
-  utl::info FLW 627 [format "ECO port clocks: %d port registers (%d launching no timed path), mean launch arrival %.1f ps\
-    at SS, %d more than %s ps under it or %s ps over it, %d clock drivers swapped" [dict size $arrivals] \
-    [expr {[dict size $registers] - [dict size $arrivals]}] $mean $outside $early $late $swapped]
+  lassign [eco_port_offsets $registers] worst worst_name worst_corner means
+  utl::info FLW 628 [format "ECO port clocks: %d clock cells swapped; farthest port register %s at %.1f ps (%s), means\
+    %s ps; setup WNS %.1f ps at SS" $swapped $worst_name $worst $worst_corner \
+    [join [lmap {corner mean} $means {format "%s %.1f" $corner $mean}] {, }] [worst_slack -corner slow -max]]
 }
 
-eco_port_clocks $::env(ECO_PORT_EARLY) $::env(ECO_PORT_LATE)
-# No design-wide figure is given here: after four clock gates had been swapped in a trial, the
-# session's own timing read setup WNS -1,151.1 ps on the eighth top's final database, where the
-# database it wrote, read again, gave -135.8 ps. The final report that follows times it afresh.
+eco_port_clocks $::env(ECO_PORT_TARGET) $::env(ECO_PORT_SUBTREE) $::env(ECO_PORT_SETUP_FLOOR) $::env(ECO_HOLD_MARGIN)
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_RESULT).odb

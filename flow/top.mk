@@ -41,9 +41,10 @@ $(rae_cts_STAMP): $(rae_slice_views_STAMP)
 # step is taken back: the stage goes on from its input as it was, and says so in the log and in
 # eco_buffer_taken_back.txt.
 # The slice's ECO script follows: footprint-only Vt swaps, which leave every wire in place. The
-# clock step reads the typical corner alone, as sign-off's clock-pin slew does. The last step
-# swaps the clock drivers of port registers whose clock arrival lies far from their mean, where
-# setup and hold at their registers allow (flow/eco_port_clocks.tcl).
+# clock step reads the typical corner alone, as sign-off's clock-pin slew does. A second routing
+# step then sizes the cells on the worst setup paths (flow/eco_paths.tcl), the Vt step runs again
+# on its wires, and the last step moves clock cells over the port registers farthest from their
+# mean one Vt step, where setup and hold allow (flow/eco_port_clocks.tcl).
 # The Vt step's own slew pass stops on a port among the slew violators (eco.tcl reads it as a
 # cell pin), so the top gives it a target that nothing reaches, and its slew drivers are sized in
 # the routing step instead. Its hold pass stops in the same way on a port among the hold
@@ -52,8 +53,9 @@ $(rae_cts_STAMP): $(rae_slice_views_STAMP)
 # step was +3.3 ps, so the top gives that pass a margin of 3 ps, after the routing step's hold
 # chains to 8 ps.
 TOP_ECO_DIR := $(FLOW_BUILD)/rae/results/asap7/rae/eco
+# $(1) settings, $(2) parasitics of the source
 TOP_ECO_RUN = $(call flow_orfs,rae,run RUN_SCRIPT=$(abspath flow/eco.tcl) FLOW_VARIANT=eco \
-  ECO_SPEF=$(abspath $(TOP_ECO_DIR))/6_eco_port_hold.spef ECO_CLOCK_SLEW=54 ECO_SETUP_MARGIN=5 \
+  ECO_SPEF=$(abspath $(TOP_ECO_DIR))/$(2) ECO_CLOCK_SLEW=54 ECO_SETUP_MARGIN=5 \
   ECO_DATA_SLEW=1000 ECO_HOLD_MARGIN=3 ECO_HOLD_SETUP_SLACK=20 $(1))
 # $(1) step name, $(2) source, $(3) parasitics of the source, $(4) own settings
 TOP_ECO_BUFFER = $(call flow_orfs,rae,run RUN_SCRIPT=$(abspath flow/eco_buffer.tcl) RUN_LOG_NAME_STEM=eco_$(1) \
@@ -114,16 +116,40 @@ $(rae_eco_port_hold_STAMP): $(rae_eco_edge_STAMP)
 	  ECO_PORT_HOLD_MARGIN=5 ECO_PORT_HOLD_SETUP=200 NUM_CORES=$(TOP_ROUTE_CORES))
 	touch $@
 
-# The footprint-only steps, the port clocks, the final report and the GDS.
-rae_eco_KEY := $(call flow_hash,flow/eco.tcl flow/eco_port_clocks.tcl,$(rae_eco_port_hold_KEY))
+# The first footprint-only steps, then a routing step on the worst setup paths: cells on the
+# paths under ECO_PATHS_SLACK ps at SS and on the outputs that miss setup move one drive up where
+# the larger cell fits at its place (flow/eco_paths.tcl). Where the detailed router leaves faults
+# on the changed nets, that step is taken back as the first routing step is, and says so in
+# eco_paths_taken_back.txt.
+rae_eco_paths_KEY := $(call flow_hash,flow/eco.tcl flow/eco_paths.tcl flow/eco_size.tcl flow/eco_reroute.tcl,$(rae_eco_port_hold_KEY))
+rae_eco_paths_STAMP := $(FLOW_BUILD)/rae/stamps/eco_paths.$(rae_eco_paths_KEY)
+$(rae_eco_paths_STAMP): $(rae_eco_port_hold_STAMP)
+	rm -f $(FLOW_BUILD)/rae/stamps/eco_paths.* $(FLOW_BUILD)/rae/stamps/eco.* $(TOP_ECO_DIR)/eco_paths_taken_back.txt
+	$(call TOP_ECO_RUN,RUN_LOG_NAME_STEM=eco_clock CORNERS=typ ECO_STEP=clock ECO_SOURCE=6_eco_port_hold ECO_RESULT=6_eco_clock,6_eco_port_hold.spef)
+	$(call TOP_ECO_RUN,RUN_LOG_NAME_STEM=eco_setup ECO_STEP=setup ECO_SOURCE=6_eco_clock ECO_RESULT=6_eco_setup,6_eco_port_hold.spef)
+	$(call flow_orfs,rae,run RUN_SCRIPT=$(abspath flow/eco_paths.tcl) RUN_LOG_NAME_STEM=eco_paths FLOW_VARIANT=eco \
+	  ECO_SOURCE=6_eco_setup ECO_RESULT=6_eco_paths ECO_SPEF=$(abspath $(TOP_ECO_DIR))/6_eco_port_hold.spef \
+	  ECO_PATHS_SLACK=-60 ECO_SIZE_STAGE=35 ECO_TRIM_HOLD=15 NUM_CORES=$(TOP_ROUTE_CORES)) || { \
+	  grep -q 'FLW-0993' $(FLOW_BUILD)/rae/logs/asap7/rae/eco/eco_paths.log && \
+	  echo "ECO paths: the changed nets did not route clean (FLW-0993); the step is taken back" | \
+	    tee $(TOP_ECO_DIR)/eco_paths_taken_back.txt && \
+	  cp $(TOP_ECO_DIR)/6_eco_setup.odb $(TOP_ECO_DIR)/6_eco_paths.odb && \
+	  cp $(TOP_ECO_DIR)/6_eco_setup.sdc $(TOP_ECO_DIR)/6_eco_paths.sdc && \
+	  cp $(TOP_ECO_DIR)/6_eco_port_hold.spef $(TOP_ECO_DIR)/6_eco_paths.spef; }
+	touch $@
+
+# The Vt step again on the new wires, the port clocks, the final report and the GDS. The port
+# step aims every port register within ECO_PORT_TARGET ps of the mean at each loaded corner,
+# under sign-off's 55.6 ps, since the typical corner, which sign-off also holds to the limit, is
+# not loaded there and lies between the other two.
+rae_eco_KEY := $(call flow_hash,flow/eco.tcl flow/eco_port_clocks.tcl,$(rae_eco_paths_KEY))
 rae_eco_STAMP := $(FLOW_BUILD)/rae/stamps/eco.$(rae_eco_KEY)
-$(rae_eco_STAMP): $(rae_eco_port_hold_STAMP)
+$(rae_eco_STAMP): $(rae_eco_paths_STAMP)
 	rm -f $(FLOW_BUILD)/rae/stamps/eco.*
-	$(call TOP_ECO_RUN,RUN_LOG_NAME_STEM=eco_clock CORNERS=typ ECO_STEP=clock ECO_SOURCE=6_eco_port_hold ECO_RESULT=6_eco_clock)
-	$(call TOP_ECO_RUN,RUN_LOG_NAME_STEM=eco_setup ECO_STEP=setup ECO_SOURCE=6_eco_clock ECO_RESULT=6_eco_setup)
+	$(call TOP_ECO_RUN,RUN_LOG_NAME_STEM=eco_setup_paths ECO_STEP=setup ECO_SOURCE=6_eco_paths ECO_RESULT=6_eco_setup_paths,6_eco_paths.spef)
 	$(call flow_orfs,rae,run RUN_SCRIPT=$(abspath flow/eco_port_clocks.tcl) RUN_LOG_NAME_STEM=eco_port FLOW_VARIANT=eco \
-	  ECO_SOURCE=6_eco_setup ECO_RESULT=6_1_fill ECO_SPEF=$(abspath $(TOP_ECO_DIR))/6_eco_port_hold.spef ECO_PORT_EARLY=35 \
-	  ECO_PORT_LATE=74 ECO_HOLD_MARGIN=6)
+	  ECO_SOURCE=6_eco_setup_paths ECO_RESULT=6_1_fill ECO_SPEF=$(abspath $(TOP_ECO_DIR))/6_eco_paths.spef \
+	  ECO_PORT_TARGET=48 ECO_PORT_SUBTREE=2000 ECO_PORT_SETUP_FLOOR=-110 ECO_HOLD_MARGIN=6)
 	$(call flow_orfs,rae,FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds)
 	touch $@
 

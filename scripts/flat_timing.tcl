@@ -60,8 +60,48 @@ foreach slice $slices {
 }
 
 # CONSTRAINTS
+# The SDC's port budgets count from the register nearest the mean clock arrival over the
+# registers that sign-off's SDC helper (the file that the SDC sources) finds. Sign-off at the top
+# reads the slices as timing views, so there the registers are the top's own. In this flat session
+# the helper would find the slices' registers as well, whose mean lies later than the top's own
+# (runs/top-ninth-route: 37 ps at FF), and every port budget would move with it. So each time the
+# helper is sourced, its register list is held to the top's own registers, and the budgets count
+# from the same registers as at sign-off; the helper itself is left as it is.
+set ::flat_slices $slices
+rename ::source ::flat_source
+proc ::source {args} {
+  set result [uplevel 1 [list ::flat_source {*}$args]]
+  if {[file tail [lindex $args end]] eq "sdc.tcl" && [info commands ::clock_arrival::latencies] ne ""} {
+    if {[info commands ::clock_arrival::every_latency] ne ""} {
+      rename ::clock_arrival::every_latency ""
+    }
+    rename ::clock_arrival::latencies ::clock_arrival::every_latency
+    proc ::clock_arrival::latencies {{skip {}}} {
+      set own {}
+      dict for {clock pins} [every_latency $skip] {
+        dict for {pin corners} $pins {
+          set inside 0
+          foreach slice $::flat_slices {
+            if {[string match $slice/* [sta::get_full_name $pin]]} {
+              set inside 1
+            }
+          }
+          if {!$inside} {
+            dict set own $clock $pin $corners
+          }
+        }
+      }
+      return $own
+    }
+  }
+  return $result
+}
 set ::clock_tree_built 1
 read_sdc [need_file $root/constraints/rae_$mode.sdc]
+if {[info commands ::clock_arrival::every_latency] eq ""} {
+  puts "ERROR: the SDC did not source the clock arrival helper, so its port reference is unknown"
+  exit 1
+}
 set_propagated_clock [all_clocks]
 
 set out [open $report w]
@@ -148,14 +188,19 @@ puts $out [format "%-14s %10s %10s %10.1f %10.1f" "top registers" "" "" {*}$top_
 puts $out ""
 
 # PORT REFERENCE
-# The SDC's port budgets count from the register nearest the mean clock arrival (at_mean_arrival).
-# In this flat session every register counts, the slices' too; sign-off at the top reads the
-# slices as timing views, whose registers it does not see, so its mean is that of the top's own.
-lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+# The budgets count from the register nearest the mean over the top's own registers (see
+# CONSTRAINTS); the mean over every register, the slices' too, is given beside it.
+lassign [::clock_arrival::measure clk] clock_name own_pins clock_means
 if {![dict size $clock_means]} {
   puts "ERROR: no mean clock arrival for clk"
   exit 1
 }
+set every [::clock_arrival::every_latency [::clock_arrival::macros]]
+if {![dict exists $every clk]} {
+  puts "ERROR: no register latencies for clk"
+  exit 1
+}
+set clock_pins [dict get $every clk]
 set all_sum 0.0
 set all_count 0
 set own_sum 0.0
@@ -181,9 +226,9 @@ if {$own_count == 0} {
 }
 set chosen [lmap key [array names ::clock_arrival::chosen clk,*] {string range $key 4 end}]
 puts $out "port reference (mean clock arrival, ps)"
-puts $out [format "every register (%d): %.1f, the SDC's reference %s" $all_count \
-  [sta::time_sta_ui [expr {$all_sum / $all_count}]] [join $chosen {, }]]
-puts $out [format "the top's own registers (%d): %.1f" $own_count [sta::time_sta_ui [expr {$own_sum / $own_count}]]]
+puts $out [format "every register (%d): %.1f" $all_count [sta::time_sta_ui [expr {$all_sum / $all_count}]]]
+puts $out [format "the top's own registers (%d): %.1f, the SDC's reference %s" $own_count \
+  [sta::time_sta_ui [expr {$own_sum / $own_count}]] [join $chosen {, }]]
 puts $out ""
 
 # SLICE INPUT SLEW
