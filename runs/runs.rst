@@ -450,6 +450,16 @@ the global router's overflow after routing. DRC is the detailed router's count.
      - 0
      - 75,590 (sign-off's count)
      - 110,767 (die)
+   * - :doc:`top-ninth-paths-eco`
+     - ``rae``
+     - ninth top, ECO with the paths step (sized and routed) and the east region's trunk on RVT, sign-off
+     - -105.0 (sign-off)
+     - -9,074 (sign-off)
+     - +11.2 (SS), +3.8 (FF)
+     - 27 (global route, CUGR)
+     - 0
+     - 75,590 (sign-off's count)
+     - 110,767 (die)
 
 RTL freeze
 ----------

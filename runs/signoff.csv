@@ -12,18 +12,18 @@ rae,bench_slice_one_line_cycles_per_update,4
 rae,bench_spread_updates_per_cycle,1
 rae,bench_workload_end_ns,2592.6
 rae,bench_workload_start_ns,786.7
-rae,cell_area_um2,12091.9
+rae,cell_area_um2,12096.3
 rae,core_area_um2,107870
 rae,die_area_um2,110767
 rae,excepted_endpoints,0
 rae,exceptions,2
-rae,hold_slack_ns,0.003959
+rae,hold_slack_ns,0.003783
 rae,period_ns,1.111
-rae,power_mw,177.894
-rae,setup_slack_ns,-0.144044
+rae,power_mw,177.942
+rae,setup_slack_ns,-0.105034
 rae,synth_cells,53336
 rae,timed_endpoints,82234
-rae,wire_length_um,1.06465e+06
+rae,wire_length_um,1.0646e+06
 rae_slice,bench_credit_loop_updates_per_cycle,1
 rae_slice,bench_cycles,6498
 rae_slice,bench_fill_recovery_read_again_cycles,50
