@@ -152,6 +152,19 @@ completion FIFO (head valid) fell to three cases added on commit be25d60: update
 an invalid update held for a fill, single ``cpl_ready`` openings while a line's records are
 backed up, and the idle write-back of a line made dirty by its replay.
 
+Dispatch's register of the slices' completions (``completed``, dispatch, line 399) with its
+reset removed passed every run of the bench. It is seen at the ports: in reset the register
+holds what it took at the last edge before, so after a reset of one edge that comes just
+after an update's completion was taken, dispatch counts that completion at the first edge
+after reset, against a count that reset has cleared. The slice's count of outstanding updates
+wraps from 0 to 127, and the slice reads as idle again only after 127 more of its updates have
+completed, so a flush or commit after the reset waits that long. The ``reset`` run now ends with a case for it:
+four updates to resident lines, one in each slice, and a reset of one edge at each of 0 to 26
+cycles after the first is taken, then an update to each line and a flush, which must complete
+with status 0 within 1,000 cycles. On a scratch copy of the RTL with that reset removed the
+case fails at 17 cycles (the flush still outstanding after 1,000 cycles); the RTL as it stands
+passes. The ``reset,credit_loop`` run grew from 11,115 to 16,627 cycles.
+
 Coverage
 --------
 

@@ -1586,6 +1586,68 @@ module rae_tb;
     end
   endtask
 
+  // A reset of one edge at each cycle of the life of four updates to resident lines, one in each
+  // slice, from the cycle their first flit is taken until after their records. "rst_n low at
+  // one rising edge resets the engine fully" (Interface, Reset), so whatever the engine had
+  // counted of these updates when the reset came, a new update and a flush afterwards complete
+  // within the usual time, with status 0.
+  task automatic case_short_reset_at_record();
+    localparam int FIRST_OFFSET = 0;
+    localparam int LAST_OFFSET = 26;
+    logic [13:0] tag;
+    logic [13:0] first_tag;
+    logic [13:0] mark;
+    logic [41:0] line;
+    logic [41:0] lines[4];
+    longint taken;
+    longint edges;
+    string what;
+
+    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+      what = $sformatf("reset of one edge %0d cycles after updates to four resident lines are taken", offset);
+
+      // One line in each slice, fetched and resident
+      line = 42'h0000_0008_A000 + 42'(offset * 'h40);
+      for (int slice = 0; slice < 4; slice++) begin
+        lines[slice] = line_in_slice(slice, line);
+        update_random(lines[slice], tag);
+      end
+      wait_quiet(1000, what);
+
+      // Four updates back to back, and the reset while they are in flight
+      for (int slice = 0; slice < 4; slice++) begin
+        update_random(lines[slice], tag);
+        if (slice == 0) begin
+          first_tag = tag;
+        end
+      end
+      while (scoreboard.taken_cycle_of(int'(first_tag)) < 0) begin
+        @(posedge clk);
+      end
+      taken = scoreboard.taken_cycle_of(int'(first_tag));
+      while (cycle < taken + offset) begin
+        @(posedge clk);
+      end
+      edges = reset_low_edges;
+      reset_request = 1'b1;
+      @(posedge clk);
+      reset_request = 1'b0;
+      repeat (3) @(posedge clk);
+      if (reset_low_edges - edges != 1) begin
+        fail($sformatf("%s: rst_n was low at %0d edges, so the case was not reached", what, reset_low_edges - edges));
+      end
+
+      // The engine starts afresh: an update to each line, then a flush
+      for (int slice = 0; slice < 4; slice++) begin
+        update_random(lines[slice], tag);
+      end
+      flush_and_wait(1000, what, mark);
+      expect_status(mark, 3'd0, what);
+    end
+    note($sformatf("resets of one edge at %0d to %0d cycles after four updates were taken: flushes completed",
+                   FIRST_OFFSET, LAST_OFFSET));
+  endtask
+
   task automatic test_reset();
     logic [13:0] tag;
     logic [13:0] flush_tag;
@@ -1717,6 +1779,7 @@ module rae_tb;
     end
 
     case_short_reset_at_free();
+    case_short_reset_at_record();
   endtask
 
   // DIRECTED BARRIER CASES

@@ -180,7 +180,7 @@ module, Python 3, and rumur (Debian package) for `make model`.
 | `tests/fourstate` (no unknown control output after reset) | no reset applied (304 cycles unknown), and `axi_rvalid` forced unknown for three cycles |
 | `tests/unit/combine_lane` | one wrong expected value (77 passed, 1 failed) |
 | `model/run.sh` (Murphi) | 15 variants, each with one rule switched off, each failing with its expected message |
-| top-level bench | ten faults put into a throw-away behavioural engine, mutants of the RTL on scratch copies, the top RTL before replays drained ahead of new updates (`hot_fill`: 5.417 cycles per update) and the slice before a flush freed its lines (`barrier_cases`: host memory 8, expected 3) |
+| top-level bench | ten faults put into a throw-away behavioural engine, mutants of the RTL on scratch copies, the top RTL before replays drained ahead of new updates (`hot_fill`: 5.417 cycles per update) and the slice before a flush freed its lines (`barrier_cases`: host memory 8, expected 3), and dispatch's completion register with its reset removed (`reset`: a flush still outstanding 1,000 cycles after a reset of one edge 17 cycles after four updates were taken) |
 
 None of these faulty inputs is committed.
 
